@@ -1,0 +1,46 @@
+{
+  "top": "padstow_ifr",
+  "files": [
+    "rtl/ifr_sync.sv",
+    "rtl/ifr_reset_sync.sv",
+    "rtl/ifr_clock_gate.sv",
+    "rtl/ifr_sram_sp256x64.sv",
+    "rtl/ifr_sram_tp256x32.sv",
+    "rtl/ifr_ring_node.sv",
+    "rtl/ifr_regs.sv",
+    "rtl/ifr_segment_store.sv",
+    "rtl/ifr_evaluator.sv",
+    "rtl/ifr_playout.sv",
+    "rtl/ifr_timing_acc.sv",
+    "rtl/ifr_farrow.sv",
+    "rtl/ifr_nco.sv",
+    "rtl/ifr_cordic.sv",
+    "rtl/ifr_gain.sv",
+    "rtl/ifr_predistorter.sv",
+    "rtl/ifr_lms.sv",
+    "rtl/ifr_passthrough.sv",
+    "rtl/padstow_ifr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.27, "target_ns": 7.27},
+    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "padstow_ifr_tb",
+    "files": ["model/ifr_model_pkg.sv", "tb/padstow_ifr_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ifr_model_pkg.sv",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/padstow_ifr.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

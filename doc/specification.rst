@@ -1,0 +1,437 @@
+Padstow-IFR specification
+=========================
+
+Padstow-IFR is the uplink IF regenerator of the ground-station modulator. It
+takes shaped complex samples from the modulator, resamples them to the
+converter rate with a ramped ratio, shifts them in frequency with a ramped
+NCO, scales them with a ramped power gain, predistorts them with tables that
+an LMS updater learns from the monitor receiver, and sends one complex 16-bit
+sample to the converter every core clock (137.5 Msps). The ramps come from
+time-tagged ephemeris cubics. A 128-bit monitor bus passes through the block
+in two register stages.
+
+The block is signed off flat as ``padstow_ifr`` in IHP SG13G2 at 7.27 ns.
+Ports, ring packets and registers are in the interface document
+(Padstow-IFR interface). This document fixes the arithmetic, which the
+reference model in ``model/`` follows bit for bit, and the timing of every
+event that the ports show.
+
+Notation
+--------
+
+* All values are two's complement integers unless named unsigned.
+* ``rnd(v, k)`` is ``floor((v + 2^(k-1)) / 2^k)`` for ``k >= 1``: a right
+  shift by ``k`` that rounds half up. ``rnd(v, 0) = v``.
+* ``satN(v)`` clamps ``v`` to ``[-2^(N-1), 2^(N-1) - 1]``.
+* ``clamp(v, lo, hi)`` clamps ``v`` to ``[lo, hi]``.
+* ``v >>> k`` is an arithmetic right shift (floor).
+* A complex sample is a pair (I, Q) of 16-bit values. On every 32-bit bus
+  of the block, bits 15:0 hold I and bits 31:16 hold Q.
+* An edge is a rising edge of ``clk``. "Edge k" counts edges of ``clk``.
+
+Sample slots, time base and blocks
+----------------------------------
+
+Every core clock cycle carries one sample slot to the converter port. A slot
+is valid (``dac_valid`` high, a sample on ``dac_data``) or muted
+(``dac_valid`` low and ``dac_data`` zero). The time base gives each slot its
+port time, a 48-bit count that rises by one per slot and wraps modulo 2^48.
+It runs in every cycle, whether slots are valid or not.
+
+Slots are grouped into blocks. A block is ``L`` slots long, where ``L`` is
+the value of the ``BLOCK_LENGTH`` register when the block starts (256 to
+4,096, any value). The first slot of a block is its boundary. After a core
+reset the slot that enters the accumulator first has port time 0 and starts
+a block. A write of ``TIMEBASE_HI`` loads the time base: the next slot to
+enter the accumulator gets port time ``V = {TIMEBASE_HI, TIMEBASE_LO}`` and
+starts a block. Later boundaries follow at ``V + L0``, ``V + L0 + L1`` and
+so on. A load also stops the resampler (see Resampler run control), without
+setting the underrun bit. The first block after a reset or a load has no
+valid parameters, because no evaluation was started for it, so it is muted.
+
+Each block has one parameter set: value and per-slot slope of the ratio,
+carrier frequency and gain ramps, a valid flag and the number of the segment
+slot they came from. Every parameter changes at its own pipeline stage when
+the boundary's marker reaches it, so all of them apply from the boundary
+slot onwards.
+
+Segments and evaluation
+-----------------------
+
+The segment store holds 16 slots of 16 words of 64 bits. Within slot ``s``:
+
+==========  ===========================================================
+Word        Content (bits 47:0; bits 63:48 are ignored)
+==========  ===========================================================
+0           tag: port time at which the segment starts, unsigned
+1 to 4      ratio cubic coefficients c0, c1, c2, c3
+5 to 8      frequency cubic coefficients c0, c1, c2, c3
+9 to 12     gain cubic coefficients c0, c1, c2, c3
+13 to 15    unused
+==========  ===========================================================
+
+Each slot has a valid bit. A core reset clears all of them. Every ring write
+into a slot clears that slot's bit, and a write of its number to
+``SEGMENT_COMMIT`` sets it.
+
+Evaluation of block ``b + 1`` starts when the marker of block ``b`` leaves
+the accumulator, and uses ``T = T(b) + L(b)``, the port time of the next
+boundary. The segment in force is the valid slot whose tag is at or before
+``T``, compared modulo 2^48: of the valid slots with
+``d = (T - tag) mod 2^48 < 2^47``, the one with the smallest ``d`` is taken,
+and among equal tags the lowest slot number. When none qualifies the block
+has no valid parameters: all values and slopes are zero and the block is
+muted.
+
+With ``x = min(d >> 8, 2^24 - 1)`` (unsigned 24 bits) and 48-bit
+coefficients, the value ``v`` and slope ``p`` of each cubic are computed by
+Horner's rule, every step saturating to 48 bits:
+
+.. code-block:: text
+
+   v = c3
+   v = sat48(rnd(v * x, 24) + c2)
+   v = sat48(rnd(v * x, 24) + c1)
+   v = sat48(rnd(v * x, 24) + c0)
+
+   p = sat48(3 * c3)
+   p = sat48(rnd(p * x, 24) + sat48(2 * c2))
+   p = sat48(rnd(p * x, 24) + c1)
+
+``x / 2^24`` spans 2^32 slots (31.2 s), so the cubic's derivative per slot
+is ``p / 2^32``. The ramps below add ``p`` to an 80-bit register whose top 48
+bits are the value, which gives exactly that slope.
+
+The evaluator completes within 256 cycles of the marker that starts it. The
+RTL's worst case is 120 cycles; the register ``EVAL_CYCLES`` holds the
+longest evaluation seen since reset, and the testbench checks that it never
+exceeds 256. Results wait in next-block registers and become the pending set
+at the next marker, so a block's parameters are ready before its boundary for
+every ``L`` from 256 up.
+
+A ring access to the segment store that arrives while the evaluator searches
+or fetches is held until the last coefficient of that evaluation has been
+read, so every block uses one whole segment as it stood when its evaluation
+started. The hold lasts less than 120 cycles.
+
+``SEGMENT_SWAPS`` counts boundaries whose block takes its parameters from a
+different slot than the block before, or from a slot where the block before
+had none. ``MUTED_BLOCKS`` counts blocks without valid parameters.
+
+Ramps
+-----
+
+Each ramp is an 80-bit register ``R`` whose bits 79:32 are its value. At a
+boundary ``R = v * 2^32``; at every later slot of the block
+``R = R + p`` (``p`` sign-extended). The ramps run in every slot,
+valid or muted. The value used by slot ``n`` of a block (``n = 0`` at the
+boundary) is the one after ``n`` steps.
+
+Ratio
+   Unsigned fraction, input samples per output slot, in units of 2^-48.
+   After the load and after every step ``R`` is clamped so that its value
+   lies in ``[2^44, 2^47]`` (1/16 to 1/2); when clamping changes it the value
+   becomes the bound and bits 31:0 become zero. A clamp in a valid block sets
+   the sticky status bit ``RATIO_SAT``. The ratio used is ``r = R[79:32]``.
+Frequency
+   Cycles per slot in units of 2^-48, signed; ``R`` wraps modulo 2^80.
+   ``f = R[79:32]``.
+Gain
+   Linear gain in units of 2^-46, signed; ``R`` wraps modulo 2^80. The gain
+   used is ``g = clamp(R[79:32] >>> 30, 0, 2^18 - 1)``, so ``g = 2^16`` is a
+   gain of one. The CORDIC's gain (1.6468) is not removed in the datapath:
+   the gain cubic must include its inverse.
+
+Playout buffer
+--------------
+
+Stream words are written into a 512-sample circular buffer, two samples a
+word. ``mod_data[31:0]`` is the earlier sample and ``mod_data[63:32]`` the
+later one. A word is accepted on an edge where ``mod_valid`` and ``mod_ready``
+are both high. ``mod_ready`` is low while the core is in reset and whenever
+the input registers cannot take a word. A word accepted is written into the
+buffer within a few cycles, in a cycle that the reader leaves free; the
+buffer then counts two more unread samples. Words are never dropped.
+``mod_ready`` falls when the buffer and the input registers are full.
+
+Resampler run control
+---------------------
+
+The resampler is running or stopped. While stopped, all slots are muted, the
+accumulator ``A`` is zero, the window holds four zero samples and the phase
+``P`` is zero.
+
+The resampler starts only at a boundary, at the accumulator, and only if all
+of these hold: the new block has valid parameters, ``CONTROL.RUN`` is set,
+and the buffer holds at least ``FILL_LEVEL`` unread samples. A run goes on
+across boundaries for as long as each new block has valid parameters and
+``CONTROL.RUN`` is set; otherwise the resampler stops at that boundary, whose
+slot is muted.
+
+An underrun stops the run as well: when a slot needs a new input sample
+(a carry, below) and the buffer holds no unread sample, that slot is muted,
+the resampler stops, the sticky status bit ``UNDERRUN`` is set and
+``UNDERRUNS`` counts. The unread count is the number of samples whose word
+was written into the buffer at an earlier edge and that the reader has not
+taken. A run restarts at a later boundary by the rule above. The reader
+never passes the writer, and the writer never overwrites an unread sample.
+
+Within a run, slot ``n = 0, 1, 2, ...`` (``n = 0`` at the start boundary)
+is computed as follows:
+
+.. code-block:: text
+
+   A(0) = 0, window w = (0, 0, 0, 0), P(0) = 0, k = 0 (next input sample)
+   for each slot n:
+       s = A(n) + r(n)                       # r(n): ratio of this slot
+       carry = s >= 2^48
+       A(n+1) = s mod 2^48
+       if carry:
+           if k == samples written: underrun (slot n muted, run stops)
+           w = (w1, w2, w3, x(k)); k = k + 1
+       mu = A(n+1) >> 30                     # 18 bits unsigned
+       y = catmull_rom(w, mu)                # I and Q alike
+       z = cordic(y, theta = P(n) >> 28)     # 20 bits of phase
+       P(n+1) = (P(n) + f(n)) mod 2^48
+       u = gain(z, g(n))
+       out = predistort(u, u_previous)
+
+``x(k)`` is the k-th sample of the stream counted from the start of the
+buffer's contents at the run's start (the first unread sample). The ratio
+never exceeds 1/2, so two consecutive slots never both carry.
+
+Farrow interpolator
+~~~~~~~~~~~~~~~~~~~
+
+For each of I and Q, with window ``(w0, w1, w2, w3)`` (``w3`` newest):
+
+.. code-block:: text
+
+   a0 = 2*w1
+   a1 = w2 - w0
+   a2 = 2*w0 - 5*w1 + 4*w2 - w3
+   a3 = -w0 + 3*w1 - 3*w2 + w3
+   h  = a3
+   h  = rnd(h * mu, 18) + a2
+   h  = rnd(h * mu, 18) + a1
+   h  = rnd(h * mu, 18) + a0
+   y  = sat16(rnd(h, 1))
+
+This is the Catmull-Rom cubic between ``w1`` and ``w2`` at position
+``mu / 2^18``, with coefficients doubled to stay integers. ``h`` fits in 22
+bits and never overflows.
+
+CORDIC rotator
+~~~~~~~~~~~~~~
+
+The rotation is ``(x + jy) * exp(j * 2 * pi * theta / 2^20)`` with
+``theta = P(n) >> 28``, times the CORDIC gain.
+
+.. code-block:: text
+
+   x = 4 * yI ; y = 4 * yQ                   # 20 bits, two fraction bits
+   q = ((theta + 2^17) >> 18) mod 4
+   z = ((theta + 2^17) mod 2^18) - 2^17      # 19 bits, -2^17 .. 2^17-1
+   q = 0: (x, y)   q = 1: (-y, x)   q = 2: (-x, -y)   q = 3: (y, -x)
+   for i = 0 .. 15:
+       if z >= 0: x, y, z = x - rnd(y, i), y + rnd(x, i), z - ATAN[i]
+       else:      x, y, z = x + rnd(y, i), y - rnd(x, i), z + ATAN[i]
+
+The right-hand sides use the values from before the step. ``ATAN[i]`` is
+``round(2^20 * atan(2^-i) / (2 * pi))``:
+
+==  ======  ==  =====  ==  ====  ==  ===
+i   ATAN    i   ATAN   i   ATAN  i   ATAN
+==  ======  ==  =====  ==  ====  ==  ===
+0   131072  4   10417  8   652   12  41
+1   77376   5   5213   9   326   13  20
+2   40884   6   2607   10  163   14  10
+3   20753   7   1304   11  81    15  5
+==  ======  ==  =====  ==  ====  ==  ===
+
+``x`` and ``y`` stay within 20 bits (at most 305,000 in magnitude) and are
+kept as 20-bit values.
+
+Gain
+~~~~
+
+``uI = sat16(rnd(x * g, 18))`` and ``uQ = sat16(rnd(y * g, 18))``.
+
+Predistorter
+~~~~~~~~~~~~
+
+``MEMORY_TAPS`` (1 or 2, planned and built as 1) sets the number of taps.
+Tap ``t`` works on ``u(n - t)``; at the start of a run the earlier samples
+are zero. Each tap has two 256-entry tables of complex gains (16-bit I and
+Q, 1.0 = 16384). One is active and one is shadow; the bank bit says which.
+Tap ``t`` uses tables ``2t`` and ``2t + 1``; bank 0 makes table ``2t``
+active.
+
+.. code-block:: text
+
+   m      = max(|uI|, |uQ|) + (min(|uI|, |uQ|) >> 2)   # 17 bits unsigned
+   index  = min(255, m >> 7)
+   (gI, gQ) = active table of the tap, entry index
+   pI = uI*gI - uQ*gQ ;  pQ = uI*gQ + uQ*gI             # per tap
+   dac I = sat16(rnd(sum of pI over taps, 14))
+   dac Q = sat16(rnd(sum of pQ over taps, 14))
+
+The tables come up undefined. The host loads them before the first run (see
+Table swaps).
+
+Pipeline and latency
+--------------------
+
+Edge E0 is the edge at which the accumulator takes ``A(n+1)`` and, on a
+carry, the playout SRAM reads the word of ``x(k)``. The sample of slot ``n``
+leaves the output register at E25, so the latency from the playout read to
+the converter port is 25 cycles, within the specification's 27. The time
+base in the evaluator subtracts it: the slot at the accumulator at E0 has
+port time ``t`` and reaches the port at E25.
+
+=====  ========================================================
+Edge   Stage
+=====  ========================================================
+E0     accumulator, carry, playout SRAM read
+E1     read data into registers at the SRAM pins
+E2     window register, ``mu``
+E3     Farrow coefficients ``a0`` to ``a3``
+E4-E9  Farrow Horner, three multiply and add steps of two cycles
+E10    CORDIC quadrant step and micro-rotations 0 and 1
+E11-15 CORDIC micro-rotations 2 to 15, three per cycle
+E16    gain product
+E17    gain rounding and saturation
+E18    magnitude
+E19    table index, at the table SRAM address pins
+E20    table SRAM read
+E21    table data into registers at the SRAM pins
+E22    complex products
+E23    complex product sums
+E24    tap sum, rounding and saturation
+E25    output register (``dac_valid``, ``dac_data``)
+=====  ========================================================
+
+Table swaps and the LMS updater
+-------------------------------
+
+The predistorter reads only the active tables, on their port A. Port B of
+every table serves the LMS updater, the post-swap copy and the ring. The ring
+reaches only the shadow tables.
+
+The updater has three states: normal, swap pending and copy.
+
+Normal
+   When ``CONTROL.LMS_ENABLE`` is set, the updater captures a reference from
+   every valid slot whose position ``n`` in its block (0 at the boundary) is
+   a multiple of ``2^CAPTURE_SHIFT`` (8 to 12). A reference holds, for each
+   tap, ``u(n - t)`` and its index. It pairs with exactly one feedback word:
+   if slot ``n`` leaves the output register at edge ``k``, its word is the
+   value of ``fb_data`` sampled at edge ``k + LOOP_DELAY`` (1 to 1,023). If
+   ``fb_valid`` is low at that edge, the reference is dropped and
+   ``REF_DROPPED`` counts. A feedback word that is valid at an edge where no
+   reference is due is ignored and ``FB_IGNORED`` counts, while the updater
+   is enabled. Up to eight references wait at once, which the ranges above
+   never exceed.
+
+   A paired reference updates entry ``index`` of each tap's shadow table,
+   unless that entry has been updated since the last swap (then
+   ``LMS_SKIPPED`` counts and the entry stays as it is). With
+   ``e = u(n) - fb`` (17 bits) and ``s = STEP_SHIFT`` (0 to 15):
+
+   .. code-block:: text
+
+      dI = eI*utI + eQ*utQ ;  dQ = eQ*utI - eI*utQ       # ut = u(n - t)
+      gI = sat16(gI + rnd(dI, 16 + s))
+      gQ = sat16(gQ + rnd(dQ, 16 + s))
+
+   ``LMS_UPDATES`` counts each tap update. With a real loop gain ``a`` and
+   a normalised amplitude ``U`` (full scale 1), each entry moves at most once
+   between swaps by ``(1 - a*g) * U^2 * 2^-s``, so the iteration over swaps
+   converges for ``a * U^2 * 2^-s < 2``. The largest stable step is
+   ``s = 0`` for ``a * U^2 < 2``, and ``s = 1`` covers every amplitude up to
+   the corner of the complex square at ``a <= 1``.
+
+Swap pending
+   A write of ``SWAP`` in the normal state enters it (in any other state the
+   write gets an error response and does nothing). Captures stop, waiting
+   references are dropped and counted, and an update in progress completes.
+   The swap takes effect at the first boundary whose marker reaches the
+   table index stage (E19) after that: from the boundary slot on, the bank
+   bit is inverted and ``TABLE_SWAPS`` counts. A ``SWAP`` write that
+   completes at least 64 cycles before a boundary slot reaches E19 takes
+   effect at that boundary.
+Copy
+   Right after the swap, every entry of each new active table is copied into
+   the new shadow table over port B, and the per-entry update marks are
+   cleared. The copy takes less than 260 cycles. Captures resume at the first
+   boundary that is at least 260 slots after the swap's boundary. The copy
+   runs whether the updater is enabled or not.
+
+Ring accesses to a table window get an error response, and change nothing,
+from the ``SWAP`` write until the copy has ended. In the normal state a
+ring write is never placed inside an update's read and write of the same
+table: it waits, so both the update and the write take effect, in either
+order.
+
+Initial loading: the host writes the shadow tables, requests a swap, waits
+for ``STATUS.SWAP_PENDING`` and ``STATUS.COPY`` to clear, and the new active
+tables then also stand in the shadow tables.
+
+Register ring and clock domains
+-------------------------------
+
+The ring node runs on ``ring_clk`` and reaches the core registers through a
+four-phase handshake. The request level and the acknowledge level both reset
+to zero. The core takes a request only on a rising request level that it has
+seen low since its own reset, and the ring node raises a new request only
+after it has seen the acknowledge level low since its own reset. The request
+address and data are held stable from the rise of the request to the fall of
+the acknowledge, and no reset clears them. A four-phase exchange cannot
+start a transfer from a reset of either side: a reset only lowers a level.
+
+Only one packet is on the ring at a time: every request gets a response, and
+a master sends its next packet only after it has received that response. The
+ring node does not queue packets.
+
+==========================  ==============================================
+Event                       What the other domain sees
+==========================  ==============================================
+core reset alone            The ring node answers every request for this
+                            node with an error, at once, from the edge at
+                            which it sees the core in reset until it sees
+                            it out of reset. A request already handed to
+                            the core gets an error response; whether its
+                            write took effect is not defined.
+ring reset alone            The core sees the request level fall, lowers
+                            its acknowledge and keeps all state. A packet
+                            inside the ring node is lost and gets no
+                            response; ``ring_out_valid`` is low.
+both                        Both start from their reset states.
+==========================  ==============================================
+
+Each reset asserts asynchronously and is released through a two-stage
+synchronizer in its own domain. The minimum length of ``rst_n`` and of
+``ring_rst_n`` low is 300 ns: three periods of the slower clock (120 ns) plus
+one handshake round trip (two ``clk`` and two ``ring_clk`` synchronizer
+delays, the access and the response, under 180 ns). While the core is in
+reset, ``mod_ready`` is low, feedback words are dropped and all slots are
+muted.
+
+After the core leaves reset, a ring access can be made at once; the first
+cycle after the release already answers.
+
+Test mode
+---------
+
+In the ``shift`` mode ``scan_mode`` and ``scan_en`` are high and both clocks
+run at 25 MHz. ``scan_mode`` holds every clock gate open and takes the reset
+synchronizers out of the reset path. Eight scan chains are stitched after
+placement: chains 0 to 6 hold ``clk`` registers and chain 7 holds the
+``ring_clk`` registers. No chain crosses a clock domain or ends on the first
+stage of a synchronizer. The two pass-through stages join the chains.
+
+Pass-through
+------------
+
+``adc_out`` is ``adc_in`` delayed by exactly two ``clk`` registers. The
+stages have no reset.
