@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+set of cases came later from a reading of the plan. Each row gives the failing
+case, its severity, the fix now in the specification, and the test or run
+that covers it. Test names are the testbench runs (``+test=NAME``).
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The LMS updater paired a reference with the next feedback word, but the
+       loop through converter, amplifier and monitor receiver takes tens to
+       hundreds of cycles, so pairs were wrong, one lost word shifted all later
+       pairs, and references without feedback blocked every swap.
+     - high
+     - Pairing by time with ``LOOP_DELAY``. Unpaired references are dropped
+       and unpaired words ignored, both counted. A swap request drops waiting
+       references. ``LMS_ENABLE`` turns the updater off.
+     - ``lms``: feedback gaps, no feedback, loop delays 1 and 1,023, core
+       reset in mid-stream
+   * - R2
+     - With 256-slot blocks the next block's parameters were due before the
+       evaluator's deadline, and a segment tagged inside a block applied one
+       block late.
+     - high
+     - The boundary is defined at the accumulator. Evaluation of block b+1
+       starts at the marker of block b for the next boundary's port time,
+       results move to a pending set, and each stage takes its values when the
+       marker arrives. ``EVAL_CYCLES`` records the worst case.
+     - ``segments`` and ``swaps``: 256-slot blocks, tag inside a block,
+       ``EVAL_CYCLES`` at most 256, 20 segment swaps bit-exact
+   * - R3
+     - A reset of one side of the ring handshake produced a transfer that was
+       never sent, or completed one that never happened.
+     - high
+     - Four-phase handshake with levels that reset to zero, each side waiting
+       for the peer's level to be low after its own reset, held words not
+       cleared by reset, error answers while the core is in reset (see R11).
+     - ``resets``: each reset alone and both, at 300 ns, swept over every cycle
+       of a transfer, access in the first cycle after each reset
+   * - R4
+     - At the first boundary the segment SRAM held unwritten words, and a tag
+       written in two ring writes was visible half-written.
+     - high
+     - Valid bit per slot, cleared by reset and by every write, set by a
+       commit. Ring halves are staged into whole words. No valid segment mutes
+       the block and counts it. The time base is loaded over the ring.
+     - ``segments``: no segment, slot rewritten in use, time base near its
+       wrap; four-state simulation after reset
+   * - R5
+     - ``VDDARRAY!`` of every SRAM lies only over the array, and the planned
+       straps crossed only the pin edge.
+     - high
+     - Metal5 straps of a macro grid cross the whole height of every SRAM, and
+       ``VDDARRAY!`` joins the VDD connection.
+     - the CI flow's unconnected-supply check; sign-off grid, ir and lvs
+   * - R6
+     - The playout buffer had no start or underrun rule, so stale words could
+       play.
+     - medium
+     - Start at a boundary with the fill level reached; the reader never
+       passes the writer; an underrun mutes, stops and sets a sticky bit.
+     - ``underrun``: access in the first cycle after reset, stream pauses,
+       underruns at 1/16 and 1/2
+   * - R7
+     - A lookahead register made the read-to-port latency 39 or 55 cycles.
+     - medium
+     - Each sample is read in its carry's cycle and registered at the pins;
+       the latency is fixed at 25 cycles.
+     - exact-cycle comparison in every run; RTL assertion on the read to
+       window delay
+   * - R8
+     - A linear ramp of a cubic that peaks at 1/2 crossed 1/2 and gave
+       consecutive carries.
+     - medium
+     - The ratio register clamps to 1/16 and 1/2 in its own update and sets
+       ``RATIO_SAT``; the model clamps the same way.
+     - ``ratios``: cubics that peak at 1/2 and dip to 1/16 in 4,096-slot
+       blocks
+   * - R9
+     - The SRAM channels could not hold the units planned in them.
+     - medium
+     - Channels hold only pin-side logic; channel heights come from the first
+       synthesis.
+     - the first placed floorplan's utilization, congestion and SRAM pin
+       timing
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10
+     - The LMS feedback is made with the active table while corrections go to
+       the shadow table, so with a long wait between swaps the same error is
+       added again and again and the table diverges after the swap.
+     - high
+     - Each shadow entry is updated at most once between swaps, with one mark
+       per entry that reset and the post-swap copy clear. The stable step is
+       stated.
+     - ``lms``: long wait between swaps, tables read back and compared with
+       the model
+   * - R11
+     - Toggle levels that reset (or that don't) can start a false access when
+       one or both sides are reset.
+     - high
+     - Four-phase levels that reset to zero; the ring node drops its request
+       when it sees the core in reset.
+     - ``resets`` (as R3)
+   * - R12
+     - A slot rewritten while the evaluator reads it gave a cubic of old and
+       new coefficients.
+     - high
+     - Ring accesses to the segment store wait from the start of the search to
+       the last coefficient read.
+     - ``segments``: rewrite of the slot in force around a boundary
+   * - R13
+     - Time base, markers and ramps were undefined while the resampler was
+       stopped, so tags drifted after an underrun, and the first block had no
+       parameters while payload was consumed.
+     - high
+     - Time base, markers and ramps run every cycle; an underrun stops only
+       the accumulator and reads; a run starts only at a boundary with valid
+       parameters.
+     - ``underrun``: tags after a long underrun, no payload lost at start
+   * - R14
+     - Host writes to a shadow table could be overwritten by the copy or by an
+       update, and a swap waited forever with the updater off.
+     - medium
+     - Ring writes reach the shadow tables only, get an error from the swap
+       request to the end of the copy, and wait for an update in progress. The
+       copy runs with the updater off.
+     - ``tables``: two swaps with the updater off, writes during the copy
+   * - R15
+     - The ring had no flow control, so a second write could overwrite the
+       first, and a response could meet a through packet.
+     - medium
+     - One packet on the ring at a time: every request gets a response, and
+       the master waits for it.
+     - every run: the bench's ring master asserts the rule
+
+Own findings
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - Reading both tables of a tap on port A and selecting the active one
+       reads the shadow table while port B writes it, which the kit's two-port
+       SRAM does not allow on one address.
+     - medium
+     - Port A is enabled on the active table only.
+     - ``swaps`` and ``lms``: bit-exact output during copies and updates
+   * - R17
+     - With a capture every 128 slots and a loop delay of 1,023 cycles, nine
+       references wait at once, one more than the reference queue.
+     - low
+     - The capture period is at least 256 slots, so at most five wait.
+     - ``lms``: longest loop delay at the shortest capture period
+   * - R18
+     - The NCO phase of a run depended on every muted block since reset, so
+       the first sample's phase was not defined by anything the host sets.
+     - low
+     - The phase starts at zero with every run, like the accumulator and the
+       window.
+     - every run that starts the resampler more than once
