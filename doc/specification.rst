@@ -131,15 +131,19 @@ Ratio
    Unsigned fraction, input samples per output slot, in units of 2^-48.
    After the load and after every step ``R`` is clamped so that its value
    lies in ``[2^44, 2^47]`` (1/16 to 1/2); when clamping changes it the value
-   becomes the bound and bits 31:0 become zero. A clamp in a valid block sets
-   the sticky status bit ``RATIO_SAT``. The ratio used is ``r = R[79:32]``.
+   becomes the bound and bits 31:0 become zero. At the load ``v`` is read as
+   signed, so a negative ``v`` clamps to 2^44. After that ``R`` and its value
+   are unsigned; a step cannot wrap, because ``p`` moves the value by less
+   than 2^16. A clamp whose result a slot of a valid block uses (the load and
+   steps 1 to ``L - 1``) sets the sticky status bit ``RATIO_SAT``. The ratio
+   used is ``r = R[79:32]``.
 Frequency
    Cycles per slot in units of 2^-48, signed; ``R`` wraps modulo 2^80.
    ``f = R[79:32]``.
 Gain
    Linear gain in units of 2^-46, signed; ``R`` wraps modulo 2^80. The gain
-   used is ``g = clamp(R[79:32] >>> 30, 0, 2^18 - 1)``, so ``g = 2^16`` is a
-   gain of one. The CORDIC's gain (1.6468) is not removed in the datapath:
+   used is ``g = max(R[79:32] >>> 30, 0)``, so ``g = 2^16`` is a gain of
+   one and ``g`` stays below 2^17. The CORDIC's gain (1.6468) is not removed in the datapath:
    the gain cubic must include its inverse.
 
 Playout buffer
