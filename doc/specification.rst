@@ -421,8 +421,18 @@ delays, the access and the response, under 180 ns). While the core is in
 reset, ``mod_ready`` is low, feedback words are dropped and all slots are
 muted.
 
-After the core leaves reset, a ring access can be made at once; the first
-cycle after the release already answers.
+The ring node sees a core reset through a two-stage synchronizer, so a
+request that arrives up to three ``ring_clk`` cycles after ``rst_n`` rises
+still gets an error response. Every later request is executed. The ring node
+takes packets from the first ``ring_clk`` cycle after its own synchronized
+release, two ``ring_clk`` edges after ``ring_rst_n`` rises; a word that
+arrives earlier is lost.
+
+The core copies the request words when it takes a request, because a segment
+or table access can wait longer than a ring reset lasts. If the request level
+falls while the core still works on an access, the core completes the access
+but raises no acknowledge, so a request sent after a ring reset never gets an
+older request's answer. Such a write may have taken effect.
 
 Test mode
 ---------
