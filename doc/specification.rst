@@ -335,7 +335,10 @@ Normal
    ``REF_DROPPED`` counts. A feedback word that is valid at an edge where no
    reference is due is ignored and ``FB_IGNORED`` counts, while the updater
    is enabled. Up to eight references wait at once, which the ranges above
-   never exceed.
+   never exceed. ``LOOP_DELAY`` is taken when a reference is captured, so
+   ``LOOP_DELAY`` and ``CAPTURE_SHIFT`` are changed only with
+   ``LMS_ENABLE`` clear and no reference waiting. Clearing ``LMS_ENABLE``
+   stops captures; references already captured still pair and update.
 
    A paired reference updates entry ``index`` of each tap's shadow table,
    unless that entry has been updated since the last swap (then
@@ -357,8 +360,9 @@ Normal
 
 Swap pending
    A write of ``SWAP`` in the normal state enters it (in any other state the
-   write gets an error response and does nothing). Captures stop, waiting
-   references are dropped and counted, and an update in progress completes.
+   write gets an error response and does nothing). Captures stop, references
+   still waiting for their feedback word are dropped and counted, and a
+   reference already paired completes its update.
    The swap takes effect at the first boundary whose marker reaches the
    table index stage (E19) after that: from the boundary slot on, the bank
    bit is inverted and ``TABLE_SWAPS`` counts. A ``SWAP`` write that
