@@ -464,6 +464,6 @@ module ifr_evaluator (
     assign port_slot = port_delay[PORT_DELAY-1][3:0];
 
     // RULES
-    evaluation_time : assert property (@(posedge clk) elapsed <= 9'd120);
+    evaluation_time : assert property (@(posedge clk) disable iff (!rst_n) elapsed <= 9'd120);
 
 endmodule

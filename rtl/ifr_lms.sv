@@ -550,7 +550,7 @@ module ifr_lms #(
     assign ev_lms_skipped = engine_busy && step == 3'd0 && entry_marked;
 
     // RULES
-    queue_room : assert property (@(posedge clk) !(capture && count == 4'(DEPTH) && !pop));
-    pair_room : assert property (@(posedge clk) !(pair && ready_valid && !engine_take));
+    queue_room : assert property (@(posedge clk) disable iff (!rst_n) !(capture && count == 4'(DEPTH) && !pop));
+    pair_room : assert property (@(posedge clk) disable iff (!rst_n) !(pair && ready_valid && !engine_take));
 
 endmodule
