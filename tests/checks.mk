@@ -29,3 +29,142 @@ check-xprop-fault:
 	printf '%s\n' $(addprefix $(abspath $(CHECK_DIR)/xprop_fault)/,$(RTL_FILES)) $(KIT_MODELS) $(abspath tests/xprop/padstow_ifr_xprop_tb.sv) > $(CHECK_DIR)/xprop_fault/files.f
 	! $(call four_state_sim,$(CHECK_DIR)/xprop_fault/files.f,padstow_ifr_xprop_tb,$(CHECK_DIR)/xprop_fault/sim.log)
 	grep -q '^XPROP FAIL' $(CHECK_DIR)/xprop_fault/sim.log
+
+# CHECK SETTINGS
+ifndef DESIGN
+include flow/config.mk
+endif
+ifndef four_state_sim
+include tools/sim.mk
+endif
+ifndef gate_sim
+include tools/checks_tools.mk
+endif
+
+CHECK_TIMEOUT ?= 1800
+CHECK_STA := openroad -no_splash -no_init -threads 3 -exit
+SYNTH_NETLIST ?= build/$(DESIGN)/synth/$(DESIGN).v
+FINAL_NETLIST ?= build/$(DESIGN)/final/$(DESIGN).v
+FINAL_DEF ?= build/$(DESIGN)/final/$(DESIGN).def
+FINAL_SPEF ?= build/$(DESIGN)/final/$(DESIGN).spef
+FINAL_CLOCK_TREE ?= 1
+CORE_PERIOD := $(shell python3 -c "import json;print([c['period_ns'] for c in json.load(open('design.json'))['clocks'] if c['port']=='clk'][0])")
+NETLIST_LIBS := $(SLOW_LIB) $(MACRO_SLOW_LIBS)
+SRAM_MODELS := $(filter $(KIT_REF)/sg13g2_sram/%,$(KIT_MODELS))
+require_file = test -f $(1) || { echo "$@: $(1) is missing"; exit 1; }
+
+# PLAYOUT LATENCY AND EVALUATION TIME
+.PHONY: check-latency check-latency-fault
+check-latency:
+	mkdir -p $(CHECK_DIR)/latency
+	printf '%s\n' $(abspath $(RTL_FILES)) $(KIT_MODELS) $(abspath tests/latency/padstow_ifr_latency_tb.sv) > $(CHECK_DIR)/latency/files.f
+	timeout $(CHECK_TIMEOUT) $(call four_state_sim,$(CHECK_DIR)/latency/files.f,padstow_ifr_latency_tb,$(CHECK_DIR)/latency/sim.log)
+	grep '^latency:' $(CHECK_DIR)/latency/sim.log
+	grep -q '^LATENCY PASS' $(CHECK_DIR)/latency/sim.log
+
+check-latency-fault:
+	rm -rf $(CHECK_DIR)/latency_fault
+	mkdir -p $(CHECK_DIR)/latency_fault
+	cp -r rtl $(CHECK_DIR)/latency_fault/
+	cd $(CHECK_DIR)/latency_fault && patch -p1 < $(abspath tests/cases/latency_extra_output_stage.patch)
+	printf '%s\n' $(addprefix $(abspath $(CHECK_DIR)/latency_fault)/,$(RTL_FILES)) $(KIT_MODELS) $(abspath tests/latency/padstow_ifr_latency_tb.sv) > $(CHECK_DIR)/latency_fault/files.f
+	! timeout $(CHECK_TIMEOUT) $(call four_state_sim,$(CHECK_DIR)/latency_fault/files.f,padstow_ifr_latency_tb,$(CHECK_DIR)/latency_fault/sim.log)
+	grep -q '^LATENCY FAIL' $(CHECK_DIR)/latency_fault/sim.log
+
+# PASS-THROUGH STAGES ON THE FINAL NETLIST
+.PHONY: check-passthrough check-passthrough-fault
+check-passthrough:
+	$(call require_file,$(FINAL_NETLIST))
+	mkdir -p $(CHECK_DIR)/passthrough
+	python3 tests/passthrough/check_passthrough.py $(FINAL_NETLIST) $(NETLIST_LIBS) | tee $(CHECK_DIR)/passthrough/check.log
+	grep -q '^PASSTHROUGH PASS' $(CHECK_DIR)/passthrough/check.log
+
+check-passthrough-fault:
+	$(call require_file,$(FINAL_NETLIST))
+	rm -rf $(CHECK_DIR)/passthrough_fault
+	mkdir -p $(CHECK_DIR)/passthrough_fault
+	sed -f tests/cases/passthrough_one_stage.edit $(FINAL_NETLIST) > $(CHECK_DIR)/passthrough_fault/netlist.v
+	! cmp -s $(FINAL_NETLIST) $(CHECK_DIR)/passthrough_fault/netlist.v
+	! python3 tests/passthrough/check_passthrough.py $(CHECK_DIR)/passthrough_fault/netlist.v $(NETLIST_LIBS) > $(CHECK_DIR)/passthrough_fault/check.log
+	cat $(CHECK_DIR)/passthrough_fault/check.log
+	grep -q '^PASSTHROUGH FAIL' $(CHECK_DIR)/passthrough_fault/check.log
+
+# ACCUMULATOR LOOP AS A SINGLE-CYCLE PATH
+.PHONY: check-loop check-loop-fault
+check-loop:
+	$(call require_file,$(FINAL_DEF))
+	mkdir -p $(CHECK_DIR)/loop
+	SLOW_LIB="$(SLOW_LIB)" MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" \
+	  MACRO_LEFS="$(MACRO_LEFS)" LAYER_RC="$(LAYER_RC)" DEF=$(FINAL_DEF) CLOCK_TREE_BUILT=$(FINAL_CLOCK_TREE) \
+	  SPEF=$(wildcard $(FINAL_SPEF)) SDC_FILES="$(wildcard flow/constraints/*.sdc)" CLOCK_PERIOD=$(CORE_PERIOD) REPORT=$(CHECK_DIR)/loop/accumulator_paths.rpt \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_STA) tests/loop/check_loop.tcl > $(CHECK_DIR)/loop/check.log 2>&1 \
+	  || { grep -E '^loop:|^LOOP|Error' $(CHECK_DIR)/loop/check.log; exit 1; }
+	grep -E '^loop:|^LOOP' $(CHECK_DIR)/loop/check.log
+	grep -q '^LOOP PASS' $(CHECK_DIR)/loop/check.log
+
+LOOP_CASES := tests/cases/loop_multicycle_on_clk.sdc tests/cases/loop_max_delay_on_accumulator.sdc
+check-loop-fault:
+	$(call require_file,$(FINAL_DEF))
+	mkdir -p $(CHECK_DIR)/loop_fault
+	for case in $(LOOP_CASES); do \
+	  name=$$(basename $$case .sdc); \
+	  if SLOW_LIB="$(SLOW_LIB)" MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" \
+	       MACRO_LEFS="$(MACRO_LEFS)" LAYER_RC="$(LAYER_RC)" DEF=$(FINAL_DEF) CLOCK_TREE_BUILT=$(FINAL_CLOCK_TREE) \
+	       SPEF=$(wildcard $(FINAL_SPEF)) SDC_FILES="$(wildcard flow/constraints/*.sdc) $$case" CLOCK_PERIOD=$(CORE_PERIOD) \
+	       REPORT=$(CHECK_DIR)/loop_fault/$$name.rpt \
+	       timeout $(CHECK_TIMEOUT) $(CHECK_STA) tests/loop/check_loop.tcl > $(CHECK_DIR)/loop_fault/$$name.log 2>&1; then \
+	    echo "$@: $$name passed the check"; exit 1; \
+	  fi; \
+	  grep -q '^LOOP FAIL' $(CHECK_DIR)/loop_fault/$$name.log || { echo "$@: $$name did not run"; exit 1; }; \
+	  echo "$@: $$name fails as it should:"; grep -m 3 'FAULT' $(CHECK_DIR)/loop_fault/$$name.log; \
+	done
+
+# SCAN SHIFT THROUGH EVERY CHAIN
+# Cells are built from the slow Liberty, whose flops take their new value only after the clock edge, so a bit
+# cannot race through two flops at one edge behind the zero-delay buffers of the clock tree.
+.PHONY: check-scan-shift check-scan-shift-fault
+define scan_shift
+	mkdir -p $(2)
+	yosys -q -p "read_liberty -ignore_miss_func $(SLOW_LIB); write_verilog -noattr $(abspath $(2))/cells.v"
+	python3 tests/scan/chain_lengths.py $(1) $(NETLIST_LIBS) --plusargs $(2)/chains.f | tee $(2)/chains.log
+	printf '%s\n' $(abspath $(2))/cells.v $(abspath tests/scan/clock_gate_cells.v) $(SRAM_MODELS) \
+	  $(abspath $(1)) $(abspath tests/scan/padstow_ifr_scan_tb.sv) > $(2)/files.f
+	cat $(2)/chains.f >> $(2)/files.f
+endef
+
+check-scan-shift:
+	$(call require_file,$(FINAL_NETLIST))
+	$(call scan_shift,$(FINAL_NETLIST),$(CHECK_DIR)/scan)
+	timeout $(CHECK_TIMEOUT) $(call gate_sim,$(CHECK_DIR)/scan/files.f,padstow_ifr_scan_tb,$(CHECK_DIR)/scan/sim.log)
+	grep -E '^chain [0-9]+: .*compared|^SCAN' $(CHECK_DIR)/scan/sim.log
+	grep -q '^SCAN PASS' $(CHECK_DIR)/scan/sim.log
+
+check-scan-shift-fault:
+	$(call require_file,$(FINAL_NETLIST))
+	rm -rf $(CHECK_DIR)/scan_fault
+	mkdir -p $(CHECK_DIR)/scan_fault
+	sed -f tests/cases/scan_enable_tied_low.edit $(FINAL_NETLIST) > $(CHECK_DIR)/scan_fault/netlist.v
+	! cmp -s $(FINAL_NETLIST) $(CHECK_DIR)/scan_fault/netlist.v
+	$(call scan_shift,$(CHECK_DIR)/scan_fault/netlist.v,$(CHECK_DIR)/scan_fault)
+	! timeout $(CHECK_TIMEOUT) $(call gate_sim,$(CHECK_DIR)/scan_fault/files.f,padstow_ifr_scan_tb,$(CHECK_DIR)/scan_fault/sim.log)
+	grep -E '^chain [0-9]+: .*compared|^SCAN' $(CHECK_DIR)/scan_fault/sim.log
+	grep -q '^SCAN FAIL' $(CHECK_DIR)/scan_fault/sim.log
+
+# FOUR-STATE SIMULATION OF THE SYNTHESIZED NETLIST
+.PHONY: check-xprop-netlist check-xprop-netlist-fault
+check-xprop-netlist:
+	$(call require_file,$(SYNTH_NETLIST))
+	mkdir -p $(CHECK_DIR)/xprop_netlist
+	printf '%s\n' $(KIT_MODELS) $(abspath $(SYNTH_NETLIST)) $(abspath tests/xprop/padstow_ifr_xprop_tb.sv) > $(CHECK_DIR)/xprop_netlist/files.f
+	timeout $(CHECK_TIMEOUT) $(call gate_sim,$(CHECK_DIR)/xprop_netlist/files.f,padstow_ifr_xprop_tb,$(CHECK_DIR)/xprop_netlist/sim.log)
+	grep -q '^XPROP PASS' $(CHECK_DIR)/xprop_netlist/sim.log
+
+check-xprop-netlist-fault:
+	$(call require_file,$(SYNTH_NETLIST))
+	rm -rf $(CHECK_DIR)/xprop_netlist_fault
+	mkdir -p $(CHECK_DIR)/xprop_netlist_fault
+	sed -f tests/cases/xprop_netlist_skid_count_without_reset.edit $(SYNTH_NETLIST) > $(CHECK_DIR)/xprop_netlist_fault/netlist.v
+	! cmp -s $(SYNTH_NETLIST) $(CHECK_DIR)/xprop_netlist_fault/netlist.v
+	printf '%s\n' $(KIT_MODELS) $(abspath $(CHECK_DIR)/xprop_netlist_fault/netlist.v) $(abspath tests/xprop/padstow_ifr_xprop_tb.sv) > $(CHECK_DIR)/xprop_netlist_fault/files.f
+	! timeout $(CHECK_TIMEOUT) $(call gate_sim,$(CHECK_DIR)/xprop_netlist_fault/files.f,padstow_ifr_xprop_tb,$(CHECK_DIR)/xprop_netlist_fault/sim.log)
+	grep -q '^XPROP FAIL' $(CHECK_DIR)/xprop_netlist_fault/sim.log
