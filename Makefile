@@ -1,0 +1,142 @@
+include flow/config.mk
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+THREADS ?= 4
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+SYNTH := $(BUILD)/synth
+FLOORPLAN := $(BUILD)/floorplan
+PLACE := $(BUILD)/place
+EQUIV := $(BUILD)/equiv
+EARLY := build/signoff/early
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export DESIGN THREADS SLOW_LIB FAST_LIB MACRO_SLOW_LIBS MACRO_FAST_LIBS TECH_LEF CELL_LEF MACRO_LEFS LAYER_RC SDC DONT_USE
+export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO MACRO_WEST_HALO CHANNEL_DENSITY HOLD_CELL PIN_ORDER
+export CORRIDOR_PITCH CORRIDOR_EAST_FRACTION PASS_BAND_HEIGHT SCAN_FLOPS
+export RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
+export PLACE_DENSITY PLACE_DONT_USE SCAN_CHAINS RING_CHAIN SCAN_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+.PHONY: all synth floorplan place cts route final signoff ci ci-flow flow-gates early check check-fails equivalence picture clean FORCE
+all: place
+
+# CONTENT STAMPS
+# A stage reruns only when the content of its inputs or the value of its settings changes, never on dates alone.
+define content_stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); printf '%s\n' $(3); } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+endef
+
+FLOW_SETTINGS = flow/config.mk $(SDC)
+
+$(STAMPS)/synth: FORCE
+	$(call content_stamp,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_SETTINGS),"$(RTL_FILES)")
+
+$(STAMPS)/floorplan: FORCE
+	$(call content_stamp,floorplan,$(SYNTH)/$(DESIGN).v $(SYNTH)/synchronizers.txt $(PIN_ORDER) \
+	  flow/scripts/read_libraries.tcl flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl \
+	  flow/scripts/scan_replace.tcl flow/scripts/regions.tcl flow/scripts/grid.tcl $(FLOW_SETTINGS),"$(THREADS)")
+
+$(STAMPS)/place: FORCE
+	$(call content_stamp,place,$(FLOORPLAN)/$(DESIGN).odb flow/scripts/read_libraries.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
+	  flow/scripts/report.tcl $(FLOW_SETTINGS),"$(THREADS)")
+
+# SYNTHESIS
+synth: $(SYNTH)/$(DESIGN).v
+$(SYNTH)/$(DESIGN).v $(SYNTH)/synchronizers.txt &: $(STAMPS)/synth
+	@mkdir -p $(SYNTH)
+	$(call synthesize,$(SYNTH),$(RTL_FILES)) > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH)/synth.log || true
+
+# FLOORPLAN
+# Outline, macros, pins, scan flops and power grid.
+floorplan: $(FLOORPLAN)/$(DESIGN).odb
+$(FLOORPLAN)/$(DESIGN).odb: $(STAMPS)/synth $(SYNTH)/$(DESIGN).v $(STAMPS)/floorplan
+	@mkdir -p $(FLOORPLAN)
+	NETLIST=$(SYNTH)/$(DESIGN).v SYNCHRONIZERS=$(SYNTH)/synchronizers.txt OUT=$(FLOORPLAN) \
+	  $(call layout,flow/scripts/floorplan.tcl,$(FLOORPLAN)/floorplan.log) > /dev/null || { tail -30 $(FLOORPLAN)/floorplan.log; exit 1; }
+	@grep -h "^floorplan:" $(FLOORPLAN)/floorplan.log
+
+# PLACEMENT
+# Global placement, scan stitching, repair and detailed placement.
+place: $(PLACE)/$(DESIGN).odb
+$(PLACE)/$(DESIGN).odb: $(FLOORPLAN)/$(DESIGN).odb $(STAMPS)/place
+	@mkdir -p $(PLACE)
+	DB=$(FLOORPLAN)/$(DESIGN).odb SYNCHRONIZERS=$(SYNTH)/synchronizers.txt OUT=$(PLACE) \
+	  $(call layout,flow/scripts/place.tcl,$(PLACE)/place.log) > /dev/null || { tail -30 $(PLACE)/place.log; exit 1; }
+	@grep -h "^place:" $(PLACE)/place.log
+
+cts route final signoff:
+	@echo "$@: stage not written yet"; exit 1
+
+FORCE:
+
+# CHECKS
+# The floorplan and the placed design against their targets, read from DEF by the open tools.
+OPENROAD := openroad -no_splash -no_init -threads $(THREADS) -exit
+check_layout = CHECK_STAGE=$(1) DEF=$(2) SYNCHRONIZERS=$(SYNTH)/synchronizers.txt \
+	$(OPENROAD) flow/scripts/check_layout.tcl 2>&1 | grep "^check:" | tee $(3)
+
+check: $(PLACE)/$(DESIGN).odb
+	$(call check_layout,floorplan,$(FLOORPLAN)/$(DESIGN).def,$(BUILD)/check_floorplan.txt)
+	$(call check_layout,place,$(PLACE)/$(DESIGN).def,$(BUILD)/check_place.txt)
+
+# Each case edits a copy of the placed DEF; the check must fail on every one.
+BAD_CASES := $(wildcard tests/cases/*.sed)
+check-fails: $(PLACE)/$(DESIGN).odb
+	@mkdir -p $(BUILD)/cases
+	@for case in $(BAD_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  sed -f $$case $(PLACE)/$(DESIGN).def > $(BUILD)/cases/$$name.def; \
+	  if CHECK_STAGE=place DEF=$(BUILD)/cases/$$name.def SYNCHRONIZERS=$(SYNTH)/synchronizers.txt \
+	       $(OPENROAD) flow/scripts/check_layout.tcl > $(BUILD)/cases/$$name.log 2>&1; then \
+	    echo "check-fails: $$name passed the check"; exit 1; \
+	  fi; \
+	  echo "check-fails: $$name fails as it should:"; grep "FAIL" $(BUILD)/cases/$$name.log; \
+	done
+
+# FLOW GATES
+# The flow stops on an unconstrained endpoint or a constraint that names nothing; illegal macros and open supplies
+# fail the layout check.
+flow-gates: $(PLACE)/$(DESIGN).odb
+	@! grep -h "unconstrained endpoints" $(PLACE)/unconstrained.rpt
+	@! grep -hE "STA-036[0-9]|does nothing" $(FLOORPLAN)/floorplan.log $(PLACE)/place.log
+	@echo "flow-gates: every endpoint constrained, every constraint matched"
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL, with the stitched scan outputs taken off both sides.
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+equivalence: $(PLACE)/$(DESIGN).odb
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(call write_reference,$(EQUIV_DIR)/in/reference.v,$(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1
+	python3 flow/scripts/drop_ports.py $(PLACE)/$(DESIGN).v $(EQUIV_DIR)/in/netlist.v scan_out
+	cp $(SLOW_LIB) $(EQUIV_DIR)/in/cells.lib
+	cp $(word 1,$(MACRO_SLOW_LIBS)) $(EQUIV_DIR)/in/sram_1p.lib
+	cp $(word 2,$(MACRO_SLOW_LIBS)) $(EQUIV_DIR)/in/sram_2p.lib
+	cp -r $(SYNTH)/stages $(EQUIV_DIR)/in/stages
+	$(call equivalence_job,$(EQUIV_DIR))
+	$(call equivalence,$(EQUIV_DIR)) > $(EQUIV_DIR)/run.log 2>&1 || { tail -20 $(EQUIV_DIR)/run.log; exit 1; }
+	@tail -3 $(EQUIV_DIR)/run.log
+
+# EARLY SIGN-OFF
+early: $(PLACE)/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(PLACE)/$(DESIGN).def --out $(EARLY)
+
+# CONTINUOUS INTEGRATION
+ci-flow: flow-gates check check-fails equivalence early
+
+ci: ci-flow
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci
+
+# PICTURE
+picture: $(PLACE)/$(DESIGN).odb
+	DEF=$(PLACE)/$(DESIGN).def IMAGE=$(BUILD)/placement.png RESOLUTION=1.5 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/scripts/picture.tcl > $(BUILD)/picture.log 2>&1
+
+clean:
+	rm -rf $(BUILD)
