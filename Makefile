@@ -15,7 +15,7 @@ EARLY := build/signoff/early
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 export DESIGN THREADS SLOW_LIB FAST_LIB MACRO_SLOW_LIBS MACRO_FAST_LIBS TECH_LEF CELL_LEF MACRO_LEFS LAYER_RC SDC DONT_USE
-export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO MACRO_WEST_HALO CHANNEL_DENSITY HOLD_CELL PIN_ORDER
+export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO MACRO_WEST_HALO MACRO_BACK_GAP CHANNEL_DENSITY HOLD_CELL PIN_ORDER
 export CORRIDOR_PITCH CORRIDOR_EAST_FRACTION PASS_BAND_HEIGHT SCAN_FLOPS
 export RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
 export PLACE_DENSITY PLACE_DONT_USE SCAN_CHAINS RING_CHAIN SCAN_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
@@ -70,9 +70,6 @@ $(PLACE)/$(DESIGN).odb: $(FLOORPLAN)/$(DESIGN).odb $(STAMPS)/place
 	DB=$(FLOORPLAN)/$(DESIGN).odb SYNCHRONIZERS=$(SYNTH)/synchronizers.txt OUT=$(PLACE) \
 	  $(call layout,flow/scripts/place.tcl,$(PLACE)/place.log) > /dev/null || { tail -30 $(PLACE)/place.log; exit 1; }
 	@grep -h "^place:" $(PLACE)/place.log
-
-cts route final signoff:
-	@echo "$@: stage not written yet"; exit 1
 
 FORCE:
 
@@ -133,10 +130,25 @@ ci-flow: flow-gates check check-fails equivalence early
 ci: ci-flow
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci
 
-# PICTURE
-picture: $(PLACE)/$(DESIGN).odb
-	DEF=$(PLACE)/$(DESIGN).def IMAGE=$(BUILD)/placement.png RESOLUTION=1.5 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) flow/scripts/picture.tcl > $(BUILD)/picture.log 2>&1
-
 clean:
 	rm -rf $(BUILD)
+
+include flow/backend.mk
+include tests/checks.mk
+
+# SIGN-OFF
+# A rebuild from the RTL to the GDS, then the sign-off command and the project's own checks of the targets that
+# the command does not measure. Both parts always run; the target fails if either fails.
+OWN_CHECKS := check checks check-xprop check-xprop-netlist check-latency check-passthrough check-loop check-scan-shift
+OWN_CHECK_FAULTS := check-fails checks-fail check-xprop-fault check-xprop-netlist-fault check-latency-fault \
+	check-passthrough-fault check-loop-fault check-scan-shift-fault
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+signoff: final
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+own-check-faults: $(OWN_CHECK_FAULTS)

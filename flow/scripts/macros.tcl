@@ -89,6 +89,7 @@ lassign [macro_size $table_ram_0] narrow_width double_height
 set column_width [expr {max($wide_width, $narrow_width)}]
 set halo $env(MACRO_HALO)
 set west_halo $env(MACRO_WEST_HALO)
+set back_gap $env(MACRO_BACK_GAP)
 
 # CHANNEL HEIGHTS
 # Each channel gets its demand at CHANNEL_DENSITY plus the two pin-side halos, and the height that is left is
@@ -96,7 +97,7 @@ set west_halo $env(MACRO_WEST_HALO)
 set density $env(CHANNEL_DENSITY)
 set need_a [expr {$demand_a / $density / $column_width + 2 * $halo}]
 set need_b [expr {$demand_b / $density / $column_width + 2 * $halo}]
-set free_height [expr {$core_height - 2 * $single_height - 2 * $double_height}]
+set free_height [expr {$core_height - 2 * $single_height - 2 * $double_height - $back_gap}]
 if {$need_a + $need_b > $free_height} {
     error [format "floorplan: channels need %.1f um, the column leaves %.1f um" [expr {$need_a + $need_b}] $free_height]
 }
@@ -123,7 +124,8 @@ place_macro -macro_name [$segment_ram getName] -orientation R0 -exact \
 set y [expr {$y - $channel_a - $single_height}]
 place_macro -macro_name [$playout_ram getName] -orientation MX -exact \
     -location [list [snap [expr {$column_right - $wide_width}]] [snap $y]]
-set y [expr {$y - $double_height}]
+# The back-to-back pair keeps a gap, because their Metal4 supply pins and well edges meet at the shared edge.
+set y [expr {$y - $back_gap - $double_height}]
 place_macro -macro_name [$table_ram_0 getName] -orientation R0 -exact \
     -location [list [snap [expr {$column_right - $narrow_width}]] [snap $y]]
 place_macro -macro_name [$table_ram_1 getName] -orientation MX -exact \
@@ -138,7 +140,7 @@ cut_rows
 
 # HALOS
 # Hard keep-outs: a wide one on the west side, a narrow one on the pin edge, none where a macro meets the core
-# edge or its back-to-back neighbour.
+# edge, and the gap itself between the back-to-back pair.
 proc halo_box {macro west south north} {
     set box [$macro getBBox]
     set llx [expr {double([$box xMin]) / $::dbu - $west}]
@@ -148,7 +150,7 @@ proc halo_box {macro west south north} {
     create_blockage -region [list $llx $lly $urx $ury] -inst [$macro getName]
 }
 halo_box $segment_ram $west_halo $halo 0
-halo_box $playout_ram $west_halo 0 $halo
+halo_box $playout_ram $west_halo $back_gap $halo
 halo_box $table_ram_0 $west_halo $halo 0
 halo_box $table_ram_1 $west_halo 0 $halo
 

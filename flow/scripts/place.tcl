@@ -10,6 +10,10 @@ set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# PORT BUFFERS
+# Each switching port drives or is driven by one buffer, so the outside driver and load see a single cell.
+buffer_ports -inputs -outputs
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $env(PLACE_DENSITY)
 
