@@ -33,8 +33,10 @@
     "files": ["model/ifr_model_pkg.sv", "tb/padstow_ifr_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "seconds": 6,
+    "plusargs": ["+test=workload", "+test=swaps", "+test=ratio", "+test=underrun", "+test=ring",
+                 "+test=resets", "+test=lms", "+test=segments", "+test=tables"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ifr_model_pkg.sv",

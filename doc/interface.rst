@@ -64,8 +64,10 @@ Only one packet is on the ring at a time: the master sends its next packet
 only after the response to the last one.
 
 A request gets an error response when its address is not mapped, when it
-writes a read-only register, when the core is in reset, or where the tables
-below say so. An error access changes nothing.
+writes a read-only register or reads a write-only one, when the core is in
+reset, or where the tables below say so. An error access changes nothing.
+With ``MEMORY_TAPS = 1`` the table window of tap 1 (0x900 and up) is not
+mapped.
 
 Registers
 ---------

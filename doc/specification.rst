@@ -71,8 +71,9 @@ Word        Content (bits 47:0; bits 63:48 are ignored)
 ==========  ===========================================================
 
 Each slot has a valid bit. A core reset clears all of them. Every ring write
-into a slot clears that slot's bit, and a write of its number to
-``SEGMENT_COMMIT`` sets it.
+of a word into a slot (the write of its half 1) clears that slot's bit, and a
+write of its number to ``SEGMENT_COMMIT`` sets it. Segment words survive a
+core reset.
 
 Evaluation of block ``b + 1`` starts when the marker of block ``b`` leaves
 the accumulator, and uses ``T = T(b) + L(b)``, the port time of the next
@@ -281,7 +282,8 @@ active.
    dac Q = sat16(rnd(sum of pQ over taps, 14))
 
 The tables come up undefined. The host loads them before the first run (see
-Table swaps).
+Table swaps). Table contents survive a core reset, which clears the bank bit
+and the update marks.
 
 Pipeline and latency
 --------------------
