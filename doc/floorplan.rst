@@ -1,0 +1,138 @@
+Floorplan, power and clocking
+=============================
+
+The block is one flat layout in IHP SG13G2 with four SRAMs in a column against
+the east edge and the logic to the west of it. The data flow runs from the
+stream and ring ports on the west edge, through the playout SRAM and the
+resampler in the middle of the east half, to the tables and the converter
+port in the south-east. The monitor bus crosses from south to north in a
+corridor in the western third.
+
+Outline
+-------
+
+We size the core from the synthesized netlist so that the cells, counted at
+their scan-flop size, and the SRAMs fill 53% of it at the start of placement,
+with a width 1.4 times the height.
+
+The numbers below are from the placement run of record (``make floorplan`` on
+the netlist of the RTL freeze, see the README):
+
+============================  =====================
+Figure                        Value
+============================  =====================
+cells at scan size            786,604 um2 (5,764 flops)
+SRAMs                         378,894 um2
+core area at 53%              2,199,300 um2
+core                          1,752.48 x 1,254.96 um
+die (12 um margin each side)  1,790.54 x 1,278.95 um
+aspect ratio                  1.4000
+utilization at start          52.99%
+============================  =====================
+
+The core area is ``(786,604 + 378,894) / 0.53 = 2,199,000 um2``; with
+``W = 1.4 H`` that gives ``H = sqrt(A / 1.4) = 1,253 um``, which the flow
+rounds up to whole rows and sites.
+
+SRAM column
+-----------
+
+All SRAM pins lie on one long edge, so the pin edges face the logic that uses
+them. From north to south:
+
+=====================  ============  ===============  ====================================
+Instance               Orientation   Pins face        Neighbours
+=====================  ============  ===============  ====================================
+``u_segment_ram``      R0            south            flush with the north edge
+channel A              597 um        --               timing accumulator, playout, reads
+``u_playout_ram``      MX            north            channel A
+gap                    7.56 um       --               kept free
+``g_table[0]`` table   R0            south            channel B
+channel B              139 um        --               table ports, LMS read data
+``g_table[1]`` table   MX            north            flush with the south edge
+=====================  ============  ===============  ====================================
+
+The playout and the first table SRAM stand back to back. A gap of two rows
+(7.56 um) separates them, because the first layout with the two abutting had
+their Metal4 supply pins touching and a well spacing error on the shared edge.
+
+Each channel is sized from its demand: the cells at its SRAM pins (the driver
+of every input and the reader of every output), the registers of the units
+placed there scaled by the design's ratio of gates to flops, and one hold
+delay cell for every SRAM input. Channel A needs 76,929 um2 (703 cells, 152
+hold pins) and channel B 9,146 um2 (225 cells, 108 hold pins). At a density
+of 0.6 and with the SRAM column 796 um wide, these take 185 um and 43 um; the
+height that the column leaves over (743 um) is shared in proportion. Channel A
+therefore holds more than its own logic and the placer fills it with the
+resampler.
+
+Every SRAM has a hard keep-out of 24 um on its west side and 12 um on its pin
+edge, so the first rows west of it and the pin edge stay free for wiring.
+
+Pins
+----
+
+The pin order is written in ``flow/pins/padstow_ifr.pins``, which the flow
+reads. Each line gives an edge, an anchor, a pitch and the ports in order.
+
+==========  ==============================================================
+Edge        Ports, in order
+==========  ==============================================================
+west        scan ports, ring clock and reset, ring words, ``clk`` at the
+            middle, ``rst_n``, stream words
+south       ``adc_in`` in the corridor, ``dac_*`` just west of the tables
+north       ``adc_out`` in the corridor, ``fb_*`` just west of the
+            segment SRAM
+east        none
+==========  ==============================================================
+
+Bit ``i`` of ``adc_in`` and of ``adc_out`` share one x position in the
+corridor (x = 168.5 to 537.2 um, pitch 2.88 um), so each wire runs straight.
+The first pass-through stage is held in a band about a third of the way up
+(429.7 um) and the second about two thirds up (848.0 um), so no segment is
+longer than about 430 um.
+
+Power grid
+----------
+
+* Metal1 rails on every row.
+* TopMetal1 straps, 4 um wide at a pitch of 75.6 um, vertical, joined to the
+  rails by via stacks. They are the block's supply pins.
+* Over every SRAM, Metal5 straps 2.2 um wide every 20.16 um across the whole
+  height of the macro, joined to its Metal4 supply pins and to TopMetal1. This
+  reaches ``VDDARRAY!``, which lies only over the array, and joins it to VDD.
+* TopMetal2 stays empty for the chip.
+
+The plan had Metal5 straps over the logic too. The grid generator could not
+join them to the rails (PDN-0179 in three trials), and the sign-off drop check
+passed without them, so Metal5 over the logic carries only signals.
+
+Clock trees
+-----------
+
+``clk`` enters at the middle of the west edge and ``ring_clk`` near the ring
+pins. The tree builder works with clusters of at most eight sinks and a skew
+bound of 0.15 ns, because the kit's Liberty limits every output to a fanout
+of eight.
+
+The SRAM clock pins are taken off the clock net before the tree is built, so
+that the builder does not balance them as a macro tree of their own, and go
+back onto the register tree on a branch that arrives 0.45 ns before the mean
+register arrival. The SRAMs' 5.15 to 5.40 ns read access at the slow corner
+gets that lead, and the hold that their inputs need (up to 1.05 ns slow,
+0.41 ns fast) shrinks by the same amount.
+
+Clock gates stand on the evaluator, the LMS updater, the Farrow interpolator
+and the predistorter. ``scan_mode`` holds them open.
+
+Port registers sit near their pins, within 3% of the period of the mean clock
+arrival, as the sign-off clock check requires.
+
+Scan
+----
+
+Every flop is swapped for its scan twin after the floorplan, and eight chains
+are stitched by location after global placement: chains 0 to 6 of 804 flops
+each on ``clk`` and chain 7 of 136 flops on ``ring_clk``. A synchronizer's two
+stages stay together in a chain, first stage then second, so that no chain
+ends on a first stage and no first stage feeds anything but its second.
