@@ -147,7 +147,15 @@ set scan_buffer [$db findMaster $env(SCAN_BUFFER)]
 set chain_index 0
 foreach band $chains {
     set flops [concat {*}[serpentine $band]]
-    set previous [port_net "scan_in\[$chain_index\]"]
+
+    # The scan input reaches its first flop through a buffer of its own, as every other port does.
+    set in_buffer [odb::dbInst_create $block $scan_buffer "scan_in_buffer_$chain_index"]
+    [$in_buffer findITerm A] connect [port_net "scan_in\[$chain_index\]"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain_index"]
+    [$in_buffer findITerm X] connect $previous
+    lassign [location [lindex $flops 0]] x y
+    $in_buffer setLocation $x $y
+    $in_buffer setPlacementStatus PLACED
     foreach flop $flops {
         set scan_data [$flop findITerm SCD]
         $scan_data disconnect
