@@ -36,7 +36,7 @@
     "timescale": "1ns/1ps",
     "seconds": 6,
     "plusargs": ["+test=workload", "+test=swaps", "+test=ratio", "+test=underrun", "+test=ring",
-                 "+test=resets", "+test=lms", "+test=segments", "+test=tables"]
+                 "+test=resets", "+test=lms", "+test=segments", "+test=tables", "+test=ramps"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ifr_model_pkg.sv",

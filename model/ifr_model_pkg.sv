@@ -399,6 +399,13 @@ package ifr_model_pkg;
     ring_event_t writes [$];
     ring_event_t checks [$];
 
+    // EVALUATION LENGTH
+    // A search reads the tag of every valid slot and a fetch at least the twelve coefficients, one word a cycle.
+    int eval_floor;
+    int eval_last;
+    longint eval_started [$];
+    int eval_reads [$];
+
     // FIGURES
     int segment_swaps_exact;
     int table_swaps_exact;
@@ -503,6 +510,10 @@ package ifr_model_pkg;
       port_block_had_valid = 0;
       port_block_segment_swap = 0;
       port_block_table_swap = 0;
+      eval_floor = 0;
+      eval_last = 0;
+      eval_started.delete();
+      eval_reads.delete();
     endfunction
 
     // BENCH INPUT
@@ -890,6 +901,13 @@ package ifr_model_pkg;
         block = restart ? params_t'('0) : next_block;
         next_boundary = (tacc + block_length) & MASK48;
         next_block = evaluate(next_boundary);
+        begin
+          int reads;
+          reads = next_block.valid ? 12 : 1;
+          for (int s = 0; s < 16; s++) reads += segment_valid[s];
+          eval_started.push_back(m);
+          eval_reads.push_back(reads);
+        end
         if (!block.valid) add(C_MUTED, 1);
         if (block.valid && (!had_valid || had_slot != block.slot)) add(C_SEGMENT_SWAPS, 1);
         block_pos = 0;
@@ -1201,6 +1219,10 @@ package ifr_model_pkg;
         if (m >= from && m <= to && !checks[k].matched) begin
           if (checks[k].addr == A_EVAL_CYCLES) begin
             if (checks[k].rdata > 256) fail($sformatf("EVAL_CYCLES reads %0d, above 256", checks[k].rdata));
+            if (int'(checks[k].rdata) < eval_floor || int'(checks[k].rdata) < eval_last)
+              fail($sformatf("EVAL_CYCLES reads %0d at cycle %0d, below the %0d reads of a finished evaluation or the %0d read before",
+                             checks[k].rdata, checks[k].t_send, eval_floor, eval_last));
+            eval_last = int'(checks[k].rdata);
             checks[k].matched = 1;
           end else if (checks[k].addr == A_SNAP_HI) begin
             checks[k].matched = checks[k].rdata == {16'b0, snapshot[47:32]};
@@ -1263,6 +1285,12 @@ package ifr_model_pkg;
         sample_edge.push_back(m);
         if (samples.size() > BUFFER_SAMPLES + 16)
           fail($sformatf("stream word accepted at cycle %0d with %0d samples unread", m, samples.size() - 2));
+      end
+
+      while (eval_started.size() > 0 && eval_started[0] + 256 <= m) begin
+        void'(eval_started.pop_front());
+        eval_floor = eval_reads[0] > eval_floor ? eval_reads[0] : eval_floor;
+        void'(eval_reads.pop_front());
       end
 
       ring_stage(m, 0);

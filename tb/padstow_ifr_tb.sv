@@ -188,6 +188,7 @@ module padstow_ifr_tb;
   int samples_per_kilocycle;
   bit watch_ready;
   longint ready_low_cycles;
+  realtime rst_rise_time;
 
   // Both resets fall just after time zero, so that they act whatever the start state.
   initial begin
@@ -285,6 +286,7 @@ module padstow_ifr_tb;
     if (rst_wanted && rst_n) rst_n = 0;
     else if (!rst_wanted && !rst_n) begin
       rst_n = 1;
+      rst_rise_time = $realtime;
       tail_edges = 2;
       grid_core_reset(cyc + 1);
     end else if (tail_edges > 0 && cyc > 0) tail_edges--;
@@ -489,8 +491,13 @@ module padstow_ifr_tb;
   logic [7:0] tag;
   int round_trip_max;
   int round_trip_min;
+  bit send_at_release;                         // header on the first ring edge after ring_rst_n rises
+  realtime tx_data_edge;
+  longint tx_data_cyc;
+  longint response_header_cyc;
 
   initial begin
+    send_at_release = 0;
     tx_phase = 0;
     tx_header = 0;
     tx_data = 0;
@@ -504,7 +511,13 @@ module padstow_ifr_tb;
 
   always @(negedge ring_clk) begin
     if (ring_rst_wanted && ring_rst_n) ring_rst_n = 0;
-    else if (!ring_rst_wanted && !ring_rst_n) ring_rst_n = 1;
+    else if (!ring_rst_wanted && !ring_rst_n) begin
+      ring_rst_n = 1;
+      if (send_at_release) begin
+        tx_phase = 1;
+        send_at_release = 0;
+      end
+    end
     #0.2;
     ring_cyc++;
 
@@ -518,6 +531,7 @@ module padstow_ifr_tb;
     end else if (ring_out_valid === 1'b1) begin
       if (!rx_half) begin
         rx_header = ring_out_data;
+        response_header_cyc = ring_cyc;
         rx_half = 1;
         if (!awaiting || ring_out_data[28:0] !== await_header[28:0] || ring_out_data[30] !== await_header[30] || ring_out_data[31] !== 1'b1)
           bench_error($sformatf("ring cycle %0d: unexpected packet header %08h (awaiting %0b %08h)", ring_cyc, ring_out_data, awaiting, await_header));
@@ -559,6 +573,8 @@ module padstow_ifr_tb;
     end else if (tx_phase == 2) begin
       ring_in_valid = 1;
       ring_in_data = tx_data;
+      tx_data_edge = $realtime - 0.2 + ring_half_ns;
+      tx_data_cyc = ring_cyc;
       tx_phase = 0;
       if (tx_passing) begin
         pass_expect.push_back(tx_data);
@@ -569,20 +585,22 @@ module padstow_ifr_tb;
 
   // one packet, lost when unanswered
   task automatic ring_packet(bit write, int node, int addr, logic [31:0] data, int timeout_ring_cycles,
+                             bit response, bit at_release,
                              output bit error, output logic [31:0] rdata, output longint t_send,
                              output longint t_resp, output bit lost);
     longint start;
     tag++;
     while (tx_phase != 0 || awaiting) @(negedge ring_clk);
-    tx_header = {1'b0, write, 1'b0, 5'(node), tag, 16'(addr)};
+    tx_header = {response, write, response && addr[1], 5'(node), tag, 16'(addr)};
     tx_data = data;
-    tx_passing = node != NODE_ID;
+    tx_passing = node != NODE_ID || response;
     response_seen = 0;
     awaiting = !tx_passing;
     await_header = tx_header;
     tx_sent_at = -1;
-    tx_phase = 1;
-    while (tx_phase != 0) @(negedge ring_clk);
+    if (at_release) send_at_release = 1;
+    else tx_phase = 1;
+    while (send_at_release || tx_phase != 0) @(negedge ring_clk);
     t_send = tx_sent_at < 0 ? cyc : tx_sent_at;
     start = ring_cyc;
     lost = 0;
@@ -636,6 +654,8 @@ module padstow_ifr_tb;
     int kind;
     bit judged;
     int timeout;
+    bit response;
+    bit at_release;
     int id;
   } request_t;
 
@@ -665,7 +685,7 @@ module padstow_ifr_tb;
       q = requests[0];
       wait_safe(q.kind, span_of(q.kind));
       fb_mute = q.judged && q.write && q.addr == A_CONTROL;
-      ring_packet(q.write, q.node, q.addr, q.data, q.timeout, error, rdata, t_send, t_resp, lost);
+      ring_packet(q.write, q.node, q.addr, q.data, q.timeout, q.response, q.at_release, error, rdata, t_send, t_resp, lost);
       if (q.judged) begin
         if (lost) bench_error($sformatf("no response to %s of %03h sent at cycle %0d", q.write ? "write" : "read", q.addr, t_send));
         else begin
@@ -703,9 +723,12 @@ module padstow_ifr_tb;
     endcase
   endfunction
 
-  task automatic ring_request(bit write, int node, int addr, logic [31:0] data, int kind, bit judged, int timeout);
+  task automatic ring_request(bit write, int node, int addr, logic [31:0] data, int kind, bit judged, int timeout,
+                              bit response = 0, bit at_release = 0);
     request_t q;
     request_count++;
+    q.response = response;
+    q.at_release = at_release;
     q.write = write;
     q.node = node;
     q.addr = addr;
@@ -747,6 +770,11 @@ module padstow_ifr_tb;
     lost = r_lost;
   endtask
 
+  task automatic raw_packet_at_release(int addr, output bit lost);
+    ring_request(0, NODE_ID, addr, 0, 0, 0, 30, 0, 1);
+    lost = r_lost;
+  endtask
+
   // During a copy the model knows when a refusal is certain.
   task automatic during_copy(bit write, int addr, logic [31:0] data = 0);
     ring_request(write, NODE_ID, addr, data, 0, 1, 400);
@@ -754,6 +782,11 @@ module padstow_ifr_tb;
 
   task automatic pass_packet(int node, logic [15:0] addr, logic [31:0] data);
     ring_request(addr[0], node, addr, data, 0, 0, 10);
+  endtask
+
+  // a response on its way back to the master, for this node or another
+  task automatic pass_response(int node, logic [15:0] addr, logic [31:0] data);
+    ring_request(addr[0], node, addr, data, 0, 0, 10, 1);
   endtask
 
   // RESETS
@@ -945,7 +978,7 @@ module padstow_ifr_tb;
     limit_cycles = 150000;
     stream_amplitude = 9000;
     stream_burst = 1;
-    bring_up(1024, 48'h0000_1234_0000);
+    bring_up(1025, 48'h0000_1234_0000);
     load_shadow(0, 0, 255);
     swap_tables();
     set_lms(2, 8, 100);
@@ -997,7 +1030,8 @@ module padstow_ifr_tb;
     fb_on = 1;
     for (int s = 0; s < 4; s++) begin
       c = segment_set(64'h4000_0000_0000 + 64'h0400_0000_0000 * s, 64'sh10_0000_0000 * (s - 1),
-                      64'h0100_0000_0000 * (s + 1), 64'sh0008_0000_0000, UNITY_GAIN - (64'd1500 <<< 30) * s, 64'sh8_0000_0000);
+                      64'h0100_0000_0000 * (s + 1), s % 2 ? -64'sh6000_0000_0000 : 64'sh5000_0000_0000,
+                      UNITY_GAIN - (64'd1500 <<< 30) * s, s % 2 ? -64'sh40_0000_0000 : 64'sh8_0000_0000);
       write_segment(s, 48'h0000_0010_0000 + 256 * (s == 0 ? 0 : 2 * s + 2), c);
     end
     set_time_base(48'h0000_0010_0000);
@@ -1224,6 +1258,12 @@ module padstow_ifr_tb;
     pass_packet(6, 16'h0002, 32'hFFFF_0000);
     pass_packet(31, 16'hFFFF, 32'h0000_FFFF);
     pass_packet(21, 16'h0005, 32'hA5A5_5A5A);
+    pass_response(NODE_ID, 16'h0003, 32'h0000_0040);
+    pass_response(NODE_ID, 16'h0806, 32'hDEAD_0001);
+    pass_response(NODE_ID, 16'h0009, 32'h0000_0000);
+    pass_response(3, 16'h0001, 32'h1234_0000);
+    check_reg(A_FILL_LEVEL);
+    check_reg(A_STATUS);
 
     // tables through the window, and the refusals around a swap
     load_shadow(3, 0, 63);
@@ -1370,6 +1410,59 @@ module padstow_ifr_tb;
       end
     join
 
+    // writes around the release of a core reset: refused while the core is in reset, at once, and without effect
+    for (int step = 0; step < 26; step++) begin
+      longint write_time;
+      realtime ahead;
+      bit write_error;
+      fork
+        core_reset_pulse(600.0 + 12.7 * step);
+        begin
+          #(480.0);
+          raw_packet(1, A_FILL_LEVEL, 200 + step, 60, error, value, t_resp, lost);
+        end
+      join
+      write_time = tx_data_cyc;
+      write_error = error;
+      ahead = rst_rise_time - tx_data_edge;
+      if (lost) bench_error($sformatf("write %0.1f ns before the end of a core reset was lost", ahead));
+      else if (ahead > 0 && !error) bench_error($sformatf("write %0.1f ns before the end of a core reset was accepted", ahead));
+      else if (ahead < -6.0 * ring_half_ns && error) bench_error($sformatf("write %0.1f ns after a core reset was refused", -ahead));
+      else if (ahead > 0 && response_header_cyc - write_time > 3)
+        bench_error($sformatf("refusal in a core reset left the node %0d ring edges after the data word", response_header_cyc - write_time - 1));
+      raw_packet(0, A_FILL_LEVEL, 0, 60, error, value, t_resp, lost);
+      while (error && !lost) raw_packet(0, A_FILL_LEVEL, 0, 60, error, value, t_resp, lost);
+      if (!lost && value !== (write_error ? 64 : 200 + step))
+        bench_error($sformatf("FILL_LEVEL %0d after a write %0.1f ns from the end of a core reset", value, ahead));
+    end
+
+    // Test mode takes the core reset straight from the pin, so the core stays in reset with it.
+    rst_wanted = 1;
+    #400;
+    scan_mode = 1;
+    wait_cycles(4);
+    raw_packet(0, A_ID, 0, 60, error, value, t_resp, lost);
+    if (lost || !error) bench_error($sformatf("read in test mode with rst_n low: lost %0b error %0b", lost, error));
+    scan_mode = 0;
+    wait_cycles(4);
+    rst_wanted = 0;
+    wait_cycles(4);
+
+    // a packet that meets the first ring edge after a ring reset is lost
+    fork
+      raw_packet_at_release(A_ID, lost);
+      begin
+        @(negedge ring_clk);
+        ring_rst_wanted = 1;
+        #300;
+        @(negedge ring_clk);
+        ring_rst_wanted = 0;
+      end
+    join
+    if (!lost) bench_error("a packet sent on the first ring edge after a ring reset was answered");
+    raw_packet(0, A_ID, 0, 60, error, value, t_resp, lost);
+    if (lost || error || value !== ID_VALUE) bench_error("ID read after a packet lost to a ring reset");
+
     // both together, then accesses at once
     fork
       core_reset_pulse(300.0);
@@ -1434,7 +1527,7 @@ module padstow_ifr_tb;
     limit_cycles = 250000;
     stream_kind = 1;
     stream_amplitude = 20000;
-    bring_up(1024, 48'h0000_0A00_0000);
+    bring_up(1003, 48'h0000_0A00_0000);
     load_shadow(0, 0, 255);
     swap_tables();
     set_lms(1, 8, 100);
@@ -1495,7 +1588,7 @@ module padstow_ifr_tb;
     wait_boundary(0);
     wait_safe(K_SWAP, 10);
     core_reset_pulse(300.0);
-    write_reg(A_BLOCK_LENGTH, 1024, K_ACC);
+    write_reg(A_BLOCK_LENGTH, 1003, K_ACC);
     set_time_base(48'h0000_0B00_0000);
     set_lms(1, 8, 100);
     write_reg(A_SEGMENT_COMMIT, 0, K_ACC);
@@ -1661,6 +1754,84 @@ module padstow_ifr_tb;
     stop_run();
   endtask
 
+  function automatic coefficients_t flat_set(longint ratio, longint frequency, longint gain, longint gain_slope);
+    coefficients_t c;
+    for (int k = 0; k < 12; k++) c[k] = 0;
+    c[0] = ratio;
+    c[4] = frequency;
+    c[8] = gain;
+    c[9] = gain_slope;
+    return c;
+  endfunction
+
+  // tag words only, for slots that the search reads but never takes
+  task automatic future_slot(int slot, longint tag_time);
+    write_reg(A_SEGMENT + 32 * slot, 32'(tag_time), K_ACC);
+    write_reg(A_SEGMENT + 32 * slot + 1, 32'(tag_time >>> 32), K_ACC);
+    write_reg(A_SEGMENT_COMMIT, slot, K_ACC);
+  endtask
+
+  // cubics far from their tags, and gain ramps that cross a step of g inside long blocks
+  task automatic test_ramps();
+    coefficients_t c;
+    longint start;
+    longint step_gain;
+    limit_cycles = 120000;
+    stream_kind = 1;
+    stream_amplitude = 20000;
+    bring_up(256, 48'h0000_0E00_0000);
+    load_shadow(1, 0, 180);
+    swap_tables();
+    write_reg(A_BLOCK_LENGTH, 4096, K_ACC);
+    start = 48'h7A5C_3F00_0000;
+
+    // x clamped to 2^24 - 1, then x near 2^23 from a commit made while an evaluation runs
+    c[0] = 64'h3000_0000_0000;
+    c[1] = 64'sh0400_0000_0000;
+    c[2] = -64'sh0200_0000_0000;
+    c[3] = 64'sh0100_0000_0000;
+    c[4] = 64'h0123_4567_89AB;
+    c[5] = 64'sh0010_0000_0000;
+    c[6] = -64'sh0008_0000_0000;
+    c[7] = 64'sh0004_0000_0000;
+    c[8] = UNITY_GAIN;
+    c[9] = 64'sh40_0000_0000;
+    c[10] = -64'sh20_0000_0000;
+    c[11] = 64'sh10_0000_0000;
+    write_segment(5, start - 64'sh2_0000_0000, c);
+    c[0] = 64'h2C00_0000_0000;
+    c[5] = -64'sh0030_0000_0000;
+    c[7] = -64'sh0006_0000_0000;
+    write_segment(6, start - 64'sh8000_0000 + 4096, c, 0);
+    for (int s = 7; s < 16; s++) future_slot(s, start + 64'sh100_0000_0000);
+
+    // one step of g inside each block: slopes from a few bits of the fraction up to the largest
+    step_gain = 64'd39798 <<< 30;
+    write_segment(0, start + 4096 * 5, flat_set(64'h4000_0000_0000, 64'h0123_4567_89AB, step_gain - 1, 64'sh20_0000));
+    write_segment(1, start + 4096 * 6, flat_set(64'h4000_0000_0000, -64'h0100_0000_0000, step_gain - 5, 64'shAB_CDEF));
+    write_segment(2, start + 4096 * 7, flat_set(64'h4000_0000_0000, 64'h0123_4567_89AB, step_gain - (64'd1 <<< 26), 64'sh7FFF_FFFF_FFFF));
+    write_segment(3, start + 4096 * 8, flat_set(64'h4000_0000_0000, 64'h0200_0000_0000, step_gain + (64'd1 <<< 26), -64'sh7FFF_FFFF_FFFF));
+    write_segment(4, start + 4096 * 9, flat_set(64'h4000_0000_0000, 64'h0123_4567_89AB, step_gain + 5, -64'shAB_CDEF));
+    set_time_base(start);
+    stream_on = 1;
+    write_reg(A_CONTROL, 1, K_ACC);
+    wait_running();
+    check_reg(A_EVAL_CYCLES);
+    wait_boundary(0);
+    write_reg(A_SEGMENT_COMMIT, 6, K_EVAL);
+    check_reg(A_SEGMENT_VALID);
+    for (int k = 0; k < 8; k++) begin
+      wait_boundary(200);
+      check_reg(A_ACTIVE_SEGMENT);
+      check_reg(A_EVAL_CYCLES);
+      check_reg(A_SNAP_LO);
+      check_reg(A_SNAP_HI);
+    end
+    read_status();
+    read_counters();
+    stop_run();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
     @(negedge clk);
@@ -1674,6 +1845,7 @@ module padstow_ifr_tb;
       "lms": test_lms();
       "segments": test_segments();
       "tables": test_tables();
+      "ramps": test_ramps();
       default: bench_error($sformatf("no test named %s", test));
     endcase
     if (!finished) finish_run();
