@@ -20,7 +20,7 @@ export CORRIDOR_PITCH CORRIDOR_EAST_FRACTION PASS_BAND_HEIGHT SCAN_FLOPS
 export RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
 export PLACE_DENSITY PLACE_DONT_USE SCAN_CHAINS RING_CHAIN SCAN_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-.PHONY: all synth floorplan place cts route final signoff ci ci-flow flow-gates early check check-fails equivalence picture clean FORCE
+.PHONY: all synth floorplan place cts route final signoff ci ci-flow ci-signoff flow-gates early check check-fails equivalence picture clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -125,10 +125,15 @@ early: $(PLACE)/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(PLACE)/$(DESIGN).def --out $(EARLY)
 
 # CONTINUOUS INTEGRATION
+SIGNOFF_JOBS ?= $(THREADS)
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
+
 ci-flow: flow-gates check check-fails equivalence early
 
-ci: ci-flow
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci
+
+ci: ci-flow ci-signoff
 
 clean:
 	rm -rf $(BUILD)

@@ -87,7 +87,8 @@ foreach {inst orient} $expected {
 }
 judge [expr {[[$segment_ram getBBox] yMax] == [$core yMax]}] macro_north "segment RAM flush with the north edge"
 judge [expr {[[$table_ram_1 getBBox] yMin] == [$core yMin]}] macro_south "table RAM 1 flush with the south edge"
-judge [expr {[[$playout_ram getBBox] yMin] == [[$table_ram_0 getBBox] yMax]}] macro_back_to_back "playout RAM on table RAM 0"
+set back_gap [expr {[um [[$playout_ram getBBox] yMin]] - [um [[$table_ram_0 getBBox] yMax]]}]
+judge [expr {abs($back_gap - $env(MACRO_BACK_GAP)) < 0.001}] macro_back_to_back [format "playout RAM %.2f um above table RAM 0" $back_gap]
 foreach a $macros {
     foreach b $macros {
         if {$a ne $b && [overlaps [rect $a] [rect $b]]} {
@@ -329,16 +330,24 @@ if {$stage eq "place"} {
             set net [[$last findITerm Q] getNet]
             if {$length > $scan_flops} break
         }
+
+        # Walk back from the port through the port buffer and any buffer that repair put on the chain's end.
         set reaches_port 0
-        if {$last ne ""} {
-            set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-            foreach iterm [$port_net getITerms] {
+        set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+        while {$last ne "" && $net ne "NULL"} {
+            set driver ""
+            foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} {
                     set driver [$iterm getInst]
-                    set source [[$driver findITerm A] getNet]
-                    set reaches_port [expr {$source eq [[$last findITerm Q] getNet] || $driver eq $last}]
                 }
             }
+            if {$driver eq $last} {
+                set reaches_port 1
+            }
+            if {$driver eq "" || $driver eq $last || ![regexp {_(buf|inv)_} [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
         }
         set one_clock [expr {[lsort -unique $clocks] eq $expected_clock}]
         set ends_well [expr {$last ne "" && ![first_stage $last]}]

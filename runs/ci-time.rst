@@ -1,0 +1,53 @@
+CI: time of each step
+=====================
+
+We ran ``.ci/run`` twice from a fresh clone with its own build folder, at six
+threads for the layout steps. The sign-off step had twelve jobs in the first
+run and six in the second. The machine was shared with other layout runs (a
+load of about 19 on 15 cores), so the times are upper figures. With the
+testbench passing, the sign-off step now also runs ``mutants`` and
+``coverage``.
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 35 s
+   PASS  coverage     3 of 3 items passed, 37 s
+   PASS  mutants      2 of 2 items passed, 196 s
+   ci: ci-signoff passed in 198 s
+   ci: 326 s
+
+=====================================  ==============  ==============
+Step                                   12 jobs (s)     6 jobs (s)
+=====================================  ==============  ==============
+flow-gates (synthesis to placement)    29              22
+check                                  6 (failed)      13
+check-fails                            23              15
+equivalence                            22              17
+early                                  48              44
+ci-signoff (lock to coverage)          198             252
+total                                  326             363
+=====================================  ==============  ==============
+
+The whole run takes about six minutes, far inside the 20 minutes that CI
+aims at, so the steps stay in sequence. Mutants take most of the sign-off
+step, and bench and coverage run beside them. Twelve jobs saved a minute over
+six, and CI keeps twelve jobs and six layout threads.
+
+The first run failed the layout check on two changes of the floorplan and
+scan stitching that the check had not followed. It wanted the playout RAM to
+abut table RAM 0, where the floorplan now leaves the ``MACRO_BACK_GAP`` of
+7.56 um. It also lost chain 1 at a buffer that repair put between the last
+flop and the scan output buffer:
+
+.. code-block:: text
+
+   check: FAIL macro_back_to_back     playout RAM on table RAM 0
+   check: FAIL chain_1                804 flops on clk, reaches scan_out: 0, last stage safe: 1
+
+The check now measures the gap against ``MACRO_BACK_GAP`` and walks back from
+each scan output through buffers. In the second run all eight chains reach
+their outputs, and the two broken layouts of ``check-fails`` still fail.
+
+Mutants left seven survivors in both runs. 26 of 30 were caught over all
+modules (at least 85% needed) and 17 of 20 in control logic (at least 70%),
+so one more survivor over all modules would fail CI.
