@@ -455,3 +455,13 @@ Pass-through
 
 ``adc_out`` is ``adc_in`` delayed by exactly two ``clk`` registers. The
 stages have no reset.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e624d2f``, the last commit that changed
+``rtl/``. Later RTL changes need a reason from a report, a review or a failing
+test. On the frozen netlist (50,124 cells, 5,764 flops, ``MEMORY_TAPS = 1``)
+53% starting utilization and a 1.4:1 outline give a core of 1,752.48 by
+1,254.96 um and a die of 1,790.54 by 1,278.95 um (2.290 mm2), as derived in
+Floorplan, power and clocking, section "Outline".

@@ -6,3 +6,6 @@ cts-scan-enable,cts (setup missed at the scan enable),-0.342,-3.09,0.100,,,84167
 backend-first,final (layout checks pass; 50 supply shorts),0.416,0.00,0.077,0,50,850772
 equivalence-first,place (equivalence inconclusive),0.546,0.00,-0.267,,,823206
 equivalence-second,place (equivalence proved in 22 s),0.526,0.00,-0.268,,,823585
+signoff-first,sign-off (FAIL: mutants crossings routing drc lvs electrical goals record),0.372,0.00,0.062,0,1,850770
+signoff-second,sign-off (FAIL: electrical record),0.477,0.00,0.058,0,0,845590
+route-second,final (0 router markers),0.540,0.00,0.076,0,0,849455
