@@ -19,8 +19,13 @@ spread of use by layer and region is not recorded. The layout picture
 (doc/layout.png) shows the logic densest west of channel A and around the
 playout SRAM's pin edge, which matches the data flow.
 
-The SRAM clock pins arrive 0.96 to 1.00 ns at the slow corner, about 0.45 ns
-ahead of the mean register arrival, as the clock tree stage aims.
+On the final layout (``make checks``, extracted), the SRAM clock pins arrive
+at 0.457 to 0.469 ns at the slow corner, 0.43 to 0.44 ns ahead of the mean
+register arrival of 0.896 ns, close to the 0.45 ns that the clock tree stage
+aims at. At the fast corner they lead by 0.19 ns. Register skew on ``clk`` is
+0.301 ns slow and 0.130 ns fast by this script's own reading (the range of
+all register arrivals), and the worst port register lies 0.172 ns from the
+mean against a limit of 0.218 ns.
 
 The flow's own figures at each stage come from wires estimated by the layout
 tool; the sign-off run extracts parasitics afresh, and its slack is the one

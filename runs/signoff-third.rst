@@ -1,0 +1,49 @@
+Sign-off: run of record
+=======================
+
+The third whole run read the layout of record (runs "Back end: layout of
+record") with the bench of ten runs, and wrote runs/signoff.csv with
+``--record``. The RTL is that of the freeze, commit ``e624d2f``; the flow and
+bench files are those of commit ``e7497b6``.
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+           note: density was not checked
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 507 of 18667 compare points rest on 20000 random cycles
+   SIGNOFF PASS padstow_ifr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=======================================  ================
+Figure                                   Value
+=======================================  ================
+setup slack, func, slow corner           +0.520 ns
+hold slack, func, fast corner            +0.068 ns
+setup slack, shift, slow corner          +14.93 ns
+hold slack, shift, fast corner           +0.068 ns
+static IR drop                           0.060% (0.72 mV)
+power in the workload                    42.0 mW
+router markers, DRC errors               0, 0
+lines and branches covered               98.9%, 98.1%
+mutants caught, all and control          86.7%, 85.0%
+cells after synthesis, after placement   50,120, 57,251
+utilization after placement              55.9%
+=======================================  ================
+
+What the run leaves out, by its own notes: the SRAMs are black boxes to DRC
+and LVS; metal density was not checked; the drop is static, fed at every
+TopMetal1 pin shape, which is kinder than a chip grid that feeds the straps
+only where its TopMetal2 crosses them; 507 compare points of the RTL check
+rest on random simulation, not proof (the signed-off equivalence check
+``equiv`` between the synthesized and final netlists is a full proof). The
+mutant bars pass with one mutant to spare in each group.
