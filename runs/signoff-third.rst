@@ -46,4 +46,4 @@ TopMetal1 pin shape, which is kinder than a chip grid that feeds the straps
 only where its TopMetal2 crosses them; 507 compare points of the RTL check
 rest on random simulation, not proof (the signed-off equivalence check
 ``equiv`` between the synthesized and final netlists is a full proof). The
-mutant bars pass with one mutant to spare in each group.
+mutant bars pass with no mutant to spare over all modules (26 of 30 against 26) and three in control logic (17 of 20 against 14).

@@ -1,0 +1,124 @@
+# Padstow-IFR
+
+Padstow-IFR is the uplink IF regenerator of a LEO ground-station modulator. It
+resamples the modulator's shaped complex samples with a Doppler-ramped ratio,
+shifts them with a ramped NCO, scales them with a ramped power gain and
+predistorts them with tables that an LMS updater learns from the monitor
+receiver, and sends one complex 16-bit sample to the converter every clock.
+Ephemeris cubics, written over a register ring, drive the ramps. A 128-bit
+monitor bus passes through in two register stages. The block is signed off
+flat as `padstow_ifr` in IHP SG13G2 at 137.5 MHz: 50,120 cells after
+synthesis and four SRAMs.
+
+![Routed layout](doc/layout.png)
+
+The routed layout (1,790.5 x 1,279.0 um): the SRAM column on the east edge
+(segment SRAM at the top, channel A, the playout SRAM and the first table SRAM
+back to back, channel B, the second table SRAM) and the logic to the west.
+
+## Targets and results
+
+The design is signed off: the whole sign-off run of record gives
+**SIGNOFF PASS** (runs/signoff-third.rst). Its figures come from commit
+`e7497b6` (RTL frozen at `e624d2f`), on the layout that `make final` builds
+from it; the own checks ran on the same layout.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C), OCV 5% | 7.27 ns | setup slack +0.520 ns | sign-off `slack` |
+| Hold, fast and slow corners | met | +0.068 ns (fast) | sign-off `slack` |
+| Scan shift, 25 MHz | met | setup +14.93 ns, hold +0.068 ns | sign-off `slack` |
+| Throughput | 1,000 samples per 1,000 cycles | 1,000 | bench `workload` |
+| Segment swaps bit-exact | at least 20 | 44 | bench `swaps` |
+| Table swaps bit-exact | at least 20 | 25 | bench `swaps` |
+| Latency, playout read to port | fixed, at most 27 cycles | 25 cycles, every sample | `make check-latency` |
+| Next block's parameters | within 256 cycles | 42 cycles worst | `make check-latency` |
+| Accumulator loop | one cycle, no exception | no exception, slack +1.57 ns | `make check-loop` |
+| Pass-through | exactly two scanned stages | 128 of 128 bits | `make check-passthrough` |
+| Static IR drop | 3% per rail | 0.060% (0.72 mV), estimate | sign-off `ir` |
+| Outline | 1.4:1, 53% at start | 1,790.5 x 1,279.0 um, 52.99% | `make check` |
+| Edges and layers | per the plan | pins on their edges, signals Metal2 to Metal5, TopMetal2 empty | `make check`, `make checks` |
+| Port registers | within 3% of the period of the mean arrival | 0.172 ns of 0.218 ns | `make checks` |
+| Scan | eight chains | 7 x 804 on `clk`, 136 on `ring_clk`, all flushed | `make check-scan-shift` |
+| Control outputs after reset | never unknown | none unknown, RTL and netlist | `make check-xprop`, `check-xprop-netlist` |
+| Cells | planned 33,000, limit 66,000 | 50,120 after synthesis | sign-off `size` |
+| DRC, LVS, antennas | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+
+The drop is an estimate: sign-off feeds each rail at every TopMetal1 pin
+shape, which is kinder than a chip grid that reaches the straps only where its
+TopMetal2 crosses them. The block is flat, so timing across a hierarchy has
+nothing to join.
+
+## Status
+
+Closed:
+
+* Specification, interface, unit notes, review table (R1 to R18), reference
+  model and a self-checking testbench of ten runs, bit-exact at every port
+  cycle.
+* Full RTL at `MEMORY_TAPS = 1`, frozen at `e624d2f`.
+* Flow from RTL to GDS and hand-off views, driven by make, each stage saved.
+* Whole sign-off in both modes at every corner: SIGNOFF PASS.
+* Own checks of every target that the sign-off command does not measure, each
+  seen to fail on a broken input (`make own-check-faults`).
+
+Open, or known weak:
+
+* The cell count is 50,120 against the plan's 33,000; runs/cell-count.rst
+  gives the units and the cause. No function was cut or padded.
+* The plan's Metal5 straps over the logic are not in the grid; the grid
+  generator could not join them to the rails (runs/floorplan-grid-metal5.rst).
+  The drop passes without them.
+* With one tap the LMS updater's tap selector is one bit wide, and its unused
+  value would read past the one-entry arrays. The state is never reached,
+  but the equivalence job must read the reference's unknowns as don't-care
+  (runs/equivalence-second.rst).
+* The bench does not check the exact cycle of a ring read's snapshot
+  (`TIMEBASE_SNAP`, `ACTIVE_SEGMENT`), because the interface does not state
+  it, and it does not run with `MEMORY_TAPS = 2`.
+* Metal density was not checked, and the SRAMs are black boxes to DRC and LVS.
+* The mutant bar over all modules passes with no mutant to spare.
+
+## Using the repository
+
+The test command, which CI runs (`.ci/run` calls its steps one by one and
+counts them), is:
+
+    make ci
+
+It runs the flow through placement with its gates (`flow-gates`), the layout
+check of the floorplan and scan targets (`check`, `check-fails`), the
+equivalence check of the placed netlist (`equivalence`), the early sign-off of
+the placed layout (`early`), and the sign-off command's lock, design, bench,
+coverage and mutant checks (`ci-signoff`). It takes about six minutes on 15
+cores (runs/ci-time.rst).
+
+`make signoff` rebuilds everything from the RTL to the GDS and runs the
+sign-off command and the project's own checks. `make final` stops at the GDS
+and the hand-off views.
+
+`build/` should be a link to a folder outside the checkout (for example under
+`/var/cache`); the flow writes all results there.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is the project's
+sign-off; only its verdict SIGNOFF PASS counts as signed off. Synthesis,
+layout, simulation and equivalence run on the tools named in
+[tools/README.rst](tools/README.rst), which also lists their versions and which
+tool runs each step. OpenROAD and KLayout serve for reading layouts, pictures
+and the GDS merge. The IHP SG13G2 kit is read from `$PDK_ROOT`.
+
+## Documents
+
+* [doc/specification.rst](doc/specification.rst): function, arithmetic,
+  pipeline, resets and test mode.
+* [doc/interface.rst](doc/interface.rst): ports, ring packets and registers.
+* [doc/units.rst](doc/units.rst): units and their timing contract.
+* [doc/floorplan.rst](doc/floorplan.rst): outline, SRAM column, pins, grid,
+  clock trees and scan.
+* [doc/integration.rst](doc/integration.rst): views and notes for the chip.
+* [doc/design_review.rst](doc/design_review.rst): review findings and the tests
+  that cover them.
+* [runs/](runs/): the table of runs and a record of each run that decided
+  something.
