@@ -30,9 +30,8 @@ equivalence = cd $(1) && $(EQUIV_TOOL) --config job.yaml
 # - constants scan_en 0: the stitched shift path belongs to scan mode, and scan_out is taken off both sides.
 # - control_rule off: with two clocks the rule cannot hold. Glitches and crossings are left to the sign-off
 #   crossing check.
-# - golden_x dont_care: the reference holds x only in the defaults of if and case chains in clocked blocks and in
-#   the LMS reads past the last tap, which one memory tap never selects. Under golden_x free the proof ran out of time at the event
-#   counters (runs/equivalence-second.rst).
+# - golden_x free: the reference holds no unknown that the netlist could fill, since the LMS tap selector reads
+#   as zero with one tap (runs/equivalence-third.rst).
 define equivalence_job
 	printf '%s\n' \
 	  "input_paths:" \
@@ -42,7 +41,7 @@ define equivalence_job
 	  "verilog_design2_top: '$(DESIGN)'" \
 	  "liberty_files: ['in/cells.lib', 'in/sram_1p.lib', 'in/sram_2p.lib']" \
 	  "mode: replace" \
-	  "golden_x: dont_care" \
+	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: [clk, ring_clk]" \
 	  "control_rule: off" \
