@@ -295,11 +295,15 @@ module ifr_lms #(
 
     assign engine_take = !engine_busy && ready_valid;
     assign last_tap = engine_tap == TAP_BITS'(MEMORY_TAPS - 1);
-    assign tap_index = work_index[engine_tap*8 +: 8];
-    assign tap_u_i = work_u[engine_tap*32 +: 16];
-    assign tap_u_q = work_u[engine_tap*32+16 +: 16];
-    assign tap_data = read_data[engine_tap];
-    assign entry_marked = marks[engine_tap][tap_index];
+    // With one tap the selector reads as zero, so no read can fall outside the one-entry arrays.
+    logic [TAP_BITS-1:0]       tap_select;
+
+    assign tap_select = MEMORY_TAPS > 1 ? engine_tap : '0;
+    assign tap_index = work_index[tap_select*8 +: 8];
+    assign tap_u_i = work_u[tap_select*32 +: 16];
+    assign tap_u_q = work_u[tap_select*32+16 +: 16];
+    assign tap_data = read_data[tap_select];
+    assign entry_marked = marks[tap_select][tap_index];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
