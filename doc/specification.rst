@@ -459,9 +459,11 @@ stages have no reset.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``e624d2f``, the last commit that changed
-``rtl/``. Later RTL changes need a reason from a report, a review or a failing
-test. On the frozen netlist (50,124 cells, 5,764 flops, ``MEMORY_TAPS = 1``)
+The RTL was frozen at commit ``e624d2f``. Later RTL changes need a reason
+from a report, a review or a failing test. One change has been made since:
+commit ``a364c84`` holds the LMS updater's tap selector at zero with one tap,
+on synthesis warnings that its unused value read past the one-entry arrays.
+It changed no cell count and no behaviour at any reachable state. On the frozen netlist (50,124 cells, 5,764 flops, ``MEMORY_TAPS = 1``)
 53% starting utilization and a 1.4:1 outline give a core of 1,752.48 by
 1,254.96 um and a die of 1,790.54 by 1,278.95 um (2.290 mm2), as derived in
 Floorplan, power and clocking, section "Outline".
