@@ -79,15 +79,15 @@ Findings on the plan
      - medium
      - Each sample is read in its carry's cycle and registered at the pins;
        the latency is fixed at 25 cycles.
-     - exact-cycle comparison in every run; RTL assertion on the read to
-       window delay
+     - exact-cycle comparison in every run; ``make check-latency`` measures
+       25 cycles for every consumed sample
    * - R8
      - A linear ramp of a cubic that peaks at 1/2 crossed 1/2 and gave
        consecutive carries.
      - medium
      - The ratio register clamps to 1/16 and 1/2 in its own update and sets
        ``RATIO_SAT``; the model clamps the same way.
-     - ``ratios``: cubics that peak at 1/2 and dip to 1/16 in 4,096-slot
+     - ``ratio``: cubics that peak at 1/2 and dip to 1/16 in 4,096-slot
        blocks
    * - R9
      - The SRAM channels could not hold the units planned in them.
@@ -149,7 +149,8 @@ Second set of cases
      - Ring writes reach the shadow tables only, get an error from the swap
        request to the end of the copy, and wait for an update in progress. The
        copy runs with the updater off.
-     - ``tables``: two swaps with the updater off, writes during the copy
+     - ``tables``: two swaps with the updater off, writes during the copy;
+       ``lms``: writes swept over the pairing of an update of the same entry
    * - R15
      - The ring had no flow control, so a second write could overwrite the
        first, and a response could meet a through packet.
