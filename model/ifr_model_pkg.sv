@@ -12,6 +12,10 @@ package ifr_model_pkg;
   localparam int WRITE_DELAY = 128;            // a stream word is surely in the buffer after this
   localparam int COPY_CYCLES = 260;
   localparam int SWAP_NOTICE = 64;
+
+  // An update paired this many cycles before a ring write's header is sent may still be in the
+  // engine when the write reaches the core, so the model then accepts either order.
+  localparam int MEETING_LEAD = 16;
   localparam longint unsigned MASK48 = 64'h0000_FFFF_FFFF_FFFF;
   localparam longint unsigned HALF48 = 64'h0000_8000_0000_0000;
 
@@ -270,6 +274,7 @@ package ifr_model_pkg;
     bit ok_allowed;
     int counter_snap;
     bit snap_taken;
+    longint not_before;
   } ring_event_t;
 
   typedef struct {
@@ -340,6 +345,16 @@ package ifr_model_pkg;
     longint table_i [4][256];
     longint table_q [4][256];
     bit table_known [4][256];
+    bit table_open [4][256];                   // either order of a ring write and an update
+    longint table_alt_i [4][256];
+    longint table_alt_q [4][256];
+    longint updated_at [4][256];
+    longint update_from_i [4][256];
+    longint update_from_q [4][256];
+    longint update_step_i [4][256];
+    longint update_step_q [4][256];
+    longint meeting_sent [4][256];
+    longint table_written_at [1024];
     bit marks [2][256];
     bit bank;
     bit swap_pending;
@@ -409,6 +424,8 @@ package ifr_model_pkg;
     // FIGURES
     int segment_swaps_exact;
     int table_swaps_exact;
+    int meetings_written;
+    int meetings_on_top;
     longint valid_slots;
     longint compared;
     int mismatches;
@@ -424,6 +441,8 @@ package ifr_model_pkg;
       swap_time = 0;
       segment_swaps_exact = 0;
       table_swaps_exact = 0;
+      meetings_written = 0;
+      meetings_on_top = 0;
       valid_slots = 0;
       compared = 0;
       mismatches = 0;
@@ -451,7 +470,10 @@ package ifr_model_pkg;
           table_i[t][e] = 0;
           table_q[t][e] = 0;
           table_known[t][e] = 0;
+          table_open[t][e] = 0;
+          updated_at[t][e] = -1000000;
         end
+      for (int a = 0; a < 1024; a++) table_written_at[a] = -1;
       staging = 0;
       core_reset();
     endfunction
@@ -547,6 +569,13 @@ package ifr_model_pkg;
       event_entry.ok_allowed = 0;
       event_entry.counter_snap = 0;
       event_entry.snap_taken = 0;
+      event_entry.not_before = -1;
+
+      // A table read is judged only from the response to the last write of its entry on, so that it cannot match the old value.
+      if (addr >= A_TABLE && addr < A_TABLE + 256 * taps) begin
+        if (write && !error) table_written_at[addr - A_TABLE] = t_resp;
+        if (!write) event_entry.not_before = table_written_at[addr - A_TABLE];
+      end
       writes.push_back(event_entry);
       if (!write) checks.push_back(event_entry);
     endfunction
@@ -619,11 +648,26 @@ package ifr_model_pkg;
       if (e.addr >= A_TABLE && e.addr < A_TABLE + 256 * taps) begin
         int t;
         int entry;
+        int n;
         t = (e.addr - A_TABLE) / 256;
         entry = (e.addr - A_TABLE) % 256;
-        table_i[2 * t + (bank ? 0 : 1)][entry] = sample_i(d);
-        table_q[2 * t + (bank ? 0 : 1)][entry] = sample_q(d);
-        table_known[2 * t + (bank ? 0 : 1)][entry] = 1;
+        n = 2 * t + (bank ? 0 : 1);
+        table_open[n][entry] = 0;
+
+        // write and update of the same entry
+        if (updated_at[n][entry] >= e.t_send - MEETING_LEAD) begin
+          table_alt_i[n][entry] = sat(sample_i(d) + update_step_i[n][entry], 16);
+          table_alt_q[n][entry] = sat(sample_q(d) + update_step_q[n][entry], 16);
+          table_open[n][entry] = pack(table_alt_i[n][entry], table_alt_q[n][entry]) != d;
+          meeting_sent[n][entry] = e.t_send;
+          if (table_open[n][entry] && (pack(table_i[n][entry], table_q[n][entry]) == d
+              || pack(update_from_i[n][entry], update_from_q[n][entry]) == d
+              || pack(update_from_i[n][entry], update_from_q[n][entry]) == pack(table_alt_i[n][entry], table_alt_q[n][entry])))
+            fail($sformatf("bench: write of %08h to table %0d entry %0d does not change it", d, n, entry));
+        end
+        table_i[n][entry] = sample_i(d);
+        table_q[n][entry] = sample_q(d);
+        table_known[n][entry] = 1;
         return;
       end
       if (e.addr >= A_COUNTERS && e.addr < A_COUNTERS + 8) begin
@@ -750,8 +794,36 @@ package ifr_model_pkg;
           end
         return 0;
       end
+      if (e.addr >= A_TABLE && e.addr < A_TABLE + 256 * taps) begin
+        int n;
+        int entry;
+        n = 2 * ((e.addr - A_TABLE) / 256) + (bank ? 0 : 1);
+        entry = (e.addr - A_TABLE) % 256;
+        if (table_open[n][entry]) return settle(n, entry, e.rdata);
+      end
       expected_read(e.addr, c, value, care);
       return ((e.rdata ^ value) & care) == 0;
+    endfunction
+
+    // The read-back of an entry that met an update decides which order the design took.
+    function bit settle(int n, int entry, logic [31:0] rdata);
+      bit on_top;
+      string outcome;
+      if (rdata == pack(table_i[n][entry], table_q[n][entry])) on_top = 0;
+      else if (rdata == pack(table_alt_i[n][entry], table_alt_q[n][entry])) on_top = 1;
+      else return 0;
+      if (on_top) begin
+        table_i[n][entry] = table_alt_i[n][entry];
+        table_q[n][entry] = table_alt_q[n][entry];
+        meetings_on_top++;
+      end else begin
+        meetings_written++;
+      end
+      table_open[n][entry] = 0;
+      outcome = on_top ? "updated on top" : "written";
+      $display("table %0d entry %0d: write sent %0d cycles from the pairing at cycle %0d, read back as %s",
+               n, entry, meeting_sent[n][entry] - updated_at[n][entry], updated_at[n][entry], outcome);
+      return 1;
     endfunction
 
     // EVALUATOR
@@ -1030,6 +1102,11 @@ package ifr_model_pkg;
               active = 2 * t + (bank ? 1 : 0);
               shadow = 2 * t + (bank ? 0 : 1);
               for (int e = 0; e < 256; e++) begin
+                if (table_open[active][e]) begin
+                  fail($sformatf("bench: table %0d entry %0d swapped in before a read-back decided its value", active, e));
+                  table_open[active][e] = 0;
+                end
+                table_open[shadow][e] = 0;
                 table_i[shadow][e] = table_i[active][e];
                 table_q[shadow][e] = table_q[active][e];
                 table_known[shadow][e] = table_known[active][e];
@@ -1102,8 +1179,17 @@ package ifr_model_pkg;
         d_q = e_q * ut_i - e_i * ut_q;
         if (debug) $display("model: update table %0d entry %0d from %0d %0d by %0d %0d", n, entry, table_i[n][entry], table_q[n][entry],
                             rnd(d_i, 16 + step_shift), rnd(d_q, 16 + step_shift));
-        table_i[n][entry] = sat(table_i[n][entry] + rnd(d_i, 16 + step_shift), 16);
-        table_q[n][entry] = sat(table_q[n][entry] + rnd(d_q, 16 + step_shift), 16);
+        updated_at[n][entry] = r.due;
+        update_from_i[n][entry] = table_i[n][entry];
+        update_from_q[n][entry] = table_q[n][entry];
+        update_step_i[n][entry] = rnd(d_i, 16 + step_shift);
+        update_step_q[n][entry] = rnd(d_q, 16 + step_shift);
+        table_i[n][entry] = sat(table_i[n][entry] + update_step_i[n][entry], 16);
+        table_q[n][entry] = sat(table_q[n][entry] + update_step_q[n][entry], 16);
+        if (table_open[n][entry]) begin
+          table_alt_i[n][entry] = sat(table_alt_i[n][entry] + update_step_i[n][entry], 16);
+          table_alt_q[n][entry] = sat(table_alt_q[n][entry] + update_step_q[n][entry], 16);
+        end
         marks[t][entry] = 1;
         add(C_LMS_UPDATES, 1);
       end
@@ -1127,6 +1213,29 @@ package ifr_model_pkg;
         else add(C_REF_DROPPED, 1);
       end
       if (!due && h_fb_valid[h] && lms_enable) add(C_FB_IGNORED, 1);
+    endfunction
+
+    // The first reference still to pair whose entry no update has reached since the swap.
+    function bit fresh_reference(longint after, output longint due, output int entry);
+      bit seen [256];
+      due = 0;
+      entry = 0;
+      for (int e = 0; e < 256; e++) seen[e] = 0;
+      foreach (refs[k]) begin
+        if (refs[k].due >= after && !marks[0][refs[k].index0] && !seen[refs[k].index0]) begin
+          due = refs[k].due;
+          entry = refs[k].index0;
+          return 1;
+        end
+        seen[refs[k].index0] = 1;
+      end
+      return 0;
+    endfunction
+
+    function longint next_due(int entry, longint after);
+      foreach (refs[k])
+        if (refs[k].due >= after && refs[k].index0 == entry) return refs[k].due;
+      return -1;
     endfunction
 
     // PORT STAGE
@@ -1211,6 +1320,7 @@ package ifr_model_pkg;
         longint from;
         longint to;
         from = checks[k].t_send - checks[k].slack;
+        if (from < checks[k].not_before) from = checks[k].not_before;
         to = checks[k].t_resp + checks[k].slack;
         if (checks[k].error || in_reset_near(checks[k].t_send - 40, to)) begin
           checks.delete(k);
@@ -1234,11 +1344,21 @@ package ifr_model_pkg;
           if (!checks[k].matched) begin
             logic [31:0] value;
             logic [31:0] care;
+            string alternative;
             expected_read(checks[k].addr, checks[k].t_resp, value, care);
             if (checks[k].addr >= A_COUNTERS && checks[k].addr < A_COUNTERS + 8)
               value = counter[checks[k].addr - A_COUNTERS];
-            fail($sformatf("read of %03h at cycles %0d..%0d returned %08h, model %08h (care %08h)",
-                           checks[k].addr, checks[k].t_send, checks[k].t_resp, checks[k].rdata, value, care));
+            alternative = "";
+            if (checks[k].addr >= A_TABLE && checks[k].addr < A_TABLE + 256 * taps) begin
+              int n;
+              int entry;
+              n = 2 * ((checks[k].addr - A_TABLE) / 256) + (bank ? 0 : 1);
+              entry = (checks[k].addr - A_TABLE) % 256;
+              if (table_open[n][entry])
+                alternative = $sformatf(" or %08h with the update on top", pack(table_alt_i[n][entry], table_alt_q[n][entry]));
+            end
+            fail($sformatf("read of %03h at cycles %0d..%0d returned %08h, model %08h%s (care %08h)",
+                           checks[k].addr, checks[k].t_send, checks[k].t_resp, checks[k].rdata, value, alternative, care));
           end
           checks.delete(k);
           continue;

@@ -912,6 +912,8 @@ module padstow_ifr_tb;
     $display("model compared %0d port cycles, %0d valid", model.compared, model.valid_slots);
     $display("FIGURE segment_swaps %0d", model.segment_swaps_exact);
     $display("FIGURE table_swaps %0d", model.table_swaps_exact);
+    if (model.meetings_written + model.meetings_on_top > 0)
+      $display("table writes that met an update: %0d written, %0d updated on top", model.meetings_written, model.meetings_on_top);
     if (samples_per_kilocycle >= 0) $display("FIGURE samples_per_kilocycle %0d", samples_per_kilocycle);
     $display("FIGURE cycles %0d", cyc);
     if (errors == 0 && model.errors == 0) $display("BENCH PASS");
@@ -1519,8 +1521,13 @@ module padstow_ifr_tb;
     fb_hold = 0;
   endtask
 
+  // A ring write reaches the table port this many core cycles after its header.
+  localparam int TABLE_REACH = 18;
+  localparam int MEETINGS = 16;
+
   task automatic test_lms();
     coefficients_t c;
+    int met [$];
     logic [31:0] first_value [4];
     logic [31:0] value;
     int entries [4] = '{145, 150, 155, 160};
@@ -1622,6 +1629,42 @@ module padstow_ifr_tb;
       end
     end
     for (int e = 0; e < 4; e++) check_reg(A_TABLE + entries[e]);
+
+    // ring writes that meet an update of the same entry
+    // The write steps over eight offsets around the pairing edge, so that both orders occur.
+    for (int k = 0; k < MEETINGS; k++) begin
+      longint due;
+      int entry;
+      while (!model.fresh_reference(cyc + 300, due, entry)) @(negedge clk);
+      while (cyc < due - TABLE_REACH + (k * 5) % 8 * 2 - 10) @(negedge clk);
+      write_reg(A_TABLE + entry, {16'(400 - 50 * k), 16'(14000 + 150 * k)});
+      check_reg(A_TABLE + entry);
+      met.push_back(entry);
+
+      // A later reference to a met entry must be skipped, so the read-back waits for one.
+      if (k % 4 == 3) begin
+        longint again;
+        again = -1;
+        for (int guard = 0; guard < 3000 && again < 0; guard++) begin
+          foreach (met[j])
+            if (again < 0) again = model.next_due(met[j], cyc + 20);
+          @(negedge clk);
+        end
+        if (again < 0) bench_error("no reference came back to a met entry");
+        while (cyc < again + 20) @(negedge clk);
+        foreach (met[j]) check_reg(A_TABLE + met[j]);
+        met.delete();
+        quiet_counters();
+        wait_boundary(200);
+        write_reg(A_SWAP, 0, K_SWAP);
+        wait_boundary(400);
+      end
+    end
+    wait_boundary(200);
+    wait_boundary(200);
+    quiet_counters();
+    if (model.meetings_written + model.meetings_on_top != MEETINGS)
+      bench_error($sformatf("%0d of %0d table writes met an update", model.meetings_written + model.meetings_on_top, MEETINGS));
     stop_run();
   endtask
 
