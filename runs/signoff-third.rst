@@ -1,10 +1,16 @@
 Sign-off: run of record
 =======================
 
-The third whole run read the layout of record (runs "Back end: layout of
-record") with the bench of ten runs, and wrote runs/signoff.csv with
-``--record``. The RTL is that of the freeze, commit ``e624d2f``; the flow and
-bench files are those of commit ``e7497b6``.
+The third whole run (``full_third``) read the layout of record (runs "Back
+end: layout of record") with the bench of ten runs, and wrote
+runs/signoff.csv with ``--record``. The RTL is that of the freeze, commit
+``e624d2f``; the flow and bench files are those of commit ``e7497b6``.
+
+The fourth whole run (``full_fourth``) repeated it on commit ``7bde82a``,
+after the LMS tap selector change and the bench's sweep of a ring write
+against an LMS update. The rebuilt layout came out the same, and so did every
+figure below; it gave SIGNOFF PASS again and rewrote runs/signoff.csv with the
+same values. It is the run of record.
 
 .. code-block:: text
 

@@ -18,10 +18,11 @@ back to back, channel B, the second table SRAM) and the logic to the west.
 
 ## Targets and results
 
-The design is signed off: the whole sign-off run of record gives
-**SIGNOFF PASS** (runs/signoff-third.rst). Its figures come from commit
-`e7497b6` (RTL frozen at `e624d2f`), on the layout that `make final` builds
-from it; the own checks ran on the same layout.
+The design is signed off: the whole sign-off run of record (`full_fourth`,
+runs/signoff-third.rst) gives **SIGNOFF PASS**. Its figures come from commit
+`7bde82a` (RTL frozen at `e624d2f`, one change since at `a364c84`), on the
+layout that `make final` builds from it; the own checks ran on the same
+layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -56,7 +57,8 @@ Closed:
 * Specification, interface, unit notes, review table (R1 to R18), reference
   model and a self-checking testbench of ten runs, bit-exact at every port
   cycle.
-* Full RTL at `MEMORY_TAPS = 1`, frozen at `e624d2f`.
+* Full RTL at `MEMORY_TAPS = 1`, frozen at `e624d2f`, with one change since
+  on a synthesis report (runs/equivalence-third.rst).
 * Flow from RTL to GDS and hand-off views, driven by make, each stage saved.
 * Whole sign-off in both modes at every corner: SIGNOFF PASS.
 * Own checks of every target that the sign-off command does not measure, each
@@ -69,15 +71,15 @@ Open, or known weak:
 * The plan's Metal5 straps over the logic are not in the grid; the grid
   generator could not join them to the rails (runs/floorplan-grid-metal5.rst).
   The drop passes without them.
-* With one tap the LMS updater's tap selector is one bit wide, and its unused
-  value would read past the one-entry arrays. The state is never reached,
-  but the equivalence job must read the reference's unknowns as don't-care
-  (runs/equivalence-second.rst).
 * The bench does not check the exact cycle of a ring read's snapshot
   (`TIMEBASE_SNAP`, `ACTIVE_SEGMENT`), because the interface does not state
   it, and it does not run with `MEMORY_TAPS = 2`.
 * Metal density was not checked, and the SRAMs are black boxes to DRC and LVS.
-* The mutant bar over all modules passes with no mutant to spare.
+* The mutant bar over all modules passes with no mutant to spare (26 of 30),
+  the control bar with three (17 of 20).
+* The equivalence check of the final netlist against the RTL rests in part on
+  random simulation (499 of 18,667 points), by the sign-off command's note;
+  the check between the synthesized and final netlists is a full proof.
 
 ## Using the repository
 
