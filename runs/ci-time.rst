@@ -51,3 +51,20 @@ their outputs, and the two broken layouts of ``check-fails`` still fail.
 Mutants left seven survivors in both runs. 26 of 30 were caught over all
 modules (at least 85% needed) and 17 of 20 in control logic (at least 70%),
 so one more survivor over all modules would fail CI.
+
+Fresh clone, run of record
+--------------------------
+
+On commit ``f42ae88``, a fresh clone ran ``.ci/run`` with an empty HOME and
+``CI=true``:
+
+.. code-block:: text
+
+   ci: ci-signoff passed in 125 s
+   ci: 227 s
+   6 passed, 0 failed
+
+``make final`` in the same clone then took 46 s and wrote a DEF identical,
+byte for byte, to the one that the run of record read (md5
+``886a4fab...``). The GDS differs only because its header holds the time it
+was written.
