@@ -66,5 +66,5 @@ On commit ``f42ae88``, a fresh clone ran ``.ci/run`` with an empty HOME and
 
 ``make final`` in the same clone then took 46 s and wrote a DEF identical,
 byte for byte, to the one that the run of record read (md5
-``886a4fab...``). The GDS differs only because its header holds the time it
-was written.
+``886a4fab...``). The two GDS files differ by checksum; we did not compare
+them further, and GDS records carry the time they were written.
