@@ -54,8 +54,13 @@ Evaluator and time base
   and holds off ring accesses.
 * The evaluation uses one 48 by 24 multiplier, shared by the three cubics in
   the order ratio, frequency, gain. The coefficients of the next cubic are
-  fetched while the current one is computed. Its worst case is 120 cycles
-  from the marker to the result, and ``eval_cycles`` keeps the longest one.
+  fetched while the current one is computed. This is the per-caller state
+  prefetch of "Node prefetch prediction in dataflow graphs" (section "Key
+  Contribution - Period Prediction"); the calling order is fixed at design
+  time, so the next caller is known and no predictor is needed. The
+  specification allows 120 cycles from the marker to the result; the RTL
+  takes 42 at most, with all 16 slots valid, and ``eval_cycles`` keeps the
+  longest one.
 
 Timing accumulator and playout
 ------------------------------
