@@ -8,31 +8,31 @@ in the Padstow-IFR specification.
 Ports
 -----
 
-=================  =====  =====  ==========  ==========================================
-Port               Dir    Bits   Clock       Use
-=================  =====  =====  ==========  ==========================================
-``clk``            in     1                  core clock, 137.5 MHz
-``rst_n``          in     1      async       core reset, low active
-``ring_clk``       in     1                  ring clock, 25 MHz, asynchronous to ``clk``
-``ring_rst_n``     in     1      async       ring node reset, low active
-``mod_valid``      in     1      ``clk``     stream word valid
-``mod_ready``      out    1      ``clk``     stream word accepted when both are high
-``mod_data``       in     64     ``clk``     two samples, earlier in bits 31:0
-``ring_in_valid``  in     1      ring_clk    ring word valid
-``ring_in_data``   in     32     ring_clk    ring word
-``ring_out_valid`` out    1      ring_clk    ring word valid
-``ring_out_data``  out    32     ring_clk    ring word
-``dac_valid``      out    1      ``clk``     slot holds a sample
-``dac_data``       out    32     ``clk``     output sample, zero when not valid
-``fb_valid``       in     1      ``clk``     feedback word valid
-``fb_data``        in     32     ``clk``     aligned feedback sample
-``adc_in``         in     128    ``clk``     monitor ADC bus from the converter side
-``adc_out``        out    128    ``clk``     ``adc_in`` two cycles later
-``scan_mode``      in     1      static      test mode
-``scan_en``        in     1      both        scan shift enable
-``scan_in``        in     8      both        chain inputs, chain 7 on ``ring_clk``
-``scan_out``       out    8      both        chain outputs
-=================  =====  =====  ==========  ==========================================
+======================  ===  ====  ========  ===========================================
+Port                    Dir  Bits  Clock     Use
+======================  ===  ====  ========  ===========================================
+``clk``                 in   1               core clock, 137.5 MHz
+``rst_n``               in   1     async     core reset, low active
+``ring_clk``            in   1               ring clock, 25 MHz, asynchronous to ``clk``
+``ring_rst_n``          in   1     async     ring node reset, low active
+``mod_valid``           in   1     ``clk``   stream word valid
+``mod_ready``           out  1     ``clk``   stream word accepted when both are high
+``mod_data``            in   64    ``clk``   two samples, earlier in bits 31:0
+``ring_in_valid``       in   1     ring_clk  ring word valid
+``ring_in_data``        in   32    ring_clk  ring word
+``ring_out_valid``      out  1     ring_clk  ring word valid
+``ring_out_data``       out  32    ring_clk  ring word
+``dac_valid``           out  1     ``clk``   slot holds a sample
+``dac_data``            out  32    ``clk``   output sample, zero when not valid
+``fb_valid``            in   1     ``clk``   feedback word valid
+``fb_data``             in   32    ``clk``   aligned feedback sample
+``adc_in``              in   128   ``clk``   monitor ADC bus from the converter side
+``adc_out``             out  128   ``clk``   ``adc_in`` two cycles later
+``scan_mode``           in   1     static    test mode
+``scan_en``             in   1     both      scan shift enable
+``scan_in``             in   8     both      chain inputs, chain 7 on ``ring_clk``
+``scan_out``            out  8     both      chain outputs
+======================  ===  ====  ========  ===========================================
 
 Every complex 32-bit word holds I in bits 15:0 and Q in bits 31:16. Outputs
 change only after a rising edge of their clock; inputs are sampled at the
@@ -44,16 +44,16 @@ Ring packets
 A packet is two words on consecutive ``ring_clk`` cycles with
 ``ring_in_valid`` high: a header and a data word.
 
-======  =====================================================
-Bits    Header field
-======  =====================================================
-31      response (0 in a request)
-30      write
-29      error (0 in a request)
-28:24   node number; this block answers to ``NODE_ID`` = 5
-23:16   tag, returned unchanged
-15:0    word address
-======  =====================================================
+=====  ==================================================
+Bits   Header field
+=====  ==================================================
+31     response (0 in a request)
+30     write
+29     error (0 in a request)
+28:24  node number; this block answers to ``NODE_ID`` = 5
+23:16  tag, returned unchanged
+15:0   word address
+=====  ==================================================
 
 The data word of a write request holds the write data; that of a read request
 is ignored. A request for this node is answered with a response packet on
@@ -75,50 +75,50 @@ Registers
 Addresses are word addresses. Unused bits read zero and ignore writes.
 Counters are 16 bits, saturate at 65,535 and clear on a write of any value.
 
-=======  ==================  ====  =======  =============================================
-Address  Name                Type  Reset    Bits
-=======  ==================  ====  =======  =============================================
-0x000    ``ID``              RO    0x1F5A0001  block and revision
-0x001    ``CONTROL``         RW    0        0 ``RUN``, 1 ``LMS_ENABLE``
-0x002    ``BLOCK_LENGTH``    RW    4096     12:0, slots; written values outside 256
-                                            to 4,096 are clamped into it
-0x003    ``FILL_LEVEL``      RW    64       9:0, unread samples to start a run;
-                                            values above 510 read back as 510
-0x004    ``TIMEBASE_LO``     RW    0        31:0 of the value to load
-0x005    ``TIMEBASE_HI``     RW    0        15:0, bits 47:32; a write loads the
-                                            time base with ``{HI, LO}``
-0x006    ``TIMEBASE_SNAP_LO`` RO   0        a read takes a snapshot of the port time
-                                            of the slot at the port and returns its
-                                            bits 31:0
-0x007    ``TIMEBASE_SNAP_HI`` RO   0        bits 47:32 of the last snapshot
-0x008    ``LMS_CONFIG``      RW    see      3:0 ``STEP_SHIFT`` (reset 4), 7:4
-                                            ``CAPTURE_SHIFT`` (reset 8, clamped to
-                                            8 to 12), 25:16 ``LOOP_DELAY`` (reset
-                                            64, 0 reads back as 1)
-0x009    ``SWAP``            WO             any write requests a table swap
-0x00A    ``SEGMENT_COMMIT``  WO             3:0 slot to mark valid
-0x010    ``STATUS``          RO    0        0 ``UNDERRUN`` (sticky), 1 ``RATIO_SAT``
-                                            (sticky), 2 ``RUNNING``, 3
-                                            ``SWAP_PENDING``, 4 ``COPY``, 5 ``BANK``
-0x011    ``STATUS_CLEAR``    WO             a write of 1 in bit 0 or 1 clears that
-                                            sticky bit of ``STATUS``
-0x012    ``SEGMENT_VALID``   RO    0        15:0, valid bit of each slot
-0x013    ``ACTIVE_SEGMENT``  RO    0        3:0 slot of the block at the port, 4
-                                            block has valid parameters
-0x014    ``EVAL_CYCLES``     RO    0        8:0, longest evaluation since reset
-0x020    ``MUTED_BLOCKS``    RC    0        counter
-0x021    ``SEGMENT_SWAPS``   RC    0        counter
-0x022    ``TABLE_SWAPS``     RC    0        counter
-0x023    ``UNDERRUNS``       RC    0        counter
-0x024    ``REF_DROPPED``     RC    0        counter
-0x025    ``FB_IGNORED``      RC    0        counter
-0x026    ``LMS_UPDATES``     RC    0        counter
-0x027    ``LMS_SKIPPED``     RC    0        counter
-0x400    ``SEGMENT``         RW             0x400 + 32*slot + 2*word + half; half 0
-                                            is bits 31:0, half 1 bits 63:32
-0x800    ``TABLE``           RW             0x800 + 0x100*tap + entry; the shadow
-                                            table of the tap
-=======  ==================  ====  =======  =============================================
+=======  =======================  ====  ==========  ========================================
+Address  Name                     Type  Reset       Bits
+=======  =======================  ====  ==========  ========================================
+0x000    ``ID``                   RO    0x1F5A0001  block and revision
+0x001    ``CONTROL``              RW    0           0 ``RUN``, 1 ``LMS_ENABLE``
+0x002    ``BLOCK_LENGTH``         RW    4096        12:0, slots; written values outside 256
+                                                    to 4,096 are clamped into it
+0x003    ``FILL_LEVEL``           RW    64          9:0, unread samples to start a run;
+                                                    values above 510 read back as 510
+0x004    ``TIMEBASE_LO``          RW    0           31:0 of the value to load
+0x005    ``TIMEBASE_HI``          RW    0           15:0, bits 47:32; a write loads the
+                                                    time base with ``{HI, LO}``
+0x006    ``TIMEBASE_SNAP_LO``     RO    0           a read takes a snapshot of the port time
+                                                    of the slot at the port and returns its
+                                                    bits 31:0
+0x007    ``TIMEBASE_SNAP_HI``     RO    0           bits 47:32 of the last snapshot
+0x008    ``LMS_CONFIG``           RW    see         3:0 ``STEP_SHIFT`` (reset 4), 7:4
+                                                    ``CAPTURE_SHIFT`` (reset 8, clamped to
+                                                    8 to 12), 25:16 ``LOOP_DELAY`` (reset
+                                                    64, 0 reads back as 1)
+0x009    ``SWAP``                 WO                any write requests a table swap
+0x00A    ``SEGMENT_COMMIT``       WO                3:0 slot to mark valid
+0x010    ``STATUS``               RO    0           0 ``UNDERRUN`` (sticky), 1 ``RATIO_SAT``
+                                                    (sticky), 2 ``RUNNING``, 3
+                                                    ``SWAP_PENDING``, 4 ``COPY``, 5 ``BANK``
+0x011    ``STATUS_CLEAR``         WO                a write of 1 in bit 0 or 1 clears that
+                                                    sticky bit of ``STATUS``
+0x012    ``SEGMENT_VALID``        RO    0           15:0, valid bit of each slot
+0x013    ``ACTIVE_SEGMENT``       RO    0           3:0 slot of the block at the port, 4
+                                                    block has valid parameters
+0x014    ``EVAL_CYCLES``          RO    0           8:0, longest evaluation since reset
+0x020    ``MUTED_BLOCKS``         RC    0           counter
+0x021    ``SEGMENT_SWAPS``        RC    0           counter
+0x022    ``TABLE_SWAPS``          RC    0           counter
+0x023    ``UNDERRUNS``            RC    0           counter
+0x024    ``REF_DROPPED``          RC    0           counter
+0x025    ``FB_IGNORED``           RC    0           counter
+0x026    ``LMS_UPDATES``          RC    0           counter
+0x027    ``LMS_SKIPPED``          RC    0           counter
+0x400    ``SEGMENT``              RW                0x400 + 32*slot + 2*word + half; half 0
+                                                    is bits 31:0, half 1 bits 63:32
+0x800    ``TABLE``                RW                0x800 + 0x100*tap + entry; the shadow
+                                                    table of the tap
+=======  =======================  ====  ==========  ========================================
 
 RC counters read normally and clear on a write.
 
@@ -131,22 +131,22 @@ the SRAM and clears the slot's valid bit. A read returns the addressed half of
 the stored word. The host writes a segment as: both halves of each word it
 changes, then ``SEGMENT_COMMIT``.
 
-==============================================  ===========================
-Requests that meet                              Outcome
-==============================================  ===========================
-ring access and evaluator search or fetch       the ring access waits until
-                                                the evaluation has read its
-                                                last coefficient (under 120
-                                                cycles)
-ring write to the slot in force, between        the running block is not
-evaluations                                     affected; the next
-                                                evaluation sees the slot
-                                                invalid until the commit
-``SEGMENT_COMMIT`` and a running evaluation     the commit is taken at once;
-                                                the evaluation that is
-                                                running keeps the valid bits
-                                                it started with
-==============================================  ===========================
+===========================================  ============================
+Requests that meet                           Outcome
+===========================================  ============================
+ring access and evaluator search or fetch    the ring access waits until
+                                             the evaluation has read its
+                                             last coefficient (under 120
+                                             cycles)
+ring write to the slot in force, between     the running block is not
+evaluations                                  affected; the next
+                                             evaluation sees the slot
+                                             invalid until the commit
+``SEGMENT_COMMIT`` and a running evaluation  the commit is taken at once;
+                                             the evaluation that is
+                                             running keeps the valid bits
+                                             it started with
+===========================================  ============================
 
 Table window
 ~~~~~~~~~~~~
@@ -154,9 +154,9 @@ Table window
 Reads and writes reach entry ``entry`` of the shadow table of tap ``tap``
 through port B. The active tables are not reachable from the ring.
 
-==============================================  ===========================
+==============================================  ============================
 Requests that meet                              Outcome
-==============================================  ===========================
+==============================================  ============================
 ring access from ``SWAP`` write to end of copy  error response, no change
 ring write and an LMS update of the same entry  the write waits for an
                                                 update in progress to
@@ -169,7 +169,7 @@ predistorter read (port A, active) and copy     both proceed; the copy only
 read (port B, active)                           reads the active table
 ``SWAP`` write while a swap is pending or the   error response, no change
 copy runs
-==============================================  ===========================
+==============================================  ============================
 
 Playout port
 ~~~~~~~~~~~~

@@ -295,27 +295,27 @@ the converter port is 25 cycles, within the specification's 27. The time
 base in the evaluator subtracts it: the slot at the accumulator at E0 has
 port time ``t`` and reaches the port at E25.
 
-=====  ========================================================
-Edge   Stage
-=====  ========================================================
-E0     accumulator, carry, playout SRAM read
-E1     read data into registers at the SRAM pins
-E2     window register, ``mu``
-E3     Farrow coefficients ``a0`` to ``a3``
-E4-E9  Farrow Horner, three multiply and add steps of two cycles
-E10    CORDIC quadrant step and micro-rotations 0 and 1
-E11-15 CORDIC micro-rotations 2 to 15, three per cycle
-E16    gain product
-E17    gain rounding and saturation
-E18    magnitude
-E19    table index, at the table SRAM address pins
-E20    table SRAM read
-E21    table data into registers at the SRAM pins
-E22    complex products
-E23    complex product sums
-E24    tap sum, rounding and saturation
-E25    output register (``dac_valid``, ``dac_data``)
-=====  ========================================================
+=======  ========================================================
+Edge     Stage
+=======  ========================================================
+E0       accumulator, carry, playout SRAM read
+E1       read data into registers at the SRAM pins
+E2       window register, ``mu``
+E3       Farrow coefficients ``a0`` to ``a3``
+E4-E9    Farrow Horner, three multiply and add steps of two cycles
+E10      CORDIC quadrant step and micro-rotations 0 and 1
+E11-15   CORDIC micro-rotations 2 to 15, three per cycle
+E16      gain product
+E17      gain rounding and saturation
+E18      magnitude
+E19      table index, at the table SRAM address pins
+E20      table SRAM read
+E21      table data into registers at the SRAM pins
+E22      complex products
+E23      complex product sums
+E24      tap sum, rounding and saturation
+E25      output register (``dac_valid``, ``dac_data``)
+=======  ========================================================
 
 Table swaps and the LMS updater
 -------------------------------

@@ -9,25 +9,25 @@ below come from synthesizing each unit alone with the same library, clock and
 corner while the RTL was written. Those unit runs were made by hand and are
 not part of ``make``; the flat figure is.
 
-====================  ======  =========  ==============  ========================
-Unit                  Cells   Registers  Plan (cells)    Registers in flat netlist
-====================  ======  =========  ==============  ========================
-``ifr_farrow``        11,853  805        6,500           827
-``ifr_evaluator``     9,105   1,166      5,000           1,166
-``ifr_lms``           5,773   1,171      2,500           1,172
-``ifr_predistorter``  5,328   424        6,000 per tap   425
-``ifr_cordic``        5,151   336        4,500 with NCO  346
-``ifr_gain``          3,669   221        2,000           224
-``ifr_timing_acc``    1,863   382        1,500           384
-``ifr_regs``          1,704   335        1,500           337
-``ifr_nco``           1,271   214        (with CORDIC)   214
-``ifr_playout``       606     149        1,000           149
-``ifr_ring_node``     453     134        1,500           134
-``ifr_segment_store`` 403     126        400             126
-``ifr_passthrough``   256     256        300             256
-sum of units          47,435  5,719      33,000
-flat netlist          50,124  5,764
-====================  ======  =========  ==============  ========================
+=========================  ======  =========  ==============  =========================
+Unit                       Cells   Registers  Plan (cells)    Registers in flat netlist
+=========================  ======  =========  ==============  =========================
+``ifr_farrow``             11,853  805        6,500           827
+``ifr_evaluator``          9,105   1,166      5,000           1,166
+``ifr_lms``                5,773   1,171      2,500           1,172
+``ifr_predistorter``       5,328   424        6,000 per tap   425
+``ifr_cordic``             5,151   336        4,500 with NCO  346
+``ifr_gain``               3,669   221        2,000           224
+``ifr_timing_acc``         1,863   382        1,500           384
+``ifr_regs``               1,704   335        1,500           337
+``ifr_nco``                1,271   214        (with CORDIC)   214
+``ifr_playout``            606     149        1,000           149
+``ifr_ring_node``          453     134        1,500           134
+``ifr_segment_store``      403     126        400             126
+``ifr_passthrough``        256     256        300             256
+sum of units               47,435  5,719      33,000
+flat netlist               50,124  5,764
+=========================  ======  =========  ==============  =========================
 
 The overrun sits in three units, and none of it is padding:
 
