@@ -1672,6 +1672,10 @@ module padstow_ifr_tb;
   task automatic test_segments();
     coefficients_t c;
     longint wrap_start;
+    longint t0;
+    logic [31:0] active;
+    logic [31:0] muted;
+    logic [31:0] value;
     limit_cycles = 200000;
     stream_amplitude = 3000;
     bring_up(256, 48'h0000_0C00_0000);
@@ -1721,6 +1725,32 @@ module padstow_ifr_tb;
     wait_boundary(100);
     read_status();
     read_counters();
+
+    // reads of the slot in force
+    c = segment_set(64'h3400_0000_0000, 64'sh08_0000_0000, 64'h0240_0000_0000, -64'sh0008_0000_0000,
+                    UNITY_GAIN - (64'd1000 <<< 30), 64'sh10_0000_0000);
+    write_segment(9, port_time_of(grid_start) + 256 * 2, c);
+    wait_boundary(100);
+    wait_boundary(100);
+    read_reg(A_ACTIVE_SEGMENT, active);
+    if (active != 32'h19) bench_error($sformatf("ACTIVE_SEGMENT %02h after slot 9 came into force", active));
+    read_reg(A_COUNTERS + C_MUTED, muted);
+    valid_window_count = 0;
+    window_open = 1;
+    t0 = cyc;
+    for (int a = 0; a < 26; a++) check_reg(A_SEGMENT + 32 * 9 + a);
+    read_reg(A_SEGMENT_VALID, value);
+    if (!value[9]) bench_error($sformatf("SEGMENT_VALID %04h after reads of slot 9", value[15:0]));
+    for (int k = 0; k < 4; k++) begin
+      wait_boundary(100);
+      read_reg(A_ACTIVE_SEGMENT, value);
+      if (value != active) bench_error($sformatf("ACTIVE_SEGMENT %02h after reads of slot 9, was %02h", value, active));
+    end
+    read_reg(A_COUNTERS + C_MUTED, value);
+    if (value != muted) bench_error($sformatf("MUTED_BLOCKS %0d after reads of slot 9, was %0d", value, muted));
+    window_open = 0;
+    if (valid_window_count != cyc - t0)
+      bench_error($sformatf("%0d of %0d slots muted after reads of slot 9", cyc - t0 - valid_window_count, cyc - t0));
 
     // a load in mid-run stops it until the next block
     set_time_base(port_time_of(cyc) + 1000);
