@@ -76,7 +76,7 @@ Open, or known weak:
   it, and it does not run with `MEMORY_TAPS = 2`.
 * Metal density was not checked, and the SRAMs are black boxes to DRC and LVS.
 * The mutant bar over all modules passed in the run of record with no mutant
-  to spare (26 of 30); the bench since commit `7bde82a` catches 27 of 30 in
+  to spare (26 of 30); the bench from commit `d15b253` on catches 27 of 30 in
   the same draw. The control bar passes with three to spare (17 of 20).
 * The equivalence check of the final netlist against the RTL rests in part on
   random simulation (499 of 18,667 points), by the sign-off command's note;
