@@ -10,7 +10,13 @@ The fourth whole run (``full_fourth``) repeated it on commit ``7bde82a``,
 after the LMS tap selector change and the bench's sweep of a ring write
 against an LMS update. The rebuilt layout came out the same, and so did every
 figure below; it gave SIGNOFF PASS again and rewrote runs/signoff.csv with the
-same values. It is the run of record.
+same values.
+
+The fifth whole run (``full_fifth``) repeated it once more on commit
+``d513c25``, after the bench's read-back of the slot in force, on the same
+layout. It gave SIGNOFF PASS with the same figures, except that the mutant
+check caught 27 of 30 over all modules (90%) where the fourth caught 26. It is
+the run of record.
 
 .. code-block:: text
 
@@ -41,7 +47,7 @@ static IR drop                           0.060% (0.72 mV)
 power in the workload                    42.0 mW
 router markers, DRC errors               0, 0
 lines and branches covered               98.9%, 98.1%
-mutants caught, all and control          86.7%, 85.0%
+mutants caught, all and control          86.7%, 85.0% (fifth run 90.0%, 85.0%)
 cells after synthesis, after placement   50,120, 57,251
 utilization after placement              55.9%
 =======================================  ================
@@ -52,4 +58,4 @@ TopMetal1 pin shape, which is kinder than a chip grid that feeds the straps
 only where its TopMetal2 crosses them; 507 compare points of the RTL check
 rest on random simulation, not proof (the signed-off equivalence check
 ``equiv`` between the synthesized and final netlists is a full proof). The
-mutant bars pass with no mutant to spare over all modules (26 of 30 against 26) and three in control logic (17 of 20 against 14).
+mutant bars passed in the third and fourth runs with no mutant to spare over all modules (26 of 30 against 26), and in the fifth with one (27 of 30); control logic has three to spare (17 of 20 against 14).

@@ -18,9 +18,9 @@ back to back, channel B, the second table SRAM) and the logic to the west.
 
 ## Targets and results
 
-The design is signed off: the whole sign-off run of record (`full_fourth`,
+The design is signed off: the whole sign-off run of record (`full_fifth`,
 runs/signoff-third.rst) gives **SIGNOFF PASS**. Its figures come from commit
-`7bde82a` (RTL frozen at `e624d2f`, one change since at `a364c84`), on the
+`d513c25` (RTL frozen at `e624d2f`, one change since at `a364c84`), on the
 layout that `make final` builds from it; the own checks ran on the same
 layout.
 
@@ -75,9 +75,10 @@ Open, or known weak:
   (`TIMEBASE_SNAP`, `ACTIVE_SEGMENT`), because the interface does not state
   it, and it does not run with `MEMORY_TAPS = 2`.
 * Metal density was not checked, and the SRAMs are black boxes to DRC and LVS.
-* The mutant bar over all modules passed in the run of record with no mutant
-  to spare (26 of 30); the bench from commit `d15b253` on catches 27 of 30 in
-  the same draw. The control bar passes with three to spare (17 of 20).
+* The mutant bars pass with one mutant to spare over all modules (27 of 30
+  against 26) and three in control logic (17 of 20 against 14). The
+  survivors left change only timing that the specification leaves free, or
+  nothing reachable.
 * The equivalence check of the final netlist against the RTL rests in part on
   random simulation (499 of 18,667 points), by the sign-off command's note;
   the check between the synthesized and final netlists is a full proof.
