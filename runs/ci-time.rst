@@ -68,3 +68,6 @@ On commit ``f42ae88``, a fresh clone ran ``.ci/run`` with an empty HOME and
 byte for byte, to the one that the run of record read (md5
 ``886a4fab...``). The two GDS files differ by checksum; we did not compare
 them further, and GDS records carry the time they were written.
+
+On commit ``c48a4a0`` a second fresh clone passed all six steps in 198 s
+(mutants 112 s of it).

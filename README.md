@@ -99,7 +99,9 @@ cores from a fresh clone (runs/ci-time.rst).
 
 `make signoff` rebuilds everything from the RTL to the GDS and runs the
 sign-off command and the project's own checks. `make final` stops at the GDS
-and the hand-off views.
+and the hand-off views. `make own-checks` runs the own checks on the last
+layout, and `make own-check-faults` runs each of them on its broken input,
+where it must fail.
 
 `build/` should be a link to a folder outside the checkout (for example under
 `/var/cache`); the flow writes all results there.
