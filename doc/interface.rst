@@ -88,8 +88,11 @@ Address  Name                     Type  Reset       Bits
 0x005    ``TIMEBASE_HI``          RW    0           15:0, bits 47:32; a write loads the
                                                     time base with ``{HI, LO}``
 0x006    ``TIMEBASE_SNAP_LO``     RO    0           a read takes a snapshot of the port time
-                                                    of the slot at the port and returns its
-                                                    bits 31:0
+                                                    of the slot that leaves the output
+                                                    register at the read's edge (8 to 10
+                                                    core edges after the request's data
+                                                    word; see Read timing below) and
+                                                    returns its bits 31:0
 0x007    ``TIMEBASE_SNAP_HI``     RO    0           bits 47:32 of the last snapshot
 0x008    ``LMS_CONFIG``           RW    see         3:0 ``STEP_SHIFT`` (reset 4), 7:4
                                                     ``CAPTURE_SHIFT`` (reset 8, clamped to
@@ -104,7 +107,8 @@ Address  Name                     Type  Reset       Bits
                                                     sticky bit of ``STATUS``
 0x012    ``SEGMENT_VALID``        RO    0           15:0, valid bit of each slot
 0x013    ``ACTIVE_SEGMENT``       RO    0           3:0 slot of the block at the port, 4
-                                                    block has valid parameters
+                                                    block has valid parameters; the block of
+                                                    the slot that a snapshot would name
 0x014    ``EVAL_CYCLES``          RO    0           8:0, longest evaluation since reset
 0x020    ``MUTED_BLOCKS``         RC    0           counter
 0x021    ``SEGMENT_SWAPS``        RC    0           counter
@@ -121,6 +125,20 @@ Address  Name                     Type  Reset       Bits
 =======  =======================  ====  ==========  ========================================
 
 RC counters read normally and clear on a write.
+
+Read timing
+~~~~~~~~~~~
+
+Let ``R`` be the ``ring_clk`` edge at which the ring port takes a request's
+data word. A register read executes at a core edge ``E`` after
+``R + 40 ns + 2`` core periods and no later than ``R + 40 ns + 4`` core
+periods: at 137.5 MHz and 25 MHz, the 8th, 9th or 10th core edge after
+``R``. Status values are those of that cycle. ``TIMEBASE_SNAP_LO`` names the
+slot that leaves the output register at ``E`` (the slot on ``dac_valid`` and
+``dac_data`` in the following cycle), and ``ACTIVE_SEGMENT`` gives that
+slot's block. These reads never wait for the evaluator, a swap or a table
+access. The rule is the Padstow-IFR specification's, section Register ring
+and clock domains, Read timing of the status registers.
 
 Segment window
 ~~~~~~~~~~~~~~

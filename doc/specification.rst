@@ -440,6 +440,31 @@ falls while the core still works on an access, the core completes the access
 but raises no acknowledge, so a request sent after a ring reset never gets an
 older request's answer. Such a write may have taken effect.
 
+Read timing of the status registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register read executes in one core cycle, and every status value that it
+returns is the one of that cycle. Let ``R`` be the ``ring_clk`` edge at which
+the ring port takes the data word of the request. The ring node raises the
+request level at the next ``ring_clk`` edge, ``R + 40 ns``; the core's
+two-stage synchronizer shows it after the second core edge that follows, and
+the read executes at the third. With the synchronizer's resolution time the
+read executes at a core edge ``E`` with
+
+   R + 40 ns + 2 * 7.27 ns < E <= R + 40 ns + 4 * 7.27 ns
+
+that is, at 137.5 MHz and 25 MHz, at the 8th, 9th or 10th core edge after
+``R`` (the 10th only when the synchronizer resolves late). The read of
+``TIMEBASE_SNAP_LO`` returns bits 31:0 of the port time of the slot that
+``dac_valid`` and ``dac_data`` show in the cycle that follows ``E`` (the slot
+that leaves the output register at ``E``), and keeps bits 47:32 of the same
+value for ``TIMEBASE_SNAP_HI``. A read of ``ACTIVE_SEGMENT`` returns, in the
+same way, the segment slot and the valid flag of the block to which that slot
+belongs. The host so learns the port time of a slot that left the block 8 to
+10 core cycles after its request's data word reached the ring port, to within
+one of three slots, whatever else the block is doing: these reads never wait
+for the evaluator, a swap or a table access.
+
 Test mode
 ---------
 
