@@ -27,6 +27,14 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file [file dirname $env(LAYER_RC)]/rcx_patterns.rules
+
+    # The timer sees the extracted wires only once they are read back as SPEF. Without this every net carried its
+    # pin loads alone, and the clock arrivals came out 0.5 ns early at the slow corner.
+    set spef [file join [pwd] build [pid].open_final.spef]
+    file mkdir [file dirname $spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
 } else {
     estimate_parasitics -placement
 }
