@@ -77,26 +77,6 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/scripts/merge_gds.py
 
 final: $(FINAL)/$(DESIGN).gds views
 
-# HAND-OFF VIEWS
-# One session for each corner, so that neither model takes the other's delays.
-views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc \
-	$(VIEWS)/$(DESIGN).v
-
-$(VIEWS)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).odb flow/scripts/views.tcl
-	@mkdir -p $(VIEWS)
-	CORNER=$* DB=$(FINAL)/$(DESIGN).odb OUT=$(VIEWS) \
-	  $(call layout,flow/scripts/views.tcl,$(VIEWS)/views_$*.log) > /dev/null || { tail -30 $(VIEWS)/views_$*.log; exit 1; }
-
-$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
-
-$(VIEWS)/$(DESIGN).sdc: $(SDC)
-	@mkdir -p $(VIEWS)
-	cp $< $@
-
-$(VIEWS)/$(DESIGN).v: $(FINAL)/$(DESIGN).v
-	@mkdir -p $(VIEWS)
-	cp $< $@
-
 # PICTURE
 LAYOUT_PICTURE := doc/layout.png
 picture: $(LAYOUT_PICTURE)
