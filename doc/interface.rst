@@ -89,7 +89,7 @@ Address  Name                     Type  Reset       Bits
                                                     time base with ``{HI, LO}``
 0x006    ``TIMEBASE_SNAP_LO``     RO    0           a read takes a snapshot of the port time
                                                     of the slot that leaves the output
-                                                    register at the read's edge (8 to 10
+                                                    register at the read's edge (9 to 11
                                                     core edges after the request's data
                                                     word; see Read timing below) and
                                                     returns its bits 31:0
@@ -130,15 +130,16 @@ Read timing
 ~~~~~~~~~~~
 
 Let ``R`` be the ``ring_clk`` edge at which the ring port takes a request's
-data word. A register read executes at a core edge ``E`` after
-``R + 40 ns + 2`` core periods and no later than ``R + 40 ns + 4`` core
-periods: at 137.5 MHz and 25 MHz, the 8th, 9th or 10th core edge after
-``R``. Status values are those of that cycle. ``TIMEBASE_SNAP_LO`` names the
-slot that leaves the output register at ``E`` (the slot on ``dac_valid`` and
-``dac_data`` in the following cycle), and ``ACTIVE_SEGMENT`` gives that
-slot's block. These reads never wait for the evaluator, a swap or a table
-access. The rule is the Padstow-IFR specification's, section Register ring
-and clock domains, Read timing of the status registers.
+data word. A register read takes its value at a core edge ``E`` after
+``R + 40 ns + 3`` core periods and no later than ``R + 40 ns + 5`` core
+periods: at 137.5 MHz and 25 MHz, the 9th or 10th core edge after ``R``, or
+the 11th when the core's synchronizer resolves late. Status values are those
+of that cycle. ``TIMEBASE_SNAP_LO`` names the slot that leaves the output
+register at ``E`` (the slot on ``dac_valid`` and ``dac_data`` in the
+following cycle), and ``ACTIVE_SEGMENT`` gives that slot's block. These reads
+never wait for the evaluator, a swap or a table access. The rule is the
+Padstow-IFR specification's, section Register ring and clock domains, Read
+timing of the status registers.
 
 Segment window
 ~~~~~~~~~~~~~~

@@ -113,7 +113,9 @@ every ``L`` from 256 up.
 A ring access to the segment store that arrives while the evaluator searches
 or fetches is held until the last coefficient of that evaluation has been
 read, so every block uses one whole segment as it stood when its evaluation
-started. The hold lasts less than 120 cycles.
+started. The held access starts no later than the third cycle after that
+read, one cycle before the evaluation completes, so the hold lasts less than
+120 cycles.
 
 ``SEGMENT_SWAPS`` counts boundaries whose block takes its parameters from a
 different slot than the block before, or from a slot where the block before
@@ -443,27 +445,27 @@ older request's answer. Such a write may have taken effect.
 Read timing of the status registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A register read executes in one core cycle, and every status value that it
-returns is the one of that cycle. Let ``R`` be the ``ring_clk`` edge at which
-the ring port takes the data word of the request. The ring node raises the
-request level at the next ``ring_clk`` edge, ``R + 40 ns``; the core's
-two-stage synchronizer shows it after the second core edge that follows, and
-the read executes at the third. With the synchronizer's resolution time the
-read executes at a core edge ``E`` with
+A register read returns the status values of one core cycle. Let ``R`` be
+the ``ring_clk`` edge at which the ring port takes the data word of the
+request. The ring node raises the request level at the next ``ring_clk``
+edge, ``R + 40 ns``. The core's two-stage synchronizer shows it after the
+second core edge that follows, the read executes in the cycle after the
+third, and the response register takes the value at the fourth edge ``E``.
+With one more cycle for a synchronizer that resolves late,
 
-   R + 40 ns + 2 * 7.27 ns < E <= R + 40 ns + 4 * 7.27 ns
+   R + 40 ns + 3 * 7.27 ns < E <= R + 40 ns + 5 * 7.27 ns
 
-that is, at 137.5 MHz and 25 MHz, at the 8th, 9th or 10th core edge after
-``R`` (the 10th only when the synchronizer resolves late). The read of
+that is, at 137.5 MHz and 25 MHz, the 9th or 10th core edge after ``R``,
+and the 11th only when the synchronizer resolves late. The read of
 ``TIMEBASE_SNAP_LO`` returns bits 31:0 of the port time of the slot that
 ``dac_valid`` and ``dac_data`` show in the cycle that follows ``E`` (the slot
 that leaves the output register at ``E``), and keeps bits 47:32 of the same
 value for ``TIMEBASE_SNAP_HI``. A read of ``ACTIVE_SEGMENT`` returns, in the
 same way, the segment slot and the valid flag of the block to which that slot
-belongs. The host so learns the port time of a slot that left the block 8 to
-10 core cycles after its request's data word reached the ring port, to within
-one of three slots, whatever else the block is doing: these reads never wait
-for the evaluator, a swap or a table access.
+belongs. The host so learns the port time of a slot that left the block 9 to
+11 core cycles after its request's data word reached the ring port, whatever
+else the block is doing: these reads never wait for the evaluator, a swap or
+a table access.
 
 Test mode
 ---------

@@ -287,6 +287,21 @@ package ifr_model_pkg;
     longint due;
   } reference_t;
 
+  // A read of TIMEBASE_SNAP_LO, TIMEBASE_SNAP_HI or ACTIVE_SEGMENT, judged against the slots that leave the
+  // output register at the edges where the read may execute.
+  typedef struct {
+    int addr;
+    logic [31:0] rdata;
+    longint t_send;
+    longint t_resp;
+    longint ring_edge;                         // core edges up to the ring edge that took the data word
+    longint first_edge;                        // earliest and latest core edge of the read
+    longint last_edge;
+    real lead_ns;                              // ring edge to the next core edge
+  } timed_read_t;
+
+  localparam int EPOCHS = 64;
+
   class ifr_model;
 
     int taps;
@@ -302,7 +317,6 @@ package ifr_model_pkg;
     logic [31:0] h_fb [HISTORY];
     bit h_dac_valid [HISTORY];
     logic [31:0] h_dac [HISTORY];
-    longint h_tacc [HISTORY];
     longint recorded;
 
     // SLOTS IN FLIGHT
@@ -414,6 +428,39 @@ package ifr_model_pkg;
     ring_event_t writes [$];
     ring_event_t checks [$];
 
+    // TIMED READS
+    timed_read_t timed [$];
+
+    // Time base from a core reset or a load on, kept for the last EPOCHS of them. Until a run start shows
+    // the block grid at the port, the model's start may be late by up to the uncertainty.
+    longint epoch_count;
+    longint ep_start [EPOCHS];
+    longint ep_uncertainty [EPOCHS];
+    logic [47:0] ep_base [EPOCHS];
+    bit ep_aligned [EPOCHS];
+    longint ep_ahead [EPOCHS];                 // true start = start - ahead
+    longint ep_aligned_at [EPOCHS];
+    longint a_cycle [HISTORY];
+    longint a_epoch [HISTORY];
+    longint a_block_start [HISTORY];
+    longint block_start;
+    longint reset_starts [$];
+    longint reset_seen;
+    longint snapshot_edge;
+    real period_ns;
+    int snap_lo_checked;
+    int snap_hi_checked;
+    int active_checked;
+    int active_split;
+    int timed_before_grid;
+    int timed_near_reset;
+    int edges_min;
+    int edges_max;
+    real delay_min;
+    real delay_max;
+    real lead_min;
+    real lead_max;
+
     // EVALUATION LENGTH
     // A search reads the tag of every valid slot and a fetch at least the twelve coefficients, one word a cycle.
     int eval_floor;
@@ -446,7 +493,26 @@ package ifr_model_pkg;
       valid_slots = 0;
       compared = 0;
       mismatches = 0;
+      epoch_count = 0;
+      block_start = 0;
+      reset_seen = -2;
+      snapshot = 0;
+      snapshot_edge = -1;
+      period_ns = 7.27;
+      snap_lo_checked = 0;
+      snap_hi_checked = 0;
+      active_checked = 0;
+      active_split = 0;
+      timed_before_grid = 0;
+      timed_near_reset = 0;
+      edges_min = 1000;
+      edges_max = -1;
+      delay_min = 1.0e9;
+      delay_max = -1.0;
+      lead_min = 1.0e9;
+      lead_max = -1.0;
       for (int c = 0; c < HISTORY; c++) begin
+        a_cycle[c] = -1;
         h_rst[c] = 1;
         h_acc[c] = 0;
         h_word[c] = 0;
@@ -454,7 +520,6 @@ package ifr_model_pkg;
         h_fb[c] = 0;
         h_dac_valid[c] = 0;
         h_dac[c] = 0;
-        h_tacc[c] = 0;
         s_live[c] = 0;
         s_valid[c] = 0;
         s_marker[c] = 0;
@@ -496,7 +561,6 @@ package ifr_model_pkg;
       loop_delay = 64;
       sticky_underrun = 0;
       sticky_ratio_sat = 0;
-      snapshot = 0;
       for (int c = 0; c < 8; c++) begin
         counter[c] = 0;
         slop[c] = 0;
@@ -554,7 +618,8 @@ package ifr_model_pkg;
     endfunction
 
     function void ring(bit write, int addr, logic [31:0] data, bit error, logic [31:0] rdata,
-                       longint t_send, longint t_resp, int slack);
+                       longint t_send, longint t_resp, int slack,
+                       longint ring_edge = -1, longint first_edge = -1, longint last_edge = -1, real lead_ns = 0.0);
       ring_event_t event_entry;
       event_entry.write = write;
       event_entry.addr = addr;
@@ -577,7 +642,26 @@ package ifr_model_pkg;
         if (!write) event_entry.not_before = table_written_at[addr - A_TABLE];
       end
       writes.push_back(event_entry);
-      if (!write) checks.push_back(event_entry);
+      if (!write && !error && timed_address(addr)) begin
+        timed_read_t t;
+        if (ring_edge < 0 || first_edge <= ring_edge || last_edge < first_edge)
+          fail($sformatf("bench: read of %03h at cycles %0d..%0d has no read window", addr, t_send, t_resp));
+        t.addr = addr;
+        t.rdata = rdata;
+        t.t_send = t_send;
+        t.t_resp = t_resp;
+        t.ring_edge = ring_edge;
+        t.first_edge = first_edge;
+        t.last_edge = last_edge;
+        t.lead_ns = lead_ns;
+        timed.push_back(t);
+      end else if (!write) begin
+        checks.push_back(event_entry);
+      end
+    endfunction
+
+    function bit timed_address(int addr);
+      return addr == A_SNAP_LO || addr == A_SNAP_HI || addr == A_ACTIVE_SEGMENT;
     endfunction
 
     // ADDRESS DECODE
@@ -760,8 +844,6 @@ package ifr_model_pkg;
         A_FILL_LEVEL: value = fill_level;
         A_TIMEBASE_LO: value = timebase_lo;
         A_TIMEBASE_HI: value = {16'b0, timebase_hi};
-        A_SNAP_LO: value = snapshot[31:0];
-        A_SNAP_HI: value = {16'b0, snapshot[47:32]};
         A_LMS_CONFIG: value = {6'b0, loop_delay[9:0], 8'b0, capture_shift[3:0], step_shift[3:0]};
         A_STATUS: begin
           value = {26'b0, bank, 1'b0, swap_pending, running, sticky_ratio_sat, sticky_underrun};
@@ -769,7 +851,6 @@ package ifr_model_pkg;
           if (c >= copy_from + 2 && c < copy_from + 250) value[4] = 1;
         end
         A_SEGMENT_VALID: for (int s = 0; s < 16; s++) value[s] = segment_valid[s];
-        A_ACTIVE_SEGMENT: value = {27'b0, port_block_valid, port_block_slot[3:0]};
         A_EVAL_CYCLES: care = 0;
         default: value = 0;
       endcase
@@ -782,17 +863,6 @@ package ifr_model_pkg;
         int n;
         n = e.addr - A_COUNTERS;
         return int'(e.rdata) >= counter[n] && int'(e.rdata) <= counter[n] + slop[n] && e.rdata <= 65535;
-      end
-      if (e.addr == A_SNAP_LO) begin
-        longint port_time;
-        if (!slots_on) return e.rdata == snapshot[31:0];
-        port_time = longint'((h_tacc[int'(c % HISTORY)] - LATENCY) & MASK48);
-        for (int k = 0; k <= (aligned ? 0 : uncertainty); k++)
-          if (e.rdata == 32'((port_time + k) & MASK48)) begin
-            snapshot = 48'((port_time + k) & MASK48);
-            return 1;
-          end
-        return 0;
       end
       if (e.addr >= A_TABLE && e.addr < A_TABLE + 256 * taps) begin
         int n;
@@ -935,6 +1005,7 @@ package ifr_model_pkg;
         tacc = 0;
         restart = 1;
         boundary = 1;
+        epoch_open(m, 48'd0);
       end else if (load_now) begin
         load_now = 0;
         load_until = -1;
@@ -942,12 +1013,12 @@ package ifr_model_pkg;
         restart = 1;
         boundary = 1;
         aligned = 0;
+        epoch_open(m, load_value);
       end else begin
         tacc = (tacc + 1) & MASK48;
         restart = 0;
         boundary = tacc == next_boundary;
       end
-      h_tacc[h] = tacc;
 
       // alignment at the first run start after a load or reset
       if (!aligned && !running && !restart && dut_valid_at(m + LATENCY)) begin
@@ -956,11 +1027,12 @@ package ifr_model_pkg;
         if (boundary) ahead = 0;
         if (ahead > uncertainty) begin
           fail($sformatf("run start at cycle %0d is %0d slots off the block grid (allowed %0d)", m + LATENCY, ahead, uncertainty));
+          epoch_align(m, 0);
         end else begin
           for (longint k = 0; k < ahead; k++) ramps_step();
           tacc = next_boundary;
-          h_tacc[h] = tacc;
           boundary = 1;
+          epoch_align(m, ahead);
         end
         aligned = 1;
       end
@@ -983,6 +1055,7 @@ package ifr_model_pkg;
         if (!block.valid) add(C_MUTED, 1);
         if (block.valid && (!had_valid || had_slot != block.slot)) add(C_SEGMENT_SWAPS, 1);
         block_pos = 0;
+        block_start = m;
         ramps_load();
         fill_possible = possible_samples(m) >= fill_level;
         fill_sure = sure_samples(m) >= fill_level;
@@ -993,7 +1066,10 @@ package ifr_model_pkg;
           if (fill_sure) start = 1;
           else if (!fill_possible) start = 0;
           else start = dut_valid_at(m + LATENCY);
-          if (start && !aligned) aligned = 1;
+          if (start && !aligned) begin
+            aligned = 1;
+            epoch_align(m, 0);
+          end
           if (start) begin
             if (debug) $display("model: run starts at accumulator cycle %0d, port time %0d, %0d samples", m, tacc, samples.size());
             running = 1;
@@ -1070,6 +1146,9 @@ package ifr_model_pkg;
       s_time[h] = tacc;
       s_block_valid[h] = block.valid;
       s_block_slot[h] = block.slot;
+      a_cycle[h] = m;
+      a_epoch[h] = epoch_count - 1;
+      a_block_start[h] = block_start;
     endfunction
 
     // TABLE INDEX STAGE
@@ -1334,8 +1413,6 @@ package ifr_model_pkg;
                              checks[k].rdata, checks[k].t_send, eval_floor, eval_last));
             eval_last = int'(checks[k].rdata);
             checks[k].matched = 1;
-          end else if (checks[k].addr == A_SNAP_HI) begin
-            checks[k].matched = checks[k].rdata == {16'b0, snapshot[47:32]};
           end else begin
             checks[k].matched = read_matches(checks[k], m);
           end
@@ -1367,6 +1444,184 @@ package ifr_model_pkg;
       end
     endfunction
 
+    // TIME BASE EPOCHS
+    function void epoch_open(longint m, logic [47:0] base);
+      int k;
+      k = int'(epoch_count % EPOCHS);
+      ep_start[k] = m;
+      ep_uncertainty[k] = uncertainty;
+      ep_base[k] = base;
+      ep_aligned[k] = 0;
+      ep_ahead[k] = 0;
+      ep_aligned_at[k] = m;
+      epoch_count++;
+    endfunction
+
+    function void epoch_align(longint m, longint ahead);
+      int k;
+      if (epoch_count == 0) return;
+      k = int'((epoch_count - 1) % EPOCHS);
+      if (ep_aligned[k]) return;
+      ep_aligned[k] = 1;
+      ep_ahead[k] = ahead;
+      ep_aligned_at[k] = m;
+    endfunction
+
+    // Port time and block of the slot at the accumulator at cycle a, once the block grid is known there.
+    // Before a run start fixes the grid the model's slots lag the design's by 'ahead' cycles.
+    function bit resolve(longint a, output logic [47:0] port_time, output logic [4:0] block_id,
+                         output longint block_begin, output bit before_grid);
+      int h;
+      int k;
+      longint e;
+      longint b;
+      port_time = 0;
+      block_id = 0;
+      block_begin = 0;
+      before_grid = 0;
+      if (a < 0) return 0;
+      h = int'(a % HISTORY);
+      if (a_cycle[h] != a) return 0;
+      e = a_epoch[h];
+      if (e < epoch_count - EPOCHS + 1) return 0;
+      if (e + 1 < epoch_count) begin
+        k = int'((e + 1) % EPOCHS);
+        if (ep_aligned[k] && a >= ep_start[k] - ep_ahead[k]) e++;
+        else if (!ep_aligned[k] && a >= ep_start[k] - ep_uncertainty[k]) return 0;
+      end
+      k = int'(e % EPOCHS);
+      if (!ep_aligned[k]) return 0;
+      port_time = ep_base[k] + 48'(a - (ep_start[k] - ep_ahead[k]));
+      before_grid = a < ep_aligned_at[k];
+      b = a;
+      if (before_grid) begin
+        b = a + ep_ahead[k];
+        if (b >= ep_aligned_at[k]) b = ep_aligned_at[k] - 1;
+      end
+      if (a_cycle[int'(b % HISTORY)] != b) return 0;
+      if (!before_grid && port_time != 48'(s_time[h]))
+        fail($sformatf("port time of cycle %0d is %012h, recorded %012h", a, port_time, s_time[h]));
+      block_id = {s_block_valid[int'(b % HISTORY)], 4'(s_block_slot[int'(b % HISTORY)])};
+      block_begin = a_block_start[int'(b % HISTORY)] - (before_grid ? ep_ahead[k] : 0);
+      return 1;
+    endfunction
+
+    // JUDGING TIMED READS
+    // A read waits until every slot of its window is known; reads are judged in order, because
+    // TIMEBASE_SNAP_HI returns the snapshot of the last TIMEBASE_SNAP_LO read.
+    function void judge_timed(longint m);
+      while (timed.size() > 0) begin
+        timed_read_t t;
+        bit known;
+        bit hit;
+        bit early;
+        bit split;
+        logic [47:0] port_time;
+        logic [4:0] block_id;
+        logic [4:0] first_id;
+        logic [4:0] last_id;
+        longint block_begin;
+        longint first_begin;
+        longint edge_hit;
+        t = timed[0];
+        if (m < t.last_edge) return;
+        if (in_reset_near(t.t_send - 40, t.t_resp)) begin
+          timed_near_reset++;
+          void'(timed.pop_front());
+          continue;
+        end
+        known = 1;
+        for (longint n = t.first_edge; n <= t.last_edge; n++) begin
+          bit before_grid;
+          if (!resolve(n - LATENCY, port_time, block_id, block_begin, before_grid)) known = 0;
+        end
+        if (!known) begin
+          if (m - t.first_edge < HISTORY - 2 * LAG) return;
+          fail($sformatf("read of %03h at cycles %0d..%0d cannot be judged: no block grid is known at edges %0d..%0d",
+                         t.addr, t.t_send, t.t_resp, t.first_edge, t.last_edge));
+          void'(timed.pop_front());
+          continue;
+        end
+
+        hit = 0;
+        early = 0;
+        split = 0;
+        edge_hit = -1;
+        first_id = 0;
+        first_begin = 0;
+        for (longint n = t.first_edge; n <= t.last_edge; n++) begin
+          bit before_grid;
+          void'(resolve(n - LATENCY, port_time, block_id, block_begin, before_grid));
+          early |= before_grid;
+          last_id = block_id;
+          if (n == t.first_edge) begin
+            first_id = block_id;
+            first_begin = block_begin;
+          end else if (block_begin != first_begin) begin
+            split = 1;
+          end
+          if (hit) continue;
+          case (t.addr)
+            A_SNAP_LO: hit = t.rdata == port_time[31:0];
+            A_ACTIVE_SEGMENT: hit = t.rdata == {27'b0, block_id};
+            default: hit = 1;
+          endcase
+          if (hit) begin
+            edge_hit = n;
+            if (t.addr == A_SNAP_LO) begin
+              snapshot = port_time;
+              snapshot_edge = n;
+            end
+          end
+        end
+        if (early) timed_before_grid++;
+
+        case (t.addr)
+          A_SNAP_LO: begin
+            snap_lo_checked++;
+            if (!hit) begin
+              logic [47:0] low;
+              logic [47:0] high;
+              bit before_grid;
+              void'(resolve(t.first_edge - LATENCY, low, block_id, block_begin, before_grid));
+              void'(resolve(t.last_edge - LATENCY, high, block_id, block_begin, before_grid));
+              fail($sformatf("TIMEBASE_SNAP_LO read at cycles %0d..%0d returned %08h; the slots that leave the output register at edges %0d..%0d (ring edge after cycle %0d) have port times %012h..%012h",
+                             t.t_send, t.t_resp, t.rdata, t.first_edge, t.last_edge, t.ring_edge, low, high));
+            end else begin
+              int edges;
+              real delay;
+              edges = int'(edge_hit - t.ring_edge);
+              delay = t.lead_ns + real'(edges - 1) * period_ns;
+              if (edges < edges_min) edges_min = edges;
+              if (edges > edges_max) edges_max = edges;
+              if (delay < delay_min) delay_min = delay;
+              if (delay > delay_max) delay_max = delay;
+              if (t.lead_ns < lead_min) lead_min = t.lead_ns;
+              if (t.lead_ns > lead_max) lead_max = t.lead_ns;
+            end
+          end
+          A_SNAP_HI: begin
+            logic [15:0] expected;
+            snap_hi_checked++;
+            expected = snapshot[47:32];
+            foreach (reset_starts[k])
+              if (reset_starts[k] > snapshot_edge && reset_starts[k] <= t.first_edge) expected = 0;
+            if (t.rdata != {16'b0, expected})
+              fail($sformatf("TIMEBASE_SNAP_HI read at cycles %0d..%0d returned %08h, expected %04h from the snapshot at edge %0d",
+                             t.t_send, t.t_resp, t.rdata, expected, snapshot_edge));
+          end
+          default: begin
+            active_checked++;
+            if (split) active_split++;
+            if (!hit)
+              fail($sformatf("ACTIVE_SEGMENT read at cycles %0d..%0d returned %02h; the slots that leave the output register at edges %0d..%0d (ring edge after cycle %0d) belong to blocks %02h to %02h",
+                             t.t_send, t.t_resp, t.rdata, t.first_edge, t.last_edge, t.ring_edge, first_id, last_id));
+          end
+        endcase
+        void'(timed.pop_front());
+      end
+    endfunction
+
     // ONE MODEL CYCLE
     function void step(longint m);
       int h;
@@ -1379,6 +1634,11 @@ package ifr_model_pkg;
       end
       if (h_rst[h]) begin
         if (h_acc[h]) fail($sformatf("stream word accepted at cycle %0d while the core is in reset", m));
+        if (reset_seen != m - 1) begin
+          reset_starts.push_back(m);
+          if (reset_starts.size() > 16) void'(reset_starts.pop_front());
+        end
+        reset_seen = m;
         core_reset();
         reset_tail = 2;
         first_slot_at = m + 1 + 2 + 6;
@@ -1388,6 +1648,7 @@ package ifr_model_pkg;
         ring_stage(m, 1);
         check_stage(m);
         port_stage(m);
+        judge_timed(m);
         return;
       end
       in_tail = reset_tail > 0;
@@ -1419,10 +1680,12 @@ package ifr_model_pkg;
       accumulator_stage(m);
       port_stage(m);
       check_stage(m);
+      judge_timed(m);
     endfunction
 
     function void finish();
       if (checks.size() > 0) fail($sformatf("%0d register reads were never checked", checks.size()));
+      if (timed.size() > 0) fail($sformatf("%0d reads of TIMEBASE_SNAP_LO, TIMEBASE_SNAP_HI or ACTIVE_SEGMENT were never judged", timed.size()));
     endfunction
 
   endclass

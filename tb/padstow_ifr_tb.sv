@@ -100,6 +100,7 @@ module padstow_ifr_tb;
   string test;
   int errors;
   longint cyc;
+  realtime clk_rise_time;                      // time of core edge cyc
   longint ring_cyc;
   longint limit_cycles;
   bit finished;
@@ -250,7 +251,10 @@ module padstow_ifr_tb;
     model.debug = $test$plusargs("trace");
   end
 
-  always @(posedge clk) cyc = cyc + 1;
+  always @(posedge clk) begin
+    cyc = cyc + 1;
+    clk_rise_time = $realtime;
+  end
 
   always @(negedge clk) begin
     bit accepted;
@@ -496,6 +500,44 @@ module padstow_ifr_tb;
   longint tx_data_cyc;
   longint response_header_cyc;
 
+  // READ WINDOW
+  // The ring edge R that takes the data word raises the request level at the next ring edge R1, and a read
+  // takes its value at a core edge E with R1 + 3 core periods < E <= R1 + 5 core periods.
+  bit data_word_out;
+  bit window_due;
+  longint tx_ring_edge;                        // core edges up to R
+  int snapshot_skew;                           // added to every TIMEBASE_SNAP_LO read, to see its check fail
+  longint tx_first_edge;
+  longint tx_last_edge;
+  real tx_lead_ns;                             // R to the next core edge
+
+  initial begin
+    data_word_out = 0;
+    window_due = 0;
+    tx_ring_edge = -1;
+    tx_first_edge = -1;
+    tx_last_edge = -1;
+    tx_lead_ns = 0.0;
+    snapshot_skew = 0;
+    void'($value$plusargs("snapshot_skew=%d", snapshot_skew));
+  end
+
+  always @(posedge ring_clk) begin
+    realtime now;
+    now = $realtime;
+    if (window_due) begin
+      tx_first_edge = cyc + longint'($floor((now + 3.0 * period_ns - clk_rise_time) / period_ns + 1.0e-6)) + 1;
+      tx_last_edge = cyc + longint'($floor((now + 5.0 * period_ns - clk_rise_time) / period_ns + 1.0e-6));
+      window_due = 0;
+    end
+    if (data_word_out) begin
+      tx_ring_edge = cyc + longint'($floor((now - clk_rise_time) / period_ns + 1.0e-6));
+      tx_lead_ns = clk_rise_time + real'(tx_ring_edge + 1 - cyc) * period_ns - now;
+      window_due = 1;
+      data_word_out = 0;
+    end
+  end
+
   initial begin
     send_at_release = 0;
     tx_phase = 0;
@@ -557,6 +599,7 @@ module padstow_ifr_tb;
     // packets into the node
     ring_in_valid = 0;
     ring_in_data = $urandom();
+    data_word_out = 0;
     if (!ring_rst_n || ring_rst_wanted) begin
       tx_phase = 0;
       rx_half = 0;
@@ -573,6 +616,7 @@ module padstow_ifr_tb;
     end else if (tx_phase == 2) begin
       ring_in_valid = 1;
       ring_in_data = tx_data;
+      data_word_out = 1;
       tx_data_edge = $realtime - 0.2 + ring_half_ns;
       tx_data_cyc = ring_cyc;
       tx_phase = 0;
@@ -631,7 +675,7 @@ module padstow_ifr_tb;
   endtask
 
   function automatic int read_slack(int addr);
-    if (addr == A_STATUS || addr == A_ACTIVE_SEGMENT || addr == A_SNAP_LO || addr == A_EVAL_CYCLES
+    if (addr == A_STATUS || addr == A_EVAL_CYCLES
         || (addr >= A_COUNTERS && addr < A_COUNTERS + 8) || (addr >= A_TABLE && addr < A_TABLE + 256 * TAPS))
       return 40 + grid_uncertainty;
     return 0;
@@ -686,12 +730,14 @@ module padstow_ifr_tb;
       wait_safe(q.kind, span_of(q.kind));
       fb_mute = q.judged && q.write && q.addr == A_CONTROL;
       ring_packet(q.write, q.node, q.addr, q.data, q.timeout, q.response, q.at_release, error, rdata, t_send, t_resp, lost);
+      if (!q.write && q.addr == A_SNAP_LO && !error) rdata = rdata + 32'(snapshot_skew);
       if (q.judged) begin
         if (lost) bench_error($sformatf("no response to %s of %03h sent at cycle %0d", q.write ? "write" : "read", q.addr, t_send));
         else begin
           if ((q.kind & (K_SWAP | K_LMS)) && t_resp - t_send > SPAN - 8)
             bench_error($sformatf("access to %03h took %0d cycles, longer than its schedule allows", q.addr, t_resp - t_send));
-          model.ring(q.write, q.addr, q.data, error, rdata, t_send, t_resp, q.write ? 0 : read_slack(q.addr));
+          model.ring(q.write, q.addr, q.data, error, rdata, t_send, t_resp, q.write ? 0 : read_slack(q.addr),
+                     tx_ring_edge, tx_first_edge, tx_last_edge, tx_lead_ns);
           if (q.write && !error) note_write(q.addr, q.data, t_send, t_resp);
         end
       end
@@ -910,6 +956,13 @@ module padstow_ifr_tb;
     model.finish();
     $display("ring round trip %0d to %0d core cycles", round_trip_min, round_trip_max);
     $display("model compared %0d port cycles, %0d valid", model.compared, model.valid_slots);
+    $display("snapshot reads checked: %0d TIMEBASE_SNAP_LO, %0d TIMEBASE_SNAP_HI, %0d ACTIVE_SEGMENT (%0d of them across a block boundary)",
+             model.snap_lo_checked, model.snap_hi_checked, model.active_checked, model.active_split);
+    if (model.snap_lo_checked > 0)
+      $display("snapshot edge E after ring edge R: %0d to %0d core edges, %0.3f to %0.3f ns; R to the next core edge %0.3f to %0.3f ns",
+               model.edges_min, model.edges_max, model.delay_min, model.delay_max, model.lead_min, model.lead_max);
+    $display("snapshot reads before a run start fixed the block grid: %0d; left out near a core reset: %0d",
+             model.timed_before_grid, model.timed_near_reset);
     $display("FIGURE segment_swaps %0d", model.segment_swaps_exact);
     $display("FIGURE table_swaps %0d", model.table_swaps_exact);
     if (model.meetings_written + model.meetings_on_top > 0)
@@ -1057,6 +1110,20 @@ module padstow_ifr_tb;
       if (retags % 5 == 4) check_reg(A_COUNTERS + C_SEGMENT_SWAPS);
     end
     read_counters();
+
+    // Blocks of 259 slots: the first boundary after a swap is one slot short of the 260 that captures wait for.
+    write_reg(A_BLOCK_LENGTH, 259, K_ACC);
+    wait_boundary(40);
+    wait_boundary(40);
+    for (int k = 0; k < 4; k++) begin
+      write_reg(A_SWAP, 0, K_SWAP);
+      wait_boundary(100);
+      wait_boundary(100);
+      read_counters();
+      wait_boundary(100);
+      read_counters();
+      wait_boundary(40);
+    end
     read_status();
     stop_run();
   endtask
@@ -1786,6 +1853,40 @@ module padstow_ifr_tb;
     read_status();
     read_counters();
     stop_run();
+    sweep_snapshots(24);
+  endtask
+
+  // Every block of a pass takes its parameters from another slot, and each pass starts with a load, so the
+  // reads meet boundaries, muted first blocks and loads. A read posted 2 to 8 cycles after a boundary at the
+  // accumulator executes about when that boundary reaches the port.
+  task automatic sweep_snapshots(int passes);
+    coefficients_t c;
+    longint start;
+    int offset;
+    start = 48'h5A5A_0000_0000;
+    write_reg(A_BLOCK_LENGTH, 256, K_ACC);
+    for (int s = 0; s < 6; s++) begin
+      c = segment_set(64'h3000_0000_0000 + 64'h0200_0000_0000 * s, 64'sh10_0000_0000, 64'h0100_0000_0000 * (s + 1), 0,
+                      UNITY_GAIN - (64'd600 <<< 30) * s, 0);
+      write_segment(10 + s, start + 256 * (s + 1), c);
+    end
+    write_reg(A_CONTROL, 1, K_ACC);
+    offset = 0;
+    for (int p = 0; p < passes; p++) begin
+      set_time_base(start);
+      check_reg(A_SNAP_LO);
+      check_reg(A_SNAP_HI);
+      check_reg(A_ACTIVE_SEGMENT);
+      for (int b = 0; b < 7; b++) begin
+        wait_boundary(offset);
+        check_reg(A_ACTIVE_SEGMENT);
+        check_reg(A_SNAP_LO);
+        check_reg(A_SNAP_HI);
+        offset = 2 + (offset + 2) % 7;
+      end
+    end
+    read_counters();
+    stop_run();
   endtask
 
   // host table writes around swaps
@@ -1908,6 +2009,7 @@ module padstow_ifr_tb;
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
     @(negedge clk);
+    model.period_ns = period_ns;
     case (test)
       "workload": test_workload();
       "swaps": test_swaps();

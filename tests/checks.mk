@@ -168,3 +168,14 @@ check-xprop-netlist-fault:
 	printf '%s\n' $(KIT_MODELS) $(abspath $(CHECK_DIR)/xprop_netlist_fault/netlist.v) $(abspath tests/xprop/padstow_ifr_xprop_tb.sv) > $(CHECK_DIR)/xprop_netlist_fault/files.f
 	! timeout $(CHECK_TIMEOUT) $(call gate_sim,$(CHECK_DIR)/xprop_netlist_fault/files.f,padstow_ifr_xprop_tb,$(CHECK_DIR)/xprop_netlist_fault/sim.log)
 	grep -q '^XPROP FAIL' $(CHECK_DIR)/xprop_netlist_fault/sim.log
+
+# SNAPSHOT READ WINDOW
+# The testbench's segments run with every TIMEBASE_SNAP_LO read moved by two slots before it is judged. The read
+# window check must reject the first snapshot.
+.PHONY: check-snapshot-fault
+check-snapshot-fault:
+	mkdir -p $(CHECK_DIR)/snapshot_fault
+	printf '%s\n' $(abspath $(RTL_FILES)) $(KIT_MODELS) $(abspath model/ifr_model_pkg.sv tb/padstow_ifr_tb.sv) \
+	  +test=segments +snapshot_skew=2 +period_ns=7.27 > $(CHECK_DIR)/snapshot_fault/files.f
+	! timeout $(CHECK_TIMEOUT) $(call four_state_sim,$(CHECK_DIR)/snapshot_fault/files.f,padstow_ifr_tb,$(CHECK_DIR)/snapshot_fault/sim.log)
+	grep -m1 "TIMEBASE_SNAP_LO read at" $(CHECK_DIR)/snapshot_fault/sim.log
