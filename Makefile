@@ -20,7 +20,7 @@ export CORRIDOR_PITCH CORRIDOR_EAST_FRACTION PASS_BAND_HEIGHT SCAN_FLOPS
 export RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
 export PLACE_DENSITY PLACE_DONT_USE SCAN_CHAINS RING_CHAIN SCAN_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-.PHONY: all synth floorplan place cts route final signoff ci ci-flow ci-signoff flow-gates early check check-fails equivalence picture clean FORCE
+.PHONY: all synth floorplan place cts route final signoff release ci ci-flow ci-signoff flow-gates early check check-fails equivalence picture clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -140,20 +140,35 @@ clean:
 
 include flow/backend.mk
 include tests/checks.mk
+include flow/views.mk
+include flow/reports.mk
+include flow/docs.mk
 
 # SIGN-OFF
-# A rebuild from the RTL to the GDS, then the sign-off command and the project's own checks of the targets that
-# the command does not measure. Both parts always run; the target fails if either fails.
-OWN_CHECKS := check checks check-xprop check-xprop-netlist check-latency check-passthrough check-loop check-scan-shift
+# A rebuild from the RTL to the GDS, then the sign-off command, the project's own checks of the targets that the
+# command does not measure, and the worst-path and congestion reports of that run. Every part always runs; the
+# target fails if any fails.
+OWN_CHECKS := check checks check-xprop check-xprop-netlist check-latency check-passthrough check-loop check-scan-shift \
+	check-views readback
 OWN_CHECK_FAULTS := check-fails checks-fail check-xprop-fault check-xprop-netlist-fault check-latency-fault \
-	check-passthrough-fault check-loop-fault check-scan-shift-fault
+	check-passthrough-fault check-loop-fault check-scan-shift-fault check-snapshot-fault check-views-fault \
+	readback-fault worst-paths-fault congestion-fault doc-tables-fail
 SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+SIGNOFF_FLAGS :=
 
 signoff: final
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory worst-paths congestion SIGNOFF_RUN=$(SIGNOFF_OUT) || status=1; \
 	exit $$status
+
+# RELEASE
+# The same rebuild and checks under the sign-off command's release bars, with nothing open.
+release: SIGNOFF_FLAGS := --release
+release: SIGNOFF_OUT := build/signoff/release
+release: signoff
 
 own-checks: $(OWN_CHECKS)
 own-check-faults: $(OWN_CHECK_FAULTS)
