@@ -191,3 +191,44 @@ Own findings
      - The phase starts at zero with every run, like the accumulator and the
        window.
      - every run that starts the resampler more than once
+
+Findings on the verification
+----------------------------
+
+These came from a reading of the project after the first sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - The snapshot of ``TIMEBASE_SNAP_LO`` and the block of
+       ``ACTIVE_SEGMENT`` had no stated cycle, and the bench accepted them
+       anywhere in a 40-cycle window. A snapshot taken 25 cycles early would
+       put the host's segment tags 25 samples late, and a mutant that moved
+       it by two slots survived.
+     - medium
+     - The specification states the read timing: the value is taken at the
+       9th or 10th core edge after the ring edge that takes the request's
+       data word (11th with late synchronizer resolution), and names the
+       slot that leaves the output register at that edge. The model judges
+       every such read against exactly those slots.
+     - ``segments``: 203 snapshots over every ring clock phase, loads and
+       boundaries; every run that reads them; ``make check-snapshot-fault``
+   * - R20
+     - Six mutants of the first sign-off survived and were not named, so it
+       was not known whether each changed behaviour that the specification
+       states.
+     - low
+     - Each survivor is named with what it changes. Two are now killed (the
+       snapshot offset, and captures resuming one boundary early after a
+       swap at 259-slot blocks), three change nothing reachable, and one
+       (the end of a held segment access, now stated in the specification)
+       stays a listed miss.
+     - ``segments``, ``swaps``; the run record "Mutant survivors of the run
+       of record"

@@ -26,6 +26,8 @@ aims at. At the fast corner they lead by 0.19 ns. Register skew on ``clk`` is
 0.301 ns slow and 0.130 ns fast by this script's own reading (the range of
 all register arrivals), and the worst port register lies 0.172 ns from the
 mean against a limit of 0.218 ns.
+These figures were later found to be read without the extracted wires (run
+record "Layout checks: wires missing from the clock arrivals").
 
 The flow's own figures at each stage come from wires estimated by the layout
 tool; the sign-off run extracts parasitics afresh, and its slack is the one
