@@ -10,7 +10,8 @@ tools.
 
 Tables that say they are generated come from ``make doc-tables``. It reads
 the pin order, the final DEF, the constraints and one sign-off run, named by
-``DOC_RUN`` (now ``build/signoff/full_fifth``), and it stops when the final
+``DOC_RUN`` (by default the folder of ``make signoff``; the tables below
+come from run ``full_sixth``), and it stops when the final
 DEF is not the layout that this run signed off. Each table names the run that
 made its figures. ``make doc-tables-fail`` shows the generators stopping on a
 wrong pin order and on a layout that sign-off did not read.
@@ -178,7 +179,7 @@ and must keep the kit's rules there:
   TM2.b).
 
 The block carries no metal fill, and its density was not checked (the DRC
-check of sign-off run ``full_fifth`` notes it). Fill and density are left to
+check of sign-off run ``full_sixth`` notes it). Fill and density are left to
 the chip, whose fill must bring the block's area into the kit's windows:
 Metal1 to Metal5 35% to 60%, TopMetal1 and TopMetal2 25% to 70%, Activ 35% to
 55% and GatPoly at least 15%. The block routes no signal on TopMetal1, so its

@@ -1,7 +1,7 @@
 # DOCUMENT TABLES
 # The integration notes include tables generated from the pin order, the final layout, the constraints and one
 # sign-off run. DOC_RUN names that run, and the generator refuses a final DEF that the run did not read.
-DOC_RUN ?= build/signoff/full_fifth
+DOC_RUN ?= build/signoff/$(DESIGN)
 DOC_TABLES := doc/integration
 DOC_DEF := $(BUILD)/final/$(DESIGN).def
 DOC_CASES ?= $(BUILD)/cases/doc_tables

@@ -4,7 +4,7 @@ Routing: congestion after global routing
 The figures below come from ``make congestion`` and ``make congestion-picture``
 on the global route of the layout of record
 (``build/padstow_ifr/groute/padstow_ifr.odb``, from the same build folder as
-the final DEF that the sign-off run ``full_fifth`` judged). The route ended with no
+the final DEF that the sign-off runs ``full_fifth`` and ``full_sixth`` judged; ``make signoff`` of ``full_sixth`` gave the same report). The route ended with no
 overflow, so the router wrote no congestion report of its own (runs "Back
 end: layout of record").
 
@@ -114,7 +114,7 @@ Routing margin before any ECO
 
 Global routing uses a quarter of what it may use and overflows nowhere, and
 the adjustments still hold back 65% of Metal2 and half of Metal3 for detailed
-routing, which then routed with no violation (``full_fifth``: 0 router
+routing, which then routed with no violation (``full_sixth``: 0 router
 violations, 0 DRC violations). The exception is the vertical way past the
 west end of the playout SRAM, which has no Metal2 and few Metal4 tracks left,
 so an ECO that adds north-south wires there must go further west or move

@@ -1,11 +1,13 @@
 Timing: worst paths of the run of record
 ========================================
 
-These tables come from ``make worst-paths SIGNOFF_RUN=build/signoff/full_fifth``
-on the layout of record (runs "Back end: layout of record"). The target opens
+These tables come from the whole sign-off run of record, ``full_sixth``
+(``make signoff`` on a clean checkout of commit ``66fd976``), whose last step
+runs ``make worst-paths`` against that run. The same tables came from
+``full_fifth`` on the same layout, to the last digit. The target opens
 the finished layout in the layout tool four times, once for each mode (func,
 shift) and corner (slow, fast), reads the parasitics that the sign-off run
-``full_fifth`` extracted and the flow constraints with ``MODE`` set, and writes
+``full_sixth`` extracted and the flow constraints with ``MODE`` set, and writes
 a full report of the five worst paths of every path group under
 ``build/padstow_ifr/reports/``. A script then builds the tables from those
 reports. It fails on a report that is empty, cut short or holds a line that it
@@ -18,7 +20,7 @@ Match with sign-off
 -------------------
 
 ===========  ===============  ==============  ================  ==========
-Mode, check  Corner           This run (ns)   full_fifth (ns)   Difference
+Mode, check  Corner           This run (ns)   full_sixth (ns)   Difference
 ===========  ===============  ==============  ================  ==========
 func setup   slow_1p08V_125C  0.5192          0.5197            -0.5 ps
 func hold    fast_1p32V_m40C  0.0708          0.0678            +3.0 ps
@@ -26,7 +28,7 @@ shift setup  slow_1p08V_125C  14.9257         14.9267           -1.0 ps
 shift hold   fast_1p32V_m40C  0.0708          0.0678            +3.0 ps
 ===========  ===============  ==============  ================  ==========
 
-The layout is the one that ``full_fifth`` judged, and so are the parasitics
+The layout is the one that ``full_sixth`` judged, and so are the parasitics
 and constraints, yet the layout tool's delays differ from the sign-off timer's
 by about 1 ps on a path. Register paths therefore agree to within 1 ps. Port
 paths differ by up to 5 ps for another reason. The port budgets count from a

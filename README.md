@@ -18,51 +18,64 @@ back to back, channel B, the second table SRAM) and the logic to the west.
 
 ## Targets and results
 
-The design is signed off: the whole sign-off run of record (`full_fifth`,
-runs/signoff-third.rst) gives **SIGNOFF PASS**. Its figures come from commit
-`d513c25` (RTL frozen at `e624d2f`, one change since at `a364c84`), on the
-layout that `make final` builds from it; the own checks ran on the same
-layout.
+The design is signed off: the whole sign-off run of record (`full_sixth`,
+runs/signoff-sixth.rst), `make signoff` on a clean checkout of commit
+`66fd976` with an empty build folder, gives **SIGNOFF PASS** with the frozen
+outline among the limits, and every own check passed on the same layout. The
+RTL is frozen at `e624d2f`, with one change since at `a364c84`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner (1.08 V, 125 C), OCV 5% | 7.27 ns | setup slack +0.520 ns | sign-off `slack` |
 | Hold, fast and slow corners | met | +0.068 ns (fast) | sign-off `slack` |
 | Scan shift, 25 MHz | met | setup +14.93 ns, hold +0.068 ns | sign-off `slack` |
+| Outline | at most 2,291,000 um2 (1.4:1, 53% at start) | 1,790.5 x 1,279.0 um, 2,290,020 um2, 52.99% | sign-off `goals`, `make check` |
 | Throughput | 1,000 samples per 1,000 cycles | 1,000 | bench `workload` |
-| Segment swaps bit-exact | at least 20 | 44 | bench `swaps` |
-| Table swaps bit-exact | at least 20 | 25 | bench `swaps` |
+| Segment swaps bit-exact | at least 20 | 152 | bench `segments` |
+| Table swaps bit-exact | at least 20 | 29 | bench `swaps` |
 | Latency, playout read to port | fixed, at most 27 cycles | 25 cycles, every sample | `make check-latency` |
 | Next block's parameters | within 256 cycles | 42 cycles worst | `make check-latency` |
+| Snapshot read timing | 9th to 11th core edge after the request | 9th or 10th, 203 snapshots | bench `segments` |
 | Accumulator loop | one cycle, no exception | no exception, slack +1.57 ns | `make check-loop` |
 | Pass-through | exactly two scanned stages | 128 of 128 bits | `make check-passthrough` |
 | Static IR drop | 3% per rail | 0.060% (0.72 mV), estimate | sign-off `ir` |
-| Outline | 1.4:1, 53% at start | 1,790.5 x 1,279.0 um, 52.99% | `make check` |
-| Edges and layers | per the plan | pins on their edges, signals Metal2 to Metal5, TopMetal2 empty | `make check`, `make checks` |
-| Port registers | within 3% of the period of the mean arrival | 0.172 ns of 0.218 ns | `make checks` |
+| Edges and layers | per the plan | pins on their edges, signals Metal2 to Metal5, TopMetal2 empty | `make check`, `make checks`, `make check-views` |
+| Port registers | within 3% of the period of the mean arrival | 0.098 ns of 0.218 ns | `make checks` |
 | Scan | eight chains | 7 x 804 on `clk`, 136 on `ring_clk`, all flushed | `make check-scan-shift` |
 | Control outputs after reset | never unknown | none unknown, RTL and netlist | `make check-xprop`, `check-xprop-netlist` |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.9% lines, 98.2% branches; 29 of 30 and 17 of 20 | sign-off `coverage`, `mutants` |
 | Cells | planned 33,000, limit 66,000 | 50,120 after synthesis | sign-off `size` |
 | DRC, LVS, antennas | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| Hand-off views | read back alone | outputs within 0.033 ns of flat timing, inputs up to 0.07 ns better | `make readback` |
 
 The drop is an estimate: sign-off feeds each rail at every TopMetal1 pin
 shape, which is kinder than a chip grid that reaches the straps only where its
 TopMetal2 crosses them. The block is flat, so timing across a hierarchy has
-nothing to join.
+nothing to join. The worst paths behind the slack figures are in
+runs/worst-paths.rst, and the routing use by layer after global routing in
+runs/congestion.rst, with its picture:
+
+![Routing congestion after global routing](doc/congestion.png)
 
 ## Status
 
 Closed:
 
-* Specification, interface, unit notes, review table (R1 to R18), reference
+* Specification, interface, unit notes, review table (R1 to R20), reference
   model and a self-checking testbench of ten runs, bit-exact at every port
-  cycle.
+  cycle, which also judges every snapshot read against its stated window.
 * Full RTL at `MEMORY_TAPS = 1`, frozen at `e624d2f`, with one change since
   on a synthesis report (runs/equivalence-third.rst).
 * Flow from RTL to GDS and hand-off views, driven by make, each stage saved.
-* Whole sign-off in both modes at every corner: SIGNOFF PASS.
+* Whole sign-off from a clean checkout in both modes at every corner, with the
+  outline goal: SIGNOFF PASS.
 * Own checks of every target that the sign-off command does not measure, each
   seen to fail on a broken input (`make own-check-faults`).
+* Hand-off views that stand alone: constraints for each mode and corner with
+  port delays as numbers, SPEF for maximum and minimum RC, Liberty for each
+  corner from a session of its own, read back and compared with flat timing
+  (runs/views-readback.rst), and integration notes for the chip.
+* Every surviving mutant named with what it changes (runs/mutant-survivors.rst).
 
 Open, or known weak:
 
@@ -70,18 +83,18 @@ Open, or known weak:
   gives the units and the cause. No function was cut or padded.
 * The plan's Metal5 straps over the logic are not in the grid; the grid
   generator could not join them to the rails (runs/floorplan-grid-metal5.rst).
-  The drop passes without them.
-* The bench does not check the exact cycle of a ring read's snapshot
-  (`TIMEBASE_SNAP`, `ACTIVE_SEGMENT`), because the interface does not state
-  it, and it does not run with `MEMORY_TAPS = 2`.
+  Metal5 carries the grid over the SRAMs only. The drop passes without them.
+* The bench does not run with `MEMORY_TAPS = 2`.
 * Metal density was not checked, and the SRAMs are black boxes to DRC and LVS.
-* The mutant bars pass with one mutant to spare over all modules (27 of 30
-  against 26) and three in control logic (17 of 20 against 14). The
-  survivors left change only timing that the specification leaves free, or
-  nothing reachable.
+* Mutant 104 (the end of a segment access held by an evaluation) survives as a
+  listed miss: the specification now states the rule, but no check at the
+  ring port can see a shift of two core cycles. Mutants 18, 90 and 96 change
+  nothing reachable, by reading and simulation, not by proof.
 * The equivalence check of the final netlist against the RTL rests in part on
   random simulation (499 of 18,667 points), by the sign-off command's note;
   the check between the synthesized and final netlists is a full proof.
+* The two SPEF corners are one nominal extraction with the capacitance scaled
+  (1.12 and 0.88), as sign-off builds them, because the kit has one rule set.
 
 ## Using the repository
 
@@ -98,7 +111,8 @@ coverage and mutant checks (`ci-signoff`). It took 227 s on 15
 cores from a fresh clone (runs/ci-time.rst).
 
 `make signoff` rebuilds everything from the RTL to the GDS and runs the
-sign-off command and the project's own checks. `make final` stops at the GDS
+sign-off command, the project's own checks and the worst-path and congestion
+reports; `make release` does the same under the command's release bars. `make final` stops at the GDS
 and the hand-off views. `make own-checks` runs the own checks on the last
 layout, and `make own-check-faults` runs each of them on its broken input,
 where it must fail.
