@@ -71,3 +71,7 @@ them further, and GDS records carry the time they were written.
 
 On commit ``c48a4a0`` a second fresh clone passed all six steps in 198 s
 (mutants 112 s of it).
+
+On commit ``48c28c0``, after the bench gained the read-window sweep and the
+259-slot swaps, a fresh clone run with an empty ``HOME`` passed all six steps
+in 236 s (``ci-signoff`` 127 s of it, mutants 126 s).

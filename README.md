@@ -107,7 +107,7 @@ It runs the flow through placement with its gates (`flow-gates`), the layout
 check of the floorplan and scan targets (`check`, `check-fails`), the
 equivalence check of the placed netlist (`equivalence`), the early sign-off of
 the placed layout (`early`), and the sign-off command's lock, design, bench,
-coverage and mutant checks (`ci-signoff`). It took 227 s on 15
+coverage and mutant checks (`ci-signoff`). It took 236 s on 15
 cores from a fresh clone (runs/ci-time.rst).
 
 `make signoff` rebuilds everything from the RTL to the GDS and runs the
