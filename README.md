@@ -16,6 +16,15 @@ The routed layout (1,790.5 x 1,279.0 um): the SRAM column on the east edge
 (segment SRAM at the top, channel A, the playout SRAM and the first table SRAM
 back to back, channel B, the second table SRAM) and the logic to the west.
 
+## Release 1.0
+
+Release 1.0 is commit `53c2713` (tag `v1.0`). `make release` on a clean
+checkout of it, with an empty build folder, gives **SIGNOFF PASS** under the
+sign-off command's release bars (run `release`, runs/release-1.0.rst), and
+every own check passes on the same layout. Its figures are those in the table
+below, to the last digit. The items under "Open, or known weak" stay open in
+this release.
+
 ## Targets and results
 
 The design is signed off: the whole sign-off run of record (`full_sixth`,
