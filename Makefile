@@ -12,7 +12,8 @@ PLACE := $(BUILD)/place
 EQUIV := $(BUILD)/equiv
 EARLY := build/signoff/early
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 export DESIGN THREADS SLOW_LIB FAST_LIB MACRO_SLOW_LIBS MACRO_FAST_LIBS TECH_LEF CELL_LEF MACRO_LEFS LAYER_RC SDC DONT_USE
 export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO MACRO_WEST_HALO MACRO_BACK_GAP CHANNEL_DENSITY HOLD_CELL PIN_ORDER

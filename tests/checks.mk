@@ -4,7 +4,8 @@
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_DIR := build/checks
-RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 KIT_MODELS := \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
