@@ -232,3 +232,62 @@ These came from a reading of the project after the first sign-off.
        stays a listed miss.
      - ``segments``, ``swaps``; the run record "Mutant survivors of the run
        of record"
+
+Findings on the release 1.1 change
+----------------------------------
+
+The plan of the memory-test change was reviewed before the change was
+built. Rows M1 to M4 give its four findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A data path of its own from the register file to the playout SRAM
+       needs 77 to 141 new nets through the keep-out west of the playout
+       SRAM, whose two windows had 7 and 10 free vertical tracks of 224
+       after global route in release 1.0, with Metal2 full.
+     - high
+     - The window reuses the segment window's address and write-data nets,
+       which already end in channel A. Its staging register and read-data
+       mux sit beside the playout SRAM, so only a request, an acknowledge
+       and ``MEM_TEST`` are new long nets.
+     - The ECO's global route (use of both windows before and after, no
+       overflow) and its detailed route with no violation; run record of
+       release 1.1
+   * - M2
+     - A run that stops after an odd number of samples leaves the read
+       pointer, kept in the timing accumulator, on the upper half of a word.
+       Clearing only the writer's pointer and count would start the next
+       run inside a test pattern, and a full skid buffer would write two old
+       words ahead of the new stream.
+     - medium
+     - Setting ``MEM_TEST`` also clears the read pointer, in the hold leg of
+       its mux, and the held words. The accumulator loop is timed again on
+       the ECO's layout.
+     - ``memflush``: runs stopped at an odd read pointer and with the skid
+       buffer full, then memory test, then a run bit-exact from its first
+       sample; the loop check on the ECO's layout
+   * - M3
+     - With ``RUN`` set and the fill level not reached, a ``CONTROL`` write
+       of ``MEM_TEST`` 1 and ``RUN`` 0 at a boundary could start a run on
+       the discarded buffer, send valid slots and count a false underrun.
+     - medium
+     - Setting ``MEM_TEST`` is refused unless ``RUN`` is already 0 and
+       ``RUNNING`` is 0, and the run condition is gated by ``MEM_TEST``.
+     - ``memflush``: the write swept over the cycles around a boundary, with
+       an error response or a clean entry and never an underrun
+   * - M4
+     - A window read cannot meet the register read timing: the SRAM is
+       clocked at the read's edge at the earliest, and its data reaches the
+       response register two edges later.
+     - low
+     - The interface gives the window no read timing, since nothing else
+       reaches the SRAM while ``MEM_TEST`` is 1.
+     - ``memtest``: every word of the window read back against the model

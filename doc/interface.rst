@@ -78,8 +78,9 @@ Counters are 16 bits, saturate at 65,535 and clear on a write of any value.
 =======  =======================  ====  ==========  ========================================
 Address  Name                     Type  Reset       Bits
 =======  =======================  ====  ==========  ========================================
-0x000    ``ID``                   RO    0x1F5A0001  block and revision
-0x001    ``CONTROL``              RW    0           0 ``RUN``, 1 ``LMS_ENABLE``
+0x000    ``ID``                   RO    0x1F5A0002  block and revision (release 1.0: 0x1F5A0001)
+0x001    ``CONTROL``              RW    0           0 ``RUN``, 1 ``LMS_ENABLE``, 2 ``MEM_TEST``;
+                                                    see Memory test window for refused writes
 0x002    ``BLOCK_LENGTH``         RW    4096        12:0, slots; written values outside 256
                                                     to 4,096 are clamped into it
 0x003    ``FILL_LEVEL``           RW    64          9:0, unread samples to start a run;
@@ -122,6 +123,8 @@ Address  Name                     Type  Reset       Bits
                                                     is bits 31:0, half 1 bits 63:32
 0x800    ``TABLE``                RW                0x800 + 0x100*tap + entry; the shadow
                                                     table of the tap
+0xC00    ``PLAYOUT``              RW                0xC00 + 2*word + half, word 0 to 255;
+                                                    the playout SRAM while ``MEM_TEST`` is 1
 =======  =======================  ====  ==========  ========================================
 
 RC counters read normally and clear on a write.
@@ -190,6 +193,39 @@ read (port B, active)                           reads the active table
 copy runs
 ==============================================  ============================
 
+Memory test window
+~~~~~~~~~~~~~~~~~~
+
+``CONTROL.MEM_TEST`` hands the playout SRAM to the ``PLAYOUT`` window. While
+it is 1, ``mod_ready`` is low, no run starts and every slot is muted. Setting
+it discards the buffer, a word accepted at the same edge included, so that
+the next run after it fills from the stream as after a core reset. The window
+has the write rules of the ``SEGMENT`` window, with a staging register of its
+own that a core reset clears. No read timing is given: nothing else reaches
+the SRAM while ``MEM_TEST`` is 1. The rules are the Padstow-IFR
+specification's, section Memory test of the playout SRAM.
+
+==============================================  ============================
+Requests that meet                              Outcome
+==============================================  ============================
+``CONTROL`` write setting ``MEM_TEST`` while    error response, no change
+``RUN`` is 1 or ``RUNNING`` is 1
+``CONTROL`` write setting ``RUN`` while         error response, no change
+``MEM_TEST`` is 1, or setting both
+``PLAYOUT`` access while ``MEM_TEST`` is 0      error response, no change
+stream word and the edge that sets              the word is discarded with
+``MEM_TEST``                                    the buffer
+``PLAYOUT`` half 0 write and ``SEGMENT`` half   each window keeps its own
+0 write                                         staged half
+``PLAYOUT`` access and an evaluation            the access may wait for the
+                                                evaluation; outcome the same
+core reset during a ``PLAYOUT`` access          error response; ``MEM_TEST``
+                                                clears; whether a write took
+                                                effect is not defined
+ring reset during a ``PLAYOUT`` access          no response; a write takes
+                                                full effect or none
+==============================================  ============================
+
 Playout port
 ~~~~~~~~~~~~
 
@@ -197,4 +233,5 @@ The single-port playout SRAM serves one read or one write per cycle. A read
 happens at every edge where a slot carries; the cycle after it is always
 free, because two consecutive slots never carry. Stream words are written
 only at edges after a carrying slot, or at any edge while the resampler is
-stopped. Stream writes and reads never meet.
+stopped. Stream writes and reads never meet. While ``MEM_TEST`` is 1 only
+the ``PLAYOUT`` window uses the port.

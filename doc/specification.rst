@@ -389,6 +389,57 @@ Initial loading: the host writes the shadow tables, requests a swap, waits
 for ``STATUS.SWAP_PENDING`` and ``STATUS.COPY`` to clear, and the new active
 tables then also stand in the shadow tables.
 
+Memory test of the playout SRAM
+-------------------------------
+
+Release 1.1 gives the ring a path to the playout SRAM, so that the chip can
+test it. ``CONTROL.MEM_TEST`` hands the SRAM from the playout buffer to the
+``PLAYOUT`` window. Release 1.0 has neither the bit nor the window, and its
+``ID`` reads revision 1.
+
+``MEM_TEST`` can be set only while the resampler is idle: a ``CONTROL`` write
+that sets it is refused unless ``CONTROL.RUN`` is already 0, ``STATUS.RUNNING``
+is 0 and the write leaves ``RUN`` at 0. A ``CONTROL`` write that sets ``RUN``
+while ``MEM_TEST`` is 1, or together with it, is refused as well. A refused
+write gets an error response and changes none of the three bits. The host
+therefore leaves memory test with a write of 0, and sets ``RUN`` afterwards. A
+core reset clears ``MEM_TEST``.
+
+While ``MEM_TEST`` is 1:
+
+* ``mod_ready`` is low and no stream word is accepted.
+* No run starts at a boundary, because the start condition also needs
+  ``MEM_TEST`` at 0. ``RUNNING`` stays 0 and every slot is muted. The time
+  base, the blocks, the evaluations and the ramps go on as in any stopped
+  state, and the counters count as they do then.
+* The buffer's writer and reader leave the SRAM alone. Only the ``PLAYOUT``
+  window reads and writes it.
+* The LMS updater, the tables and the segment store work as before.
+
+The edge at which ``MEM_TEST`` is set discards the buffer. The write pointer,
+the read pointer, the unread count and the words held in the input registers
+all clear, and a stream word accepted at that same edge is discarded with
+them. The host stops the stream before it sets ``MEM_TEST``. When ``MEM_TEST``
+clears, the buffer is empty and ``mod_ready`` rises again within two edges.
+The next run then fills from the stream as after a core reset: its first input
+sample is the earlier sample of the first word accepted after ``MEM_TEST``
+cleared.
+
+The window reaches SRAM word ``word`` (0 to 255) at ring address
+``0xC00 + 2 * word + half``, where half 0 is bits 31:0 and half 1 bits 63:32.
+It follows the write rules of the ``SEGMENT`` window with a staging register of
+its own. A write of half 0 is kept in that register, which a core reset
+clears, and a write of half 1 writes the whole word with the staged half. A
+read returns the addressed half of the stored word. An access while
+``MEM_TEST`` is 0 gets an error response and changes nothing, the staging
+register included. Neither a reset nor ``MEM_TEST`` clears the SRAM, whose
+contents are unknown after power-up.
+
+No read timing is given for the window. Nothing but the window reaches the
+SRAM while ``MEM_TEST`` is 1, so a read returns the stored word whenever it
+is taken. A window access can take longer than a register access and can wait
+for an evaluation as a segment access does; the outcome is the same.
+
 Register ring and clock domains
 -------------------------------
 
@@ -494,3 +545,9 @@ It changed no cell count and no behaviour at any reachable state. On the frozen 
 53% starting utilization and a 1.4:1 outline give a core of 1,752.48 by
 1,254.96 um and a die of 1,790.54 by 1,278.95 um (2.290 mm2), as derived in
 Floorplan, power and clocking, section "Outline".
+
+Release 1.0 is that RTL, tagged ``v1.0``, and it stays in ``rtl/`` unchanged.
+Release 1.1 adds the memory test of the playout SRAM as a patch in ``eco/``,
+which the build applies to a copy of the RTL, and brings the changed logic
+into release 1.0's routed layout as a functional ECO (Floorplan, power and
+clocking, section "Release 1.1 ECO").
