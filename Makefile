@@ -38,6 +38,16 @@ FLOW_SETTINGS = flow/config.mk $(SDC)
 $(STAMPS)/synth: FORCE
 	$(call content_stamp,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_SETTINGS),"$(RTL_FILES)")
 
+# SYNTHESIS
+synth: $(SYNTH)/$(DESIGN).v
+$(SYNTH)/$(DESIGN).v $(SYNTH)/synchronizers.txt &: $(STAMPS)/synth
+	@mkdir -p $(SYNTH)
+	$(call synthesize,$(SYNTH),$(RTL_FILES)) > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH)/synth.log || true
+
+# LAYOUT STAGES
+# A layout that another flow built (the ECO's) is checked with GIVEN_LAYOUT set, and no rule here may rebuild it.
+ifndef GIVEN_LAYOUT
 $(STAMPS)/floorplan: FORCE
 	$(call content_stamp,floorplan,$(SYNTH)/$(DESIGN).v $(SYNTH)/synchronizers.txt $(PIN_ORDER) \
 	  flow/scripts/read_libraries.tcl flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl \
@@ -46,13 +56,6 @@ $(STAMPS)/floorplan: FORCE
 $(STAMPS)/place: FORCE
 	$(call content_stamp,place,$(FLOORPLAN)/$(DESIGN).odb flow/scripts/read_libraries.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
 	  flow/scripts/report.tcl $(FLOW_SETTINGS),"$(THREADS)")
-
-# SYNTHESIS
-synth: $(SYNTH)/$(DESIGN).v
-$(SYNTH)/$(DESIGN).v $(SYNTH)/synchronizers.txt &: $(STAMPS)/synth
-	@mkdir -p $(SYNTH)
-	$(call synthesize,$(SYNTH),$(RTL_FILES)) > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(SYNTH)/synth.log || true
 
 # FLOORPLAN
 # Outline, macros, pins, scan flops and power grid.
@@ -71,6 +74,7 @@ $(PLACE)/$(DESIGN).odb: $(FLOORPLAN)/$(DESIGN).odb $(STAMPS)/place
 	DB=$(FLOORPLAN)/$(DESIGN).odb SYNCHRONIZERS=$(SYNTH)/synchronizers.txt OUT=$(PLACE) \
 	  $(call layout,flow/scripts/place.tcl,$(PLACE)/place.log) > /dev/null || { tail -30 $(PLACE)/place.log; exit 1; }
 	@grep -h "^place:" $(PLACE)/place.log
+endif
 
 FORCE:
 
@@ -109,10 +113,12 @@ flow-gates: $(PLACE)/$(DESIGN).odb
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, with the stitched scan outputs taken off both sides.
 EQUIV_DIR = $(realpath $(BUILD))/equiv
-equivalence: $(PLACE)/$(DESIGN).odb
+EQUIV_NETLIST ?= $(PLACE)/$(DESIGN).v
+EQUIV_NEEDS ?= $(PLACE)/$(DESIGN).odb
+equivalence: $(EQUIV_NEEDS)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(call write_reference,$(EQUIV_DIR)/in/reference.v,$(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1
-	python3 flow/scripts/drop_ports.py $(PLACE)/$(DESIGN).v $(EQUIV_DIR)/in/netlist.v scan_out
+	python3 flow/scripts/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v scan_out
 	cp $(SLOW_LIB) $(EQUIV_DIR)/in/cells.lib
 	cp $(word 1,$(MACRO_SLOW_LIBS)) $(EQUIV_DIR)/in/sram_1p.lib
 	cp $(word 2,$(MACRO_SLOW_LIBS)) $(EQUIV_DIR)/in/sram_2p.lib

@@ -25,6 +25,7 @@ export ROUTE_START_SLACK
 BACKEND_SETTINGS = $(FLOW_SETTINGS) flow/backend.mk flow/scripts/read_libraries.tcl flow/scripts/open_layout.tcl \
 	flow/scripts/free_scan_enable.tcl flow/scripts/report.tcl
 
+ifndef GIVEN_LAYOUT
 $(STAMPS)/cts: FORCE
 	$(call content_stamp,cts,$(PLACE)/$(DESIGN).odb flow/scripts/cts.tcl $(BACKEND_SETTINGS),"$(THREADS)")
 
@@ -74,6 +75,8 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/scripts/merge_gds.py
 	$(GDS_PYTHON) flow/scripts/merge_gds.py --def $< --top $(DESIGN) --map $(LAYER_MAP) \
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	  $(foreach gds,$(CELL_GDS) $(MACRO_GDS),--gds $(gds)) --out $@
+
+endif
 
 final: $(FINAL)/$(DESIGN).gds views
 
