@@ -61,10 +61,8 @@ The drop is an estimate: sign-off feeds each rail at every TopMetal1 pin
 shape, which is kinder than a chip grid that reaches the straps only where its
 TopMetal2 crosses them. The block is flat, so timing across a hierarchy has
 nothing to join. The worst paths behind the slack figures are in
-runs/worst-paths.rst, and the routing use by layer after global routing in
-runs/congestion.rst, with its picture:
-
-![Routing congestion after global routing](doc/congestion.png)
+runs/worst-paths.rst, and the routing use by layer after global routing,
+with its picture, in runs/congestion.rst.
 
 ## Status
 
