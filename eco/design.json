@@ -66,7 +66,9 @@
       "+test=lms",
       "+test=segments",
       "+test=tables",
-      "+test=ramps"
+      "+test=ramps",
+      "+test=memtest",
+      "+test=memflush"
     ]
   },
   "spec": "doc/specification.rst",
