@@ -1,0 +1,7 @@
+# ECO
+# The equivalence checker's SAT solver proves the net pairs of the functional patch. It takes a DIMACS file and
+# a proof file, and exits 10 with a model or 20 with none.
+ECO_SOLVER := $(EQUIV_TOOL) sat
+
+# The line of the synthesis log that gives cells, registers and the estimated slack. Argument: log file.
+synthesis_summary = grep -h "FLOW-040" $(1) || true
