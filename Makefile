@@ -21,7 +21,7 @@ export CORRIDOR_PITCH CORRIDOR_EAST_FRACTION PASS_BAND_HEIGHT SCAN_FLOPS
 export RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
 export PLACE_DENSITY PLACE_DONT_USE SCAN_CHAINS RING_CHAIN SCAN_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-.PHONY: all synth floorplan place cts route final signoff release ci ci-flow ci-signoff flow-gates early check check-fails equivalence picture clean FORCE
+.PHONY: all synth floorplan place cts route final signoff release ci ci-flow ci-signoff ci-eco check-final flow-gates early check check-fails equivalence picture clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -84,6 +84,11 @@ OPENROAD := openroad -no_splash -no_init -threads $(THREADS) -exit
 check_layout = CHECK_STAGE=$(1) DEF=$(2) SYNCHRONIZERS=$(SYNTH)/synchronizers.txt \
 	$(OPENROAD) flow/scripts/check_layout.tcl 2>&1 | grep "^check:" | tee $(3)
 
+# The floorplan's items on a finished layout that has no placement stage of its own (the ECO's). Its chains are
+# traced from its netlist by the scan shift check.
+check-final:
+	$(call check_layout,final,$(FINAL)/$(DESIGN).def,$(BUILD)/check_final.txt)
+
 check: $(PLACE)/$(DESIGN).odb
 	$(call check_layout,floorplan,$(FLOORPLAN)/$(DESIGN).def,$(BUILD)/check_floorplan.txt)
 	$(call check_layout,place,$(PLACE)/$(DESIGN).def,$(BUILD)/check_place.txt)
@@ -140,7 +145,14 @@ ci-flow: flow-gates check check-fails equivalence early
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci
 
-ci: ci-flow ci-signoff
+# The release 1.1 patch: its synthesis against the patched RTL, and the bench, coverage and mutants of the ECO's
+# configuration.
+ci-eco: eco-synth
+	$(MAKE) --no-print-directory equivalence $(ECO_VARS) EQUIV_NETLIST=$(ECO_BUILD)/synth/$(DESIGN).v EQUIV_NEEDS= \
+	  EQUIV_DIR=$(realpath $(ECO_BUILD))/equiv_synth
+	signoff run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_eco1
+
+ci: ci-flow ci-signoff ci-eco
 
 clean:
 	rm -rf $(BUILD)
@@ -150,11 +162,15 @@ include tests/checks.mk
 include flow/views.mk
 include flow/reports.mk
 include flow/docs.mk
+ifndef GIVEN_LAYOUT
+include flow/eco.mk
+endif
 
 # SIGN-OFF
-# A rebuild from the RTL to the GDS, then the sign-off command, the project's own checks of the targets that the
-# command does not measure, and the worst-path and congestion reports of that run. Every part always runs; the
-# target fails if any fails.
+# Release 1.0 rebuilt from the RTL to the GDS, then the release 1.1 ECO on it. The sign-off command judges each
+# layout in turn; the project's own checks of the targets that the command does not measure, and the worst-path
+# and congestion reports, run on each. The release's own checks run beside the ECO's sign-off. Every part always
+# runs; the target fails if any fails.
 OWN_CHECKS := check checks check-xprop check-xprop-netlist check-latency check-passthrough check-loop check-scan-shift \
 	check-views readback
 OWN_CHECK_FAULTS := check-fails checks-fail check-xprop-fault check-xprop-netlist-fault check-latency-fault \
@@ -162,19 +178,49 @@ OWN_CHECK_FAULTS := check-fails checks-fail check-xprop-fault check-xprop-netlis
 	readback-fault worst-paths-fault congestion-fault doc-tables-fail
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
+# RELEASE 1.1 ECO
+# Its own checks read the ECO's layout with the layout stages left out, so that nothing there can rebuild it.
+ECO_DESIGN := $(DESIGN)_eco1
+ECO_SIGNOFF_OUT := build/signoff/$(ECO_DESIGN)
+ECO_VARS = BUILD=$(ECO_BUILD) GIVEN_LAYOUT=1 DESIGN_JSON=eco/design.json CHECK_DIR=$(ECO_BUILD)/checks_own \
+	SYNTH_NETLIST=$(ECO_BUILD)/synth/$(DESIGN).v FINAL_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v \
+	FINAL_DEF=$(ECO_BUILD)/final/$(DESIGN).def FINAL_SPEF=$(ECO_BUILD)/final/$(DESIGN).spef
+ECO_OWN_CHECKS := check-final checks check-xprop check-xprop-netlist check-latency check-passthrough check-loop \
+	check-scan-shift check-views readback
+
+.PHONY: eco-views eco-except own-checks-eco
+eco-views: eco-final
+	$(MAKE) --no-print-directory views $(ECO_VARS)
+
+own-checks-eco:
+	$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS) $(ECO_VARS)
+
+# The frozen exceptions of the ECO's sign-off configuration.
+eco-except:
+	python3 flow/scripts/eco_except.py --release-def $(FINAL)/$(DESIGN).def --eco-def $(ECO_BUILD)/final/$(DESIGN).def
+
 SIGNOFF_FLAGS :=
 
-signoff: final
+signoff: final eco-views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory worst-paths congestion SIGNOFF_RUN=$(SIGNOFF_OUT) || status=1; \
+	{ result=0; \
+	  $(MAKE) --no-print-directory -k $(OWN_CHECKS) || result=1; \
+	  $(MAKE) --no-print-directory worst-paths congestion SIGNOFF_RUN=$(SIGNOFF_OUT) || result=1; \
+	  exit $$result; } > $(BUILD)/own_checks.log 2>&1 & release_checks=$$!; \
+	signoff run signoff/$(ECO_DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS) $(ECO_VARS) || status=1; \
+	$(MAKE) --no-print-directory worst-paths $(ECO_VARS) SIGNOFF_RUN=$(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-figures || status=1; \
+	wait $$release_checks || status=1; \
+	echo "signoff: own checks of release 1.0 ($(BUILD)/own_checks.log)"; cat $(BUILD)/own_checks.log; \
 	exit $$status
 
 # RELEASE
 # The same rebuild and checks under the sign-off command's release bars, with nothing open.
 release: SIGNOFF_FLAGS := --release
 release: SIGNOFF_OUT := build/signoff/release
+release: ECO_SIGNOFF_OUT := build/signoff/release_eco1
 release: signoff
 
 own-checks: $(OWN_CHECKS)

@@ -136,3 +136,39 @@ are stitched by location after global placement: chains 0 to 6 of 804 flops
 each on ``clk`` and chain 7 of 136 flops on ``ring_clk``. A synchronizer's two
 stages stay together in a chain, first stage then second, so that no chain
 ends on a first stage and no first stage feeds anything but its second.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is built on release 1.0's final layout, which stays as it was:
+pins, outline, SRAM placement, power grid and clock trees. The patched RTL is
+synthesized with release 1.0's script and settings. No tool computes a
+functional patch, and synthesis lays out unrelated logic differently on every
+run, so the changed logic is found by function, not by structure:
+
+* Registers, SRAM pins and ports pair by name. Every other net of the new
+  netlist gets a partner in release 1.0's final netlist by random simulation,
+  and the equivalence checker's SAT solver proves the pairs by induction. A
+  group of pairs whose proof runs out of time is split and tried again, and
+  the pairs still open then are used as simulation shows them; the
+  equivalence check of the finished layout covers them.
+* Every register input, SRAM input and port whose net has no proved partner is
+  a changed endpoint. Its cone is copied from the new netlist, reusing every
+  net that has a partner. The match is against the final netlist, not the
+  synthesized one, because repair rewired some gates that kept their names.
+* Gates that drive nothing after the change are removed, until none is left.
+* New registers take their clock from a leaf of the released tree near their
+  logic, up to the fanout limit of 8, so no clock buffer is added. They are
+  swapped for their scan twins and inserted between two neighbours in a chain
+  of their clock.
+* New cells are placed at the centre of the cells they connect to, with every
+  standing cell locked, and legalized into free sites. Nets with more than
+  eight new cells do not pull, so a select line cannot gather a whole
+  multiplexer in one place.
+* The touched nets lose their wires and are routed again incrementally. Repair
+  works on the new logic with the standing cells locked. The new nets into the
+  SRAM pins get a second slew repair to 0.45 ns, because sign-off's slew limit
+  at the playout SRAM's enable is tighter than the one that repair sees.
+  Antennas are repaired after detailed routing.
+
+The figures against release 1.0 are in the run record of release 1.1.

@@ -209,17 +209,27 @@ Predistortion table  ``g_table[0].u_table_ram``  two ports, 256 x 32  written an
                                                                       ``STATUS.BANK`` is 1 (it is the shadow)
 Predistortion table  ``g_table[1].u_table_ram``  two ports, 256 x 32  written and read back over port B while
                                                                       ``STATUS.BANK`` is 0 (it is the shadow)
-Playout buffer       ``u_playout_ram``           one port, 256 x 64   none
+Playout buffer       ``u_playout_ram``           one port, 256 x 64   release 1.1: every word, all 64 bits,
+                                                                      written and read back over the
+                                                                      ``PLAYOUT`` window while
+                                                                      ``CONTROL.MEM_TEST`` is 1; release 1.0:
+                                                                      none
 ===================  ==========================  ===================  ==========================================
 
 The windows are those of the Padstow-IFR interface, sections Segment window
 and Table window. A swap exchanges the two tables of the tap, so each table
 SRAM can be written and read back over port B in one bank or the other.
 
-The ring cannot reach the playout buffer at all. The stream writes it and the
-resampler reads it, so it is seen only in the converter output. The same
-holds for a table while it is active, and for port A of each table SRAM,
-which only the predistorter reads.
+In release 1.0 the ring cannot reach the playout buffer. Release 1.1 adds
+``CONTROL.MEM_TEST`` and the ``PLAYOUT`` window (Padstow-IFR interface,
+section Memory test window). A memory test of the playout SRAM stops the
+stream and the run first (``RUN`` written 0, then ``STATUS.RUNNING`` read
+until it is 0), sets ``MEM_TEST``, writes and reads back the patterns, and
+clears ``MEM_TEST``. Setting ``MEM_TEST`` discards the buffer, so the stream
+starts again from its beginning after the test. The bench writes every word
+with its address in each byte and then with the complement, and reads each
+back (``memtest`` run). Port A of each table SRAM and a table while it is
+active stay out of reach, since only the predistorter reads them.
 
 For a ring test of the tables, keep ``CONTROL.LMS_ENABLE`` clear so that the
 updater does not write the shadow table. After a swap the copy overwrites the

@@ -108,7 +108,7 @@ foreach inst $macros {
     }
     judge $covered halo "[$inst getName] keeps [format %.0f $env(MACRO_WEST_HALO)] um free on its west side"
 }
-if {$stage eq "place"} {
+if {$stage in {place final}} {
     set intruders 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
@@ -260,6 +260,8 @@ foreach inst $macros {
 judge [expr {$array_supply == [llength $macros]}] array_supply "$array_supply of [llength $macros] SRAMs have VDDARRAY! on VDD"
 
 # SCAN CHAINS
+# Hold repair puts delay cells into the shift paths of a routed layout, so a final one has its chains traced from
+# its netlist by the scan shift check instead.
 if {$stage eq "place"} {
     set synchronizers {}
     set listing [open $env(SYNCHRONIZERS)]
