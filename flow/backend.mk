@@ -82,9 +82,11 @@ final: $(FINAL)/$(DESIGN).gds views
 
 # PICTURE
 LAYOUT_PICTURE := doc/layout.png
+# Small enough to open the README.
+PICTURE_WIDTH := 480
 picture: $(LAYOUT_PICTURE)
 $(LAYOUT_PICTURE): $(FINAL)/$(DESIGN).gds flow/scripts/picture.py
-	$(GDS_PYTHON) flow/scripts/picture.py --gds $< --layers $(LAYER_PROPERTIES) --out $@ --width 800
+	$(GDS_PYTHON) flow/scripts/picture.py --gds $< --layers $(LAYER_PROPERTIES) --out $@ --width $(PICTURE_WIDTH)
 
 # LAYOUT CHECKS
 # Clock arrivals and clock slew in every mode at both corners, and the layers above the signal range.
