@@ -94,7 +94,7 @@ $(ECO_PATCH)/patch.tcl: $(ECO_STAMPS)/patch
 # APPLY
 # The patch on release 1.0's final layout: new cells placed beside their logic, standing cells held.
 eco-apply: $(ECO_APPLY)/$(DESIGN).odb
-$(ECO_APPLY)/$(DESIGN).odb: $(ECO_STAMPS)/apply
+$(ECO_APPLY)/$(DESIGN).odb $(ECO_APPLY)/$(DESIGN).v &: $(ECO_STAMPS)/apply
 	@mkdir -p $(ECO_APPLY)
 	DB=$(RELEASE_LAYOUT)/$(DESIGN).odb PATCH=$(ECO_PATCH)/patch.tcl SYNCHRONIZERS=$(ECO_SYNTH)/synchronizers.txt \
 	  OUT=$(ECO_APPLY) $(call layout,flow/scripts/eco_apply.tcl,$(ECO_APPLY)/apply.log) > /dev/null \

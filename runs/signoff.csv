@@ -16,3 +16,20 @@ padstow_ifr,setup_slack_ns,0.519656
 padstow_ifr,synth_cells,50120
 padstow_ifr,timed_endpoints,29088
 padstow_ifr,wire_length_um,2.61609e+06
+padstow_ifr_eco1,bench_cycles,63320
+padstow_ifr_eco1,bench_samples_per_kilocycle,1000
+padstow_ifr_eco1,bench_segment_swaps,1
+padstow_ifr_eco1,bench_table_swaps,6
+padstow_ifr_eco1,cell_area_um2,856972
+padstow_ifr_eco1,core_area_um2,2.19929e+06
+padstow_ifr_eco1,die_area_um2,2.29002e+06
+padstow_ifr_eco1,excepted_endpoints,5534
+padstow_ifr_eco1,exceptions,10
+padstow_ifr_eco1,hold_slack_ns,0.066239
+padstow_ifr_eco1,max_delays_ns,72.27
+padstow_ifr_eco1,period_ns,7.27
+padstow_ifr_eco1,power_mw,42.4963
+padstow_ifr_eco1,setup_slack_ns,0.252339
+padstow_ifr_eco1,synth_cells,57255
+padstow_ifr_eco1,timed_endpoints,29328
+padstow_ifr_eco1,wire_length_um,2.76471e+06

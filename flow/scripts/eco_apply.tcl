@@ -673,3 +673,6 @@ puts "eco_apply: $reconnected endpoints reconnected, $stitched flops stitched in
 puts "eco_apply: $removed_count registers, $swept dead gates and $diodes diodes removed"
 puts "eco_apply: [dict size $touched] nets touched"
 write_db $env(OUT)/$env(DESIGN).odb
+
+# The patched netlist: release 1.0's final netlist with the copied cones, as it enters routing and repair.
+write_verilog $env(OUT)/$env(DESIGN).v
