@@ -16,6 +16,13 @@ DEF is not the layout that this run signed off. Each table names the run that
 made its figures. ``make doc-tables-fail`` shows the generators stopping on a
 wrong pin order and on a layout that sign-off did not read.
 
+The generated tables are those of release 1.0. Release 1.1 keeps its pins,
+pin order, outline, grid and clock trees, so the port, supply and clock
+tables hold for it too. Its ECO adds 40 flops to chains 2 to 4 (817, 818 and
+817 flops, the other core chains keep 804), adds 0.5 mW to the workload's
+power and moves the drop by less than 0.001 points; the run record of
+release 1.1 gives its figures.
+
 Views
 -----
 

@@ -75,3 +75,25 @@ On commit ``c48a4a0`` a second fresh clone passed all six steps in 198 s
 On commit ``48c28c0``, after the bench gained the read-window sweep and the
 259-slot swaps, a fresh clone run with an empty ``HOME`` passed all six steps
 in 236 s (``ci-signoff`` 127 s of it, mutants 126 s).
+
+Release 1.1
+-----------
+
+With the ECO's step (``ci-eco``: synthesis of the patched RTL, its
+equivalence check against the patched RTL, and lock, design, bench, coverage
+and mutants of the ECO level), ``.ci/run`` ran once from a fresh clone of
+commit ``88a49d8`` with an empty ``HOME``, at four threads and four sign-off
+jobs, while a whole sign-off run used six more cores. The times are upper
+figures.
+
+.. code-block:: text
+
+   ci: flow-gates passed in 20 s
+   ci: check passed in 9 s
+   ci: check-fails passed in 14 s
+   ci: equivalence passed in 15 s
+   ci: early passed in 38 s
+   ci: ci-signoff passed in 228 s
+   ci: ci-eco passed in 269 s
+   ci: 593 s
+   7 passed, 0 failed
