@@ -15,3 +15,4 @@ signoff-fifth,sign-off (PASS),0.520,0.00,0.068,0,0,849455
 layout-checks-parasitics,final (own clock checks read with wires; PASS),0.540,0.00,0.076,0,0,849455
 signoff-sixth,sign-off from a clean checkout (PASS),0.520,0.00,0.068,0,0,849455
 release-1.0,sign-off from a clean checkout under the release bars (PASS),0.520,0.00,0.068,0,0,849455
+release-1.1,ECO on release 1.0 and sign-off of both levels from a clean checkout (PASS),0.252,0.00,0.066,0,0,856972

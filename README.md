@@ -8,65 +8,99 @@ receiver, and sends one complex 16-bit sample to the converter every clock.
 Ephemeris cubics, written over a register ring, drive the ramps. A 128-bit
 monitor bus passes through in two register stages. The block is signed off
 flat as `padstow_ifr` in IHP SG13G2 at 137.5 MHz: 50,120 cells after
-synthesis and four SRAMs.
+synthesis and four SRAMs. Release 1.1 adds a memory test of the playout SRAM
+over the ring, built as a functional ECO on release 1.0's layout.
 
-![Routed layout](doc/layout.png)
+![Routed layout of release 1.1](doc/layout.png)
 
 The routed layout (1,790.5 x 1,279.0 um): the SRAM column on the east edge
 (segment SRAM at the top, channel A, the playout SRAM and the first table SRAM
 back to back, channel B, the second table SRAM) and the logic to the west.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `53c2713` (tag `v1.0`). `make release` on a clean
-checkout of it, with an empty build folder, gives **SIGNOFF PASS** under the
-sign-off command's release bars (run `release`, runs/release-1.0.rst), and
-every own check passes on the same layout. Its figures are those in the table
-below, to the last digit. The items under "Open, or known weak" stay open in
-this release.
+Release 1.1 is commit `cb80999` (tag `v1.1`). It adds `CONTROL.MEM_TEST`
+and the `PLAYOUT` window, which give the ring every word of the playout SRAM
+for a memory test, as a functional ECO on release 1.0's final layout: pins,
+pin order, outline, SRAM placement, grid and clock trees stay as released,
+and no standing cell moves. The RTL, model and bench changes are patches in
+`eco/`, which the build applies to a copy, so `rtl/`, `model/`, `tb/` and
+`design.json` remain release 1.0; the locked copies of them, and of the
+limits, pass the sign-off command's lock check at both levels.
+
+`make signoff` on a clean checkout of `cb80999` with an empty build folder
+(run `release-1.1`, runs/eco-1.1.rst) rebuilt release 1.0 and then the ECO,
+and gave **SIGNOFF PASS** for `padstow_ifr`, with release 1.0's figures to the
+last digit, and **SIGNOFF PASS** for `padstow_ifr_eco1`, the frozen check
+included. Every own check passed on both layouts.
 
 ## Targets and results
 
-The design is signed off: the whole sign-off run of record (`full_sixth`,
-runs/signoff-sixth.rst), `make signoff` on a clean checkout of commit
-`66fd976` with an empty build folder, gives **SIGNOFF PASS** with the frozen
-outline among the limits, and every own check passed on the same layout. The
-RTL is frozen at `e624d2f`, with one change since at `a364c84`.
+Figures from run `release-1.1` (commit `cb80999`); release 1.0's from the
+same run, equal to those of its own release run.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), OCV 5% | 7.27 ns | setup slack +0.520 ns | sign-off `slack` |
-| Hold, fast and slow corners | met | +0.068 ns (fast) | sign-off `slack` |
-| Scan shift, 25 MHz | met | setup +14.93 ns, hold +0.068 ns | sign-off `slack` |
-| Outline | at most 2,291,000 um2 (1.4:1, 53% at start) | 1,790.5 x 1,279.0 um, 2,290,020 um2, 52.99% | sign-off `goals`, `make check` |
-| Throughput | 1,000 samples per 1,000 cycles | 1,000 | bench `workload` |
-| Segment swaps bit-exact | at least 20 | 152 | bench `segments` |
-| Table swaps bit-exact | at least 20 | 29 | bench `swaps` |
-| Latency, playout read to port | fixed, at most 27 cycles | 25 cycles, every sample | `make check-latency` |
-| Next block's parameters | within 256 cycles | 42 cycles worst | `make check-latency` |
-| Snapshot read timing | 9th to 11th core edge after the request | 9th or 10th, 203 snapshots | bench `segments` |
-| Accumulator loop | one cycle, no exception | no exception, slack +1.57 ns | `make check-loop` |
-| Pass-through | exactly two scanned stages | 128 of 128 bits | `make check-passthrough` |
-| Static IR drop | 3% per rail | 0.060% (0.72 mV), estimate | sign-off `ir` |
-| Edges and layers | per the plan | pins on their edges, signals Metal2 to Metal5, TopMetal2 empty | `make check`, `make checks`, `make check-views` |
-| Port registers | within 3% of the period of the mean arrival | 0.098 ns of 0.218 ns | `make checks` |
-| Scan | eight chains | 7 x 804 on `clk`, 136 on `ring_clk`, all flushed | `make check-scan-shift` |
-| Control outputs after reset | never unknown | none unknown, RTL and netlist | `make check-xprop`, `check-xprop-netlist` |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.9% lines, 98.2% branches; 29 of 30 and 17 of 20 | sign-off `coverage`, `mutants` |
-| Cells | planned 33,000, limit 66,000 | 50,120 after synthesis | sign-off `size` |
-| DRC, LVS, antennas | clean | clean | sign-off `drc`, `lvs`, `antenna` |
-| Hand-off views | read back alone | outputs within 0.033 ns of flat timing, inputs up to 0.07 ns better | `make readback` |
+| Target | Specification | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C), OCV 5% | 7.27 ns | setup slack +0.252 ns | +0.520 ns | sign-off `slack` |
+| Hold, fast and slow corners | met | +0.066 ns (fast) | +0.068 ns | sign-off `slack` |
+| Scan shift, 25 MHz | met | setup +14.91 ns, hold +0.066 ns | +14.93 ns, +0.068 ns | sign-off `slack` |
+| Outline | at most 2,291,000 um2 (1.4:1, 53% at start) | 1,790.5 x 1,279.0 um, 2,290,020 um2, unchanged | same | sign-off `goals`, `frozen` |
+| Pins, pin order, outline, placement, clock tree | as released | 0 changes, new flops and swept gates listed | n/a | sign-off `frozen` |
+| ECO size | from the patch estimate | 1,242 cells added, 627 removed, 0 moved, 3,122 nets rerouted | n/a | sign-off `goals` |
+| Playout SRAM test reach | every word over the ring | 256 words, both halves, address and complement | none | bench `memtest` |
+| Throughput | 1,000 samples per 1,000 cycles | 1,000 | 1,000 | bench `workload` |
+| Segment swaps bit-exact | at least 20 | 152 | 152 | bench `segments` |
+| Table swaps bit-exact | at least 20 | 29 | 29 | bench `swaps` |
+| Latency, playout read to port | fixed, at most 27 cycles | 25 cycles | 25 cycles | `make check-latency` |
+| Accumulator loop | one cycle, no exception | slack +1.58 ns | +1.56 ns | `make check-loop` |
+| Pass-through | exactly two scanned stages | 128 of 128 bits | 128 of 128 bits | `make check-passthrough` |
+| Static IR drop | 3% per rail | 0.061% | 0.060% | sign-off `ir` |
+| Power, workload | none | 42.5 mW | 42.0 mW | sign-off `power` |
+| Port registers | within 3% of the period of the mean arrival | 0.109 ns | 0.098 ns | sign-off `clocks`, `make checks` |
+| Scan | eight chains | 804, 804, 817, 818, 817, 804, 804 on `clk`, 136 on `ring_clk`, flushed | 7 x 804, 136 | `make check-scan-shift` |
+| Control outputs after reset | never unknown | none unknown | none unknown | `make check-xprop`, `check-xprop-netlist` |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.0% lines, 98.3% branches; 29 of 30, 17 of 20 | 98.9%, 98.2%; 29 of 30, 17 of 20 | sign-off `coverage`, `mutants` |
+| Cells | planned 33,000, limit 66,000 | 50,346 after synthesis of the patched RTL | 50,120 | synthesis, sign-off `size` |
+| DRC, LVS, antennas | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| Hand-off views | read back alone | within the 0.10 ns tolerance of flat timing | outputs within 0.033 ns | `make readback` |
 
 The drop is an estimate: sign-off feeds each rail at every TopMetal1 pin
 shape, which is kinder than a chip grid that reaches the straps only where its
-TopMetal2 crosses them. The block is flat, so timing across a hierarchy has
-nothing to join. The worst paths behind the slack figures are in
-runs/worst-paths.rst, and the routing use by layer after global routing,
-with its picture, in runs/congestion.rst.
+TopMetal2 crosses them. The worst paths behind release 1.0's slack figures
+are in runs/worst-paths.rst, and the routing use by layer after global
+routing, with its picture, in runs/congestion.rst. The ECO's worst setup path
+is new, through the register file's read multiplexer, and the keep-out west
+of the playout SRAM lost up to 14 of its free vertical tracks
+(runs/eco-1.1.rst).
+
+## Release 1.0
+
+Release 1.0 is commit `53c2713` (tag `v1.0`). `make release` on a clean
+checkout of it gave **SIGNOFF PASS** under the sign-off command's release bars
+(run `release`, runs/release-1.0.rst), and the run of record `full_sixth`
+(runs/signoff-sixth.rst) gave the same figures. `make signoff` still
+rebuilds it unchanged: its final DEF in run `release-1.1` is byte for byte the
+released one.
 
 ## Status
 
-Closed:
+Closed in release 1.1:
+
+* Memory test of the playout SRAM: `CONTROL.MEM_TEST`, the `PLAYOUT` window
+  and their rules in the specification and the interface, review rows M1 to
+  M4, the RTL, model and bench as patches in `eco/`, and the twelve-run bench
+  with `memtest` and `memflush`.
+* Functional ECO flow on release 1.0's final database, each stage saved:
+  patched synthesis, nets matched by function and proved, changed cones
+  copied, dead gates swept, new cells placed with standing cells locked, new
+  flops on the released clock leaves and in the scan chains, incremental
+  route and repair, fill, GDS and every hand-off view (`flow/eco.mk`).
+* Sign-off of the ECO level with the frozen check against release 1.0 and
+  goals on cells added, removed and moved and nets rerouted: SIGNOFF PASS,
+  and every own check on its layout.
+* Integration notes with the playout SRAM's test reach.
+
+Closed in release 1.0:
 
 * Specification, interface, unit notes, review table (R1 to R20), reference
   model and a self-checking testbench of ten runs, bit-exact at every port
@@ -86,6 +120,24 @@ Closed:
 
 Open, or known weak:
 
+* The ECO patch is 867 gates against the plan's 300: synthesis regrouped the
+  register file's read multiplexer, and 409 of its gates were copied anew. The
+  keep-out west of the playout SRAM lost up to 14 free vertical tracks, and
+  setup slack fell from +0.520 to +0.252 ns on a path through that copy.
+* The ECO's net matching hands groups of pairs to the solver with a 30 s
+  limit, so a much slower machine could match differently and change the
+  patch; two runs here wrote the same patch. The frozen exceptions list the
+  swept gates by name, so a changed patch shows as a frozen failure.
+* The sign-off command's layout equivalence for the ECO level compares the
+  final netlist with the patched netlist that the ECO's routing starts from.
+  Against a fresh synthesis of the patched RTL it left 23 Farrow multiplier
+  registers undecided, because that synthesis builds the multipliers
+  differently from the release's cells that the ECO keeps. The patched RTL is
+  tied to the layout by the project's equivalence check (a full proof) and by
+  the command's `rtl` check (498 of 18,787 points on random cycles).
+* The integration tables are release 1.0's; runs/eco-1.1.rst gives what
+  release 1.1 changes.
+* Both resets together during a window access are not tested.
 * The cell count is 50,120 against the plan's 33,000; runs/cell-count.rst
   gives the units and the cause. No function was cut or padded.
 * The plan's Metal5 straps over the logic are not in the grid; the grid
@@ -113,16 +165,22 @@ counts them), is:
 It runs the flow through placement with its gates (`flow-gates`), the layout
 check of the floorplan and scan targets (`check`, `check-fails`), the
 equivalence check of the placed netlist (`equivalence`), the early sign-off of
-the placed layout (`early`), and the sign-off command's lock, design, bench,
-coverage and mutant checks (`ci-signoff`). It took 236 s on 15
-cores from a fresh clone (runs/ci-time.rst).
+the placed layout (`early`), the sign-off command's lock, design, bench,
+coverage and mutant checks (`ci-signoff`), and for release 1.1 the patched
+synthesis with its equivalence check and the same sign-off checks of the ECO
+level (`ci-eco`). It took 593 s from a fresh clone at four threads and four
+sign-off jobs, beside a whole sign-off run (runs/ci-time.rst).
 
-`make signoff` rebuilds everything from the RTL to the GDS and runs the
-sign-off command, the project's own checks and the worst-path and congestion
-reports; `make release` does the same under the command's release bars. `make final` stops at the GDS
-and the hand-off views. `make own-checks` runs the own checks on the last
-layout, and `make own-check-faults` runs each of them on its broken input,
-where it must fail.
+`make signoff` rebuilds release 1.0 from the RTL to the GDS, builds the
+release 1.1 ECO on it, runs the sign-off command on both levels, and runs the
+project's own checks, the worst-path reports and the ECO's figures on both
+layouts. `make release` does the same under the command's release bars.
+`make final` stops at release 1.0's GDS and hand-off views, and `make eco1`
+at the ECO's GDS and figures (`make eco-views` adds its views). `make
+own-checks` and `make own-checks-eco` run the own checks on the last layouts,
+and `make own-check-faults` runs each of them on its broken input, where it
+must fail. The ECO's patch depends on the thread count through the solver's
+grouping: the run of record used `THREADS=6`.
 
 `build/` should be a link to a folder outside the checkout (for example under
 `/var/cache`); the flow writes all results there.
