@@ -40,7 +40,8 @@ The change
 The patched RTL adds 40 registers: ``u_regs.cfg_mem_test``,
 ``u_regs.play_req``, and in ``u_playout`` six window control registers and
 the 32-bit staging register. Synthesis of the patched RTL gives 50,350 cells
-and 5,804 registers against 50,124 and 5,764 for release 1.0's RTL. The
+and 5,804 registers against 50,124 and 5,764 for release 1.0's RTL, by the
+synthesis report (the sign-off command counts 50,346 and 50,120). The
 window reuses the segment window's address, write-data and read-data nets
 (review row M1), so the new nets between the register file and the playout
 side are the request, the acknowledge, ``MEM_TEST`` and the one-cycle pulse
