@@ -13,9 +13,15 @@ over the ring, built as a functional ECO on release 1.0's layout.
 
 ![Routed layout of release 1.1](doc/layout.png)
 
-The routed layout (1,790.5 x 1,279.0 um): the SRAM column on the east edge
-(segment SRAM at the top, channel A, the playout SRAM and the first table SRAM
-back to back, channel B, the second table SRAM) and the logic to the west.
+The routed layout of release 1.1 (1,790.5 x 1,279.0 um), drawn from its final
+GDS by flow/scripts/picture.py (`make picture`): the four SRAMs in gray with
+their outlines, standard cells as their merged outlines (flip-flops dark green,
+other logic light green; fill and decap cells left out), and in blue the
+Metal2 and Metal4 wires over 50 um long between the `adc_in` and `adc_out`
+pins, which mark the pass-through corridor in the western third. The
+TopMetal1 and TopMetal2 supply straps are left out. From the top of the
+column: the segment SRAM, channel A, the playout SRAM and the first table SRAM
+back to back, channel B and the second table SRAM.
 
 ## Release 1.1
 
