@@ -291,3 +291,69 @@ built. Rows M1 to M4 give its four findings.
      - The interface gives the window no read timing, since nothing else
        reaches the SRAM while ``MEM_TEST`` is 1.
      - ``memtest``: every word of the window read back against the model
+
+Findings on the two-tap derivative
+----------------------------------
+
+The plan of release 1.2, the block ``padstow_ifr_taps2`` at two taps, was
+reviewed before its RTL was changed. Rows D1 to D4 give its four findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Folding release 1.1 into the RTL breaks the rebuild of both releases.
+       The two-tap block's ``ID`` edit falls on a line that release 1.1's RTL
+       patch changes, so that patch no longer applies, the floorplan script
+       expects two table SRAMs, and a patch applied with fuzz can build text
+       that nobody reviewed.
+     - high
+     - Release 1.0's sources and scripts and release 1.1's patches stay as
+       they are. The derivative is a copy with release 1.1's patches and its
+       own applied without fuzz, and scripts that name four SRAMs get
+       derivative scripts beside them.
+     - ``make signoff`` from a clean checkout rebuilds both released levels
+       with final DEF and GDS SHA-256 equal to the recorded ones; the lock
+       check on release 1.0's sources
+   * - D2
+     - Both taps are corrected from one error, which doubles the LMS loop
+       gain. At the largest advised step with full-scale input the error
+       factor per swap falls below -1 and the tables grow until they
+       saturate, which the bit-exact comparison cannot show.
+     - medium
+     - At two taps each tap's update shift is one bit larger, in the RTL and
+       the model, so the one-tap step advice holds for both blocks.
+     - ``closedloop`` at two taps: feedback through a known gain, full-scale
+       input at the largest advised step, table error shrinking over at
+       least 20 swaps
+   * - D3
+     - The plan let a ``SWAP`` write wait during the copy, against the
+       released error rule, and offered a 512-cycle copy that the 9-bit copy
+       and since-swap counters and the 260-slot capture restart cannot hold.
+     - medium
+     - The released rule stays: a ``SWAP`` write while a swap is pending or
+       the copy runs gets an error response. Each tap copies on its own port
+       B, side by side, in 256 cycles.
+     - ``swapsweep`` at two taps with 256-slot blocks: ``SWAP`` written in
+       each cycle of the copy, an error response each time, the copy done
+       within 260 cycles, both taps' shadow tables equal to their active
+       tables afterwards
+   * - D4
+     - With the tap-sum register at the ``dac_`` pins, tap 0's 66 sum bits
+       cross 500 to 700 um in the cycle of the add, rounding and saturation.
+       Moving only the evaluator's port delay to 26 as a fallback would leave
+       the LMS offset and the model at 25, and every reference would pair
+       with the previous slot's feedback.
+     - low
+     - The latency stays 25, with the E24 tap-sum register between the two
+       taps and only the E25 output register at the pins. The evaluator's
+       port delay and the LMS pairing offset come from ``PORT_LATENCY``, and
+       an assertion ties it to the pipeline.
+     - ``make check-latency`` at two taps; ``lms`` at two taps bit for bit;
+       the E23 to E24 paths at the slow corner

@@ -235,3 +235,40 @@ free, because two consecutive slots never carry. Stream words are written
 only at edges after a carrying slot, or at any edge while the resampler is
 stopped. Stream writes and reads never meet. While ``MEM_TEST`` is 1 only
 the ``PLAYOUT`` window uses the port.
+
+Two-tap block
+-------------
+
+``padstow_ifr_taps2`` is release 1.1's block with ``MEMORY_TAPS = 2``. Its
+ports, packets and registers are those above, with these differences:
+
+=======  ==========  ====  ==========  ==========================================
+Address  Name        Type  Reset       Bits
+=======  ==========  ====  ==========  ==========================================
+0x000    ``ID``      RO    0x1F5B0002  block field 0x1F5B (two taps), revision 2
+0x900    ``TABLE``   RW                0x900 + entry, entry 0 to 255; the shadow
+                                       table of tap 1, I in bits 15:0 and Q in
+                                       bits 31:16 as for tap 0 at 0x800
+=======  ==========  ====  ==========  ==========================================
+
+Addresses 0xA00 to 0xBFF stay unmapped. ``STATUS.BANK`` selects the active
+table of both taps, and ``STATUS.SWAP_PENDING`` and ``STATUS.COPY`` are
+shared by both taps, whose copies run side by side. ``LMS_UPDATES`` and
+``LMS_SKIPPED`` count each tap on its own, so a paired reference adds two
+to their sum. The arithmetic, the step of each tap and the latency are the
+Padstow-IFR specification's, section Two-tap derivative.
+
+==============================================  ============================
+Requests that meet                              Outcome
+==============================================  ============================
+ring access to either tap's window from         error response, no change
+``SWAP`` write to end of copy
+``SWAP`` write while a swap is pending or the   error response, no change
+copy of either tap runs
+ring write and an LMS update                    the write waits until both
+                                                taps' updates of the
+                                                reference in progress are
+                                                written
+ring access to tap 1 and an LMS update of       as for tap 0 in Table window
+tap 1
+==============================================  ============================

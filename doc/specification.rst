@@ -551,3 +551,90 @@ Release 1.1 adds the memory test of the playout SRAM as a patch in ``eco/``,
 which the build applies to a copy of the RTL, and brings the changed logic
 into release 1.0's routed layout as a functional ECO (Floorplan, power and
 clocking, section "Release 1.1 ECO").
+
+Two-tap derivative
+------------------
+
+Release 1.2 is a second block, ``padstow_ifr_taps2``: release 1.1 with
+``MEMORY_TAPS = 2``. It carries the memory test, and its ports, clocks,
+modes, throughput and latency are those of ``padstow_ifr``. Everything in
+this document holds for it except what this section changes. Its register
+differences are in the Padstow-IFR interface, section Two-tap block.
+
+Taps and tables
+~~~~~~~~~~~~~~~
+
+Tap 0 works on ``u(n)`` and tap 1 on ``u(n - 1)``, each with the index of
+its own sample. In the first slot of a run ``u(n - 1)`` is zero, so tap 1
+reads entry 0 and adds nothing. The products of both taps are added exactly,
+and the sum is rounded and saturated once:
+
+.. code-block:: text
+
+   dac I = sat16(rnd(pI(tap 0) + pI(tap 1), 14))
+   dac Q = sat16(rnd(pQ(tap 0) + pQ(tap 1), 14))
+
+Four table SRAMs hold the tables. ``g_table[0]`` and ``g_table[1]`` are
+tables 0 and 1 of tap 0, and ``g_table[2]`` and ``g_table[3]`` are tables 2
+and 3 of tap 1. One bank bit selects for both taps, and bank 0 makes tables
+0 and 2 active. Both taps therefore swap at the same boundary slot, and
+``TABLE_SWAPS`` counts that as one swap.
+
+LMS updater at two taps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A reference holds ``u(n)``, ``u(n - 1)`` and the index of each. Its feedback
+word gives one error ``e = u(n) - fb``, which updates entry ``index(n)`` of
+tap 0's shadow table and then entry ``index(n - 1)`` of tap 1's, each with
+its own ``ut``. Each tap has its own update marks, so one tap's entry can be
+skipped while the other's is updated, and ``LMS_UPDATES`` and
+``LMS_SKIPPED`` count each tap. A tap whose ``ut`` is zero is still updated,
+marked and counted.
+
+Each tap's step is half the one-tap step, one more bit of shift:
+
+.. code-block:: text
+
+   gI = sat16(gI + rnd(dI, 17 + s))
+   gQ = sat16(gQ + rnd(dQ, 17 + s))
+
+Both taps are corrected from the same error. After a swap the error left at
+a pair of entries is ``e * (1 - a * (U0^2 + U1^2) * 2^-(s+1))``, with ``U0``
+and ``U1`` the normalised amplitudes of ``u(n)`` and ``u(n - 1)``. Since
+``U0^2 + U1^2`` is at most ``2 * U^2`` for the larger amplitude ``U``, the
+iteration converges for ``a * U^2 * 2^-s < 2``, which is the one-tap bound,
+so the advice on ``STEP_SHIFT`` holds for both blocks. With the one-tap shift
+the factor would be ``1 - a * (U0^2 + U1^2) * 2^-s``, which falls below -1
+inside the advised range (for example ``s = 0`` and ``a * U^2 = 1.5`` at both
+taps gives -2), and the tables would grow at every swap until they
+saturate. The bit-exact comparison cannot show this, because the model does
+the same arithmetic. A closed-loop run shows it.
+
+Swap and copy at two taps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The swap states, their timing and the rules on captures are those of Table
+swaps and the LMS updater. After the swap each tap copies its new active
+table into its new shadow table on its own port B. The two copies run side
+by side and end together in less than 260 cycles, as at one tap, and
+``STATUS.COPY`` covers both. A ``SWAP`` write while a swap is pending or the
+copy runs gets an error response and changes nothing. A table window access
+of either tap from the ``SWAP`` write to the end of the copy gets an error
+response and changes nothing.
+
+Latency at two taps
+~~~~~~~~~~~~~~~~~~~
+
+The latency from the playout read to the converter port stays 25 cycles,
+and the pipeline table above holds edge for edge. Each tap forms its
+complex products at E22 and their sums at E23. E24 is one register that
+holds the tap sum after rounding and saturation, placed between the two
+taps, and E25 is the output register at the ``dac_`` pins.
+
+The RTL takes the latency from one parameter of the top module,
+``PORT_LATENCY`` (25). The evaluator's time base subtracts it, and the LMS
+updater's pairing offset is derived from it, so ``LOOP_DELAY`` keeps its
+meaning. An assertion in the top module requires ``dac_valid`` to equal the
+window's valid bit of ``PORT_LATENCY - 2`` cycles earlier, so the parameter
+cannot drift from the pipeline. The reference model's latency is the same
+figure, and the latency check measures it at two taps.
