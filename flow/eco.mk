@@ -22,7 +22,8 @@ ECO_PATCHES = $(ECO_RTL_PATCH) $(ECO_MODEL_PATCH) $(ECO_TB_PATCH)
 ECO_SETTINGS = $(FLOW_SETTINGS) flow/eco.mk flow/scripts/read_libraries.tcl flow/scripts/open_layout.tcl \
 	flow/scripts/free_scan_enable.tcl flow/scripts/report.tcl
 
-.PHONY: eco-sources eco-synth eco-patch eco-apply eco-route eco-final eco-figures eco-equivalence eco-scan eco1
+.PHONY: eco-sources eco-synth eco-patch eco-patch-fault eco-apply eco-route eco-final eco-figures eco-equivalence \
+	eco-scan eco1
 
 # Each stage's stamp holds the content of its inputs, the previous stage's result among them, so that a stage
 # whose input came out the same does not run again.
@@ -87,9 +88,31 @@ $(ECO_PATCH)/patch.tcl: $(ECO_STAMPS)/patch
 	@mkdir -p $(ECO_PATCH)
 	python3 flow/scripts/eco_patch.py --old $(RELEASE_LAYOUT)/$(DESIGN).v --new $(ECO_SYNTH)/$(DESIGN).v --keep "scan_out*" \
 	  --liberty $(SLOW_LIB) $(foreach lib,$(MACRO_SLOW_LIBS),--liberty $(lib)) \
-	  --solver "$(ECO_SOLVER)" --threads $(THREADS) --out $@ --summary $(ECO_PATCH)/summary.txt \
-	  > $(ECO_PATCH)/patch.log || { tail -20 $(ECO_PATCH)/patch.log; exit 1; }
+	  --solver "$(ECO_SOLVER)" --solver-seconds $(ECO_SOLVER_SECONDS) --threads $(THREADS) --out $@ \
+	  --summary $(ECO_PATCH)/summary.txt > $(ECO_PATCH)/patch.log || { tail -20 $(ECO_PATCH)/patch.log; exit 1; }
 	@grep -h "_added\|_removed\|_changed\|_reconnected\|_reused" $(ECO_PATCH)/patch.log
+
+# A small case that the solver proves must pass. A solver that outlives its time limit, returns a model that is not
+# read, or exits 20 with no answer must fail the stage, with that reason in its log.
+ECO_PATCH_FAULTS ?= $(ECO_BUILD)/patch_faults
+eco_patch_case = python3 flow/scripts/eco_patch.py --old tests/cases/eco_patch/old.v --new tests/cases/eco_patch/new.v \
+	--liberty $(SLOW_LIB) --solver "$(1)" --solver-seconds $(2) --threads 1 --out $(ECO_PATCH_FAULTS)/$(3).tcl \
+	--summary $(ECO_PATCH_FAULTS)/$(3).txt > $(ECO_PATCH_FAULTS)/$(3).log 2>&1
+
+eco-patch-fault:
+	@rm -rf $(ECO_PATCH_FAULTS) && mkdir -p $(ECO_PATCH_FAULTS)
+	@$(call eco_patch_case,$(ECO_SOLVER),$(ECO_SOLVER_SECONDS),proved) \
+	  || { cat $(ECO_PATCH_FAULTS)/proved.log; echo "eco-patch-fault: the case fails with the solver"; exit 1; }
+	@for case in "slow|sh -c 'exec sleep 60' solver|2|passed its limit" \
+	    "unread|sh -c 'echo s SATISFIABLE; echo v 1 two 0; exit 10' solver|60|model is not read" \
+	    "silent|sh -c 'exit 20' solver|60|answer that is not read"; do \
+	  IFS='|' read -r name solver seconds reason <<< "$$case"; \
+	  if $(call eco_patch_case,$$solver,$$seconds,$$name); then \
+	    echo "eco-patch-fault: the $$name solver passed"; exit 1; \
+	  fi; \
+	  grep -h "FAIL.*$$reason" $(ECO_PATCH_FAULTS)/$$name.log || { cat $(ECO_PATCH_FAULTS)/$$name.log; \
+	    echo "eco-patch-fault: the $$name solver failed for another reason"; exit 1; }; \
+	done
 
 # APPLY
 # The patch on release 1.0's final layout: new cells placed beside their logic, standing cells held.

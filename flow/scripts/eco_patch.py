@@ -18,10 +18,8 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[bBhHdDoO][0-9a-fA-FxXzZ_
 PREFIX = "eco1_"
 PATTERNS = 2048  # random patterns per net for the functional match
 MAX_ROUNDS = 60  # solver rounds before the match gives up
-SOLVER_SECONDS = 30  # time for one run of the solver
-GROUPS = 4  # miters in each round for every solver run that can go at once
-BISECTIONS = 6  # halvings of a group that runs out of time
-HARD_CONE = 600  # gates of new logic behind one check that the solver is not asked to prove
+GROUPS = 12  # miters in each round, whatever the thread count
+HARD_CONE = 250  # gates of new logic behind one check that the solver is not asked to prove
 
 
 def fail(message):
@@ -452,51 +450,75 @@ class Formula:
             self.clauses.append([-output] + items)
         return output
 
-    def solve(self, command, goals, threads, seconds):
-        """One run of the solver for each goal clause, at most threads side by side, each for at most the given
-        seconds. For each goal: a model, None where none exists, or "open" where the time ran out."""
+    def solve(self, command, goals, workers, seconds):
+        """One run of the solver for each goal clause, at most workers side by side. For each goal: a model, or
+        None where none exists. The solver takes no bound on its work, so every run goes to its answer, and one
+        that passes the given seconds fails the stage rather than leave its goal open: an open goal would make
+        the patch depend on the machine's speed and load."""
         results = [None] * len(goals)
+        longest = 0.0
         with tempfile.TemporaryDirectory() as folder:
             body = "".join(" ".join(map(str, clause)) + " 0\n" for clause in self.clauses)
             waiting = list(range(len(goals)))
             running = {}
-            while waiting or running:
-                while waiting and len(running) < threads:
-                    index = waiting.pop(0)
-                    path = os.path.join(folder, f"miter{index}.cnf")
-                    with open(path, "w") as handle:
-                        handle.write(f"p cnf {self.count} {len(self.clauses) + 1}\n{body}")
-                        handle.write(" ".join(map(str, goals[index])) + " 0\n")
-                    output = open(os.path.join(folder, f"miter{index}.out"), "w+")
-                    running[index] = (subprocess.Popen(shlex.split(command) + [path, os.devnull], stdout=output,
-                                                       stderr=subprocess.STDOUT), output, time.time())
-                time.sleep(0.05)
-                for index, (run, output, started) in list(running.items()):
-                    if run.poll() is None:
-                        if time.time() - started > seconds:
-                            run.kill()
-                            run.wait()
-                            results[index] = "open"
-                            output.close()
-                            del running[index]
-                        continue
-                    output.seek(0)
-                    text = output.read()
+            try:
+                while waiting or running:
+                    while waiting and len(running) < workers:
+                        index = waiting.pop(0)
+                        path = os.path.join(folder, f"miter{index}.cnf")
+                        with open(path, "w") as handle:
+                            handle.write(f"p cnf {self.count} {len(self.clauses) + 1}\n{body}")
+                            handle.write(" ".join(map(str, goals[index])) + " 0\n")
+                        output = open(os.path.join(folder, f"miter{index}.out"), "w+")
+                        running[index] = (subprocess.Popen(shlex.split(command) + [path, os.devnull], stdout=output,
+                                                           stderr=subprocess.STDOUT), output, time.monotonic())
+                    time.sleep(0.05)
+                    for index, (run, output, started) in list(running.items()):
+                        if run.poll() is None:
+                            if time.monotonic() - started > seconds:
+                                fail(f"the solver passed its limit of {seconds:g} s on group {index + 1} of "
+                                     f"{len(goals)}, which the patch must not leave open")
+                            continue
+                        longest = max(longest, time.monotonic() - started)
+                        output.seek(0)
+                        text = output.read()
+                        output.close()
+                        del running[index]
+                        results[index] = solver_answer(run.returncode, text, goals[index], self.count)
+            finally:
+                for run, output, _ in running.values():
+                    run.kill()
+                    run.wait()
                     output.close()
-                    del running[index]
-                    if run.returncode == 20:
-                        continue
-                    if run.returncode != 10:
-                        fail(f"the solver ended with {run.returncode}: {text[-300:]}")
-                    model = set()
-                    for line in text.splitlines():
-                        if line.startswith("v "):
-                            model.update(int(value) for value in line.split()[1:] if value != "0")
-                    results[index] = model
-        return results
+        return results, longest
 
 
-def match_nets(old_logic, new_logic, old_reachable, endpoint_pairs, solver, threads, log):
+def solver_answer(status, text, goal, count):
+    """The model of an answer with exit 10, None for one with exit 20. Any other answer fails the stage: an
+    exit code without its status line, a line that is not read, or a model that leaves out a variable or does
+    not meet the goal."""
+    lines = [line for line in text.splitlines() if line.strip() and not line.startswith("c ")]
+    status_lines = [line for line in lines if line.startswith("s ")]
+    values = [value for line in lines if line.startswith("v ") for value in line.split()[1:]]
+    unread = [line for line in lines if not line.startswith(("s ", "v "))]
+    expected = {10: "s SATISFIABLE", 20: "s UNSATISFIABLE"}.get(status)
+    if expected is None or status_lines != [expected] or unread:
+        fail(f"the solver ended with {status} and an answer that is not read: {text[-300:]!r}")
+    if status == 20:
+        if values:
+            fail("the solver gave values with no model")
+        return None
+    if not values or values[-1] != "0" or not all(re.fullmatch(r"-?[1-9]\d*", value) for value in values[:-1]):
+        fail(f"the solver's model is not read: {text[-300:]!r}")
+    model = {int(value) for value in values[:-1]}
+    if len(model) != count or {abs(value) for value in model} != set(range(1, count + 1)):
+        fail(f"the solver's model gives {len(model)} values for {count} variables")
+    if not any(literal in model for literal in goal):
+        fail("the solver's model does not meet its goal")
+    return model
+
+
+def match_nets(old_logic, new_logic, old_reachable, endpoint_pairs, solver, workers, seconds, log):
     """Pairs each net of the new netlist with a net of the old one that has the same function of the leaves,
     proved by the solver: a gate of the new netlist, its inputs taken from their partners, must equal its
     partner, for all pairs at once. By induction from the leaves every pair is then equal. Endpoint pairs
@@ -543,6 +565,7 @@ def match_nets(old_logic, new_logic, old_reachable, endpoint_pairs, solver, thre
     base = len(formula.clauses)
     base_count = formula.count
 
+    longest_run = 0.0
     for round_number in range(1, MAX_ROUNDS + 1):
         classes = defaultdict(list)
         for net in old_logic.order:
@@ -585,13 +608,14 @@ def match_nets(old_logic, new_logic, old_reachable, endpoint_pairs, solver, thre
         for new_net, old_net in sorted(pairs):
             checks.append(((new_net, old_net), literal_of(new_net), old_literal[old_net]))
         # Checks whose new logic up to the partners is large, a multiplier that synthesis built anew, say, are
-        # left to the simulation and to the equivalence check of the finished layout.
+        # left to the simulation and to the equivalence check of the finished layout. In release 1.1 the proved
+        # checks reach 95 gates and those of the Farrow multipliers start at 627, so the limit is clear of both.
         unpaired_cone = {}
 
-        def cone_size(net):
+        def cone_size(net, limit=HARD_CONE):
             seen = set()
             stack = [net]
-            while stack and len(seen) <= HARD_CONE:
+            while stack and len(seen) <= limit:
                 current = stack.pop()
                 if current in seen or new_logic.leaf(current) is not None:
                     continue
@@ -618,23 +642,23 @@ def match_nets(old_logic, new_logic, old_reachable, endpoint_pairs, solver, thre
             differences[difference] = key
         variables = list(differences)
         generator.shuffle(variables)
-        open_groups = [variables[index::GROUPS * threads] for index in range(GROUPS * threads)]
-        models = []
-        for depth in range(BISECTIONS + 1):
-            groups = [group for group in open_groups if group]
-            results = formula.solve(solver, groups, threads, SOLVER_SECONDS)
-            models = [result for result in results if result not in (None, "open")]
-            open_groups = [group for group, result in zip(groups, results) if result == "open"]
-            if models or not open_groups:
-                break
-            log(f"match: round {round_number}, {len(open_groups)} groups of the solver ran out of time")
-            open_groups = [half for group in open_groups for half in (group[::2], group[1::2])]
+        # The grouping decides which models the solver returns, and so the patch, so it never follows the thread
+        # count.
+        groups = [group for group in (variables[index::GROUPS] for index in range(GROUPS)) if group]
+        results, longest = formula.solve(solver, groups, workers, seconds)
+        longest_run = max(longest_run, longest)
+        models = [result for result in results if result is not None]
         if not models:
-            assumed.update(differences[variable] for group in open_groups for variable in group)
             log(f"match: {len(partner)} nets and {len(pairs)} of {len(endpoint_pairs)} endpoints equal in "
                 f"{round_number} rounds, {len(assumed)} of them alike in simulation only")
             for key in sorted(assumed)[:20]:
                 log(f"match:   alike in simulation only: {' against '.join(key)}")
+            proved_cone = max([unpaired_cone[key[0]] for key in differences.values()], default=0)
+            assumed_cones = sorted(cone_size(key[0], len(new_logic.order)) for key in assumed)
+            log(f"match: cones of new logic up to {proved_cone} gates proved"
+                + (f", {assumed_cones[0]} to {assumed_cones[-1]} gates left to simulation" if assumed_cones else "")
+                + f", limit {HARD_CONE}")
+            log(f"match: longest run of the solver {longest_run:.1f} s, limit {seconds:g} s")
             return partner, pairs, assumed
 
         # Each model, and patterns near it with each leaf turned at a chance of one in 64, join the simulation.
@@ -697,7 +721,9 @@ def main():
                         help="output ports that the layout drives in its own way, such as the scan outputs")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--solver", required=True, help="SAT solver command that takes a DIMACS file and a proof file")
-    parser.add_argument("--threads", type=int, default=1, help="cores for the solver, whose runs take about two each")
+    parser.add_argument("--threads", type=int, default=1, help="runs of the solver side by side, one core each")
+    parser.add_argument("--solver-seconds", type=float, required=True,
+                        help="time after which a run of the solver fails the stage")
     parser.add_argument("--out", required=True, help="patch as Tcl data")
     parser.add_argument("--summary", required=True)
     arguments = parser.parse_args()
@@ -772,7 +798,7 @@ def main():
         places.append((old_key, new_logic.resolve(net), old_logic.resolve(old_net) if old_net else None))
     endpoint_pairs = [(net, old_net) for _, net, old_net in places if old_net is not None]
     partner, proved, assumed = match_nets(old_logic, new_logic, reachable, endpoint_pairs, arguments.solver,
-                                          max(1, arguments.threads // 2), log)
+                                          max(1, arguments.threads), arguments.solver_seconds, log)
     changed = []
     changed_registers = set()
     for old_key, net, old_net in places:
