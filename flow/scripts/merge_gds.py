@@ -66,5 +66,8 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-layout.write(args.out)
+# Without timestamps, a rebuild writes the same bytes.
+save_options = kdb.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 print(f"merge_gds: {args.out}, {sum(1 for _ in top.each_inst())} instances")
