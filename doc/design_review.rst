@@ -237,7 +237,8 @@ Findings on the release 1.1 change
 ----------------------------------
 
 The plan of the memory-test change was reviewed before the change was
-built. Rows M1 to M4 give its four findings.
+built. Rows M1 to M4 give its four findings. Rows M5 and M6 are the two
+checks that the run record of release 1.1 lists as not done.
 
 .. list-table::
    :header-rows: 1
@@ -291,6 +292,33 @@ built. Rows M1 to M4 give its four findings.
      - The interface gives the window no read timing, since nothing else
        reaches the SRAM while ``MEM_TEST`` is 1.
      - ``memtest``: every word of the window read back against the model
+   * - M5
+     - Both resets together during a ``PLAYOUT`` access had no stated outcome
+       and no test. The bench swept each reset alone, so ``MEM_TEST`` or a
+       staged half kept through both, or a first access after them that the
+       node drops or executes, would have passed.
+     - medium
+     - The interface states the outcome from the specification's reset
+       rules: no response unless the response had fully left the node,
+       ``MEM_TEST`` and the staged half cleared, the word old or wholly new, and the first
+       window access after the resets refused with ``CONTROL`` reading 0.
+     - ``memtest``, whose run adds ``+verilator+rand+reset+2`` for a random
+       start state: both resets at their minimum length from that start, then
+       swept over 18 ring cycles of a window write and of a window read at a
+       phase drawn from the seed, each followed by a window access on the
+       first ring edge that the node takes
+   * - M6
+     - The edge at which ``mod_ready`` rises after ``MEM_TEST`` clears was
+       given as within two edges, and the bench checked only that it was high
+       by the response, so a rise one cycle early or late passed.
+     - low
+     - The interface gives the edges. With ``E`` the edge at which the
+       ``CONTROL`` write takes effect, ``mod_ready`` falls at ``E`` when the
+       write sets ``MEM_TEST`` and rises at ``E + 1`` when it clears it.
+     - ``memtest``: 24 clears and 23 sets checked to the cycle, at the 9th
+       and the 10th core edge after the ring edge, with a word offered
+       throughout, only at ``E + 1`` (not accepted) or only at ``E + 2``
+       (accepted)
 
 Findings on the two-tap derivative
 ----------------------------------

@@ -205,6 +205,21 @@ own that a core reset clears. No read timing is given: nothing else reaches
 the SRAM while ``MEM_TEST`` is 1. The rules are the Padstow-IFR
 specification's, section Memory test of the playout SRAM.
 
+A ``CONTROL`` write takes effect at the core edge ``E`` at which Read timing
+above has a read of the same request take its value. ``mod_ready`` changes
+with ``MEM_TEST`` at these edges:
+
+======================  ====================================================
+Write at edge ``E``     ``mod_ready``
+======================  ====================================================
+sets ``MEM_TEST``       low from the cycle after ``E``; a word accepted at
+                        ``E`` itself is discarded with the buffer
+clears ``MEM_TEST``     still low in the cycle after ``E``, rises at edge
+                        ``E + 1``; a word offered at ``E + 1`` is not
+                        accepted, and the first word can be accepted at
+                        ``E + 2``
+======================  ====================================================
+
 ==============================================  ============================
 Requests that meet                              Outcome
 ==============================================  ============================
@@ -224,6 +239,17 @@ core reset during a ``PLAYOUT`` access          error response; ``MEM_TEST``
                                                 effect is not defined
 ring reset during a ``PLAYOUT`` access          no response; a write takes
                                                 full effect or none
+``rst_n`` and ``ring_rst_n`` together during    no response, unless the
+a ``PLAYOUT`` access                            response had fully left
+                                                the node; ``MEM_TEST`` and
+                                                the staged half clear; a
+                                                write leaves its word old
+                                                or wholly new, a read
+                                                changes nothing
+first access after both resets, its header on   a ``PLAYOUT`` access gets an
+the first ring edge that the node takes         error response and changes
+                                                nothing; ``CONTROL`` then
+                                                reads 0
 ==============================================  ============================
 
 Playout port

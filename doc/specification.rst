@@ -420,10 +420,10 @@ The edge at which ``MEM_TEST`` is set discards the buffer. The write pointer,
 the read pointer, the unread count and the words held in the input registers
 all clear, and a stream word accepted at that same edge is discarded with
 them. The host stops the stream before it sets ``MEM_TEST``. When ``MEM_TEST``
-clears, the buffer is empty and ``mod_ready`` rises again within two edges.
-The next run then fills from the stream as after a core reset: its first input
-sample is the earlier sample of the first word accepted after ``MEM_TEST``
-cleared.
+clears, the buffer is empty and ``mod_ready`` rises again at the edge that the
+Padstow-IFR interface gives in section Memory test window. The next run then
+fills from the stream as after a core reset: its first input sample is the
+earlier sample of the first word accepted after ``MEM_TEST`` cleared.
 
 The window reaches SRAM word ``word`` (0 to 255) at ring address
 ``0xC00 + 2 * word + half``, where half 0 is bits 31:0 and half 1 bits 63:32.

@@ -67,7 +67,7 @@
       "+test=segments",
       "+test=tables",
       "+test=ramps",
-      "+test=memtest",
+      "+test=memtest +verilator+rand+reset+2",
       "+test=memflush"
     ]
   },

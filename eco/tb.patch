@@ -70,7 +70,7 @@ diff -ruN a/tb/padstow_ifr_tb.sv b/tb/padstow_ifr_tb.sv
      write_reg(A_TIMEBASE_LO, 32'hDEAD_BEEF);
      check_reg(A_TIMEBASE_LO);
      check_reg(A_SWAP);
-@@ -2006,6 +2034,484 @@
+@@ -2006,6 +2034,727 @@
      stop_run();
    endtask
  
@@ -118,6 +118,164 @@ diff -ruN a/tb/padstow_ifr_tb.sv b/tb/padstow_ifr_tb.sv
 +    @(negedge ring_clk);
 +  endtask
 +
++  // BOTH RESETS IN A WINDOW ACCESS
++  bit resets_cut;
++  realtime ring_release;
++  realtime ring_rise;
++  realtime second_ring_edge;
++  realtime core_low_ns;
++  realtime ring_low_ns;
++
++  always @(posedge ring_clk) ring_rise = $realtime;
++
++  // Both resets fall together, rst_n at a falling clk edge and ring_rst_n 0.1 ns later, and each is held for its
++  // minimum length: ring_rst_n for exactly 300 ns, rst_n up to the next falling clk edge (42 periods, 305 ns), since
++  // the bench moves rst_n only there. The task returns at the second ring edge after ring_rst_n rises, so that a
++  // packet posted then meets the first ring edge at which the node takes one.
++  task automatic both_resets_after(int ring_cycles, real phase_ns);
++    realtime core_fall;
++    realtime ring_fall;
++    repeat (ring_cycles) @(negedge ring_clk);
++    #(phase_ns);
++    @(negedge clk);
++    rst_wanted = 1;
++    #0.3;
++    core_fall = $realtime - 0.1;
++    ring_rst_wanted = 1;
++    ring_rst_n = 0;
++    ring_fall = $realtime;
++    resets_cut = 1;
++    awaiting = 0;
++    #300;
++    ring_rst_n = 1;
++    ring_rst_wanted = 0;
++    ring_release = $realtime;
++    @(negedge clk);
++    rst_wanted = 0;
++    if (ring_rise <= ring_release) @(posedge ring_clk);
++    @(posedge ring_clk);
++    second_ring_edge = $realtime;
++    core_low_ns = rst_rise_time - core_fall;
++    ring_low_ns = ring_release - ring_fall;
++    if (core_low_ns < 300.0 || core_low_ns > 300.0 + period_ns || ring_low_ns < 299.999 || ring_low_ns > 300.001)
++      bench_error($sformatf("both resets: rst_n low for %0.3f ns and ring_rst_n for %0.3f ns, not their minimum length",
++                            core_low_ns, ring_low_ns));
++  endtask
++
++  // A window access put straight on the ring port, outside the request server, so that the resets can cut it and
++  // the next packet can follow at once. The master gives it up when the resets fall.
++  task automatic cut_access(bit write, int addr, logic [31:0] data, output bit answered, output bit error,
++                            output logic [31:0] rdata);
++    while (tx_phase != 0 || awaiting) @(negedge ring_clk);
++    tag++;
++    tx_header = {1'b0, write, 1'b0, 5'(NODE_ID), tag, 16'(addr)};
++    tx_data = data;
++    tx_passing = 0;
++    response_seen = 0;
++    await_header = tx_header;
++    awaiting = 1;
++    tx_phase = 1;
++    while (!response_seen && !resets_cut) @(negedge ring_clk);
++    #0.3;
++    answered = response_seen;
++    error = response_header[29];
++    rdata = response_data;
++  endtask
++
++  // The first access after the resets: a window write of half 1 or a window read, with its header on the first
++  // ring edge at which the node takes a packet. MEM_TEST is then 0, so it is refused.
++  task automatic first_after_resets(int word, bit write, string situation);
++    bit error;
++    bit lost;
++    logic [31:0] value;
++    longint t_resp;
++    realtime first_edge;
++    first_edge = second_ring_edge + 2.0 * ring_half_ns;
++    raw_packet(write, A_PLAYOUT + 2 * word + 1, 32'hDEAD_0000 + 32'(word), 60, error, value, t_resp, lost);
++    if (tx_data_edge - ring_half_ns * 2.0 - first_edge > 0.5 || tx_data_edge - ring_half_ns * 2.0 - first_edge < -0.5)
++      bench_error($sformatf("%s: the first access took its header at %0.3f ns, not at the first ring edge %0.3f ns",
++                            situation, tx_data_edge - ring_half_ns * 2.0, first_edge));
++    if (lost || !error)
++      bench_error($sformatf("%s: %s on the first ring edge after both resets, lost %0b error %0b",
++                            situation, write ? "window write" : "window read", lost, error));
++    raw_packet(0, A_CONTROL, 0, 60, error, value, t_resp, lost);
++    if (lost || error || value !== 0)
++      bench_error($sformatf("%s: CONTROL read after both resets, lost %0b error %0b value %08h", situation, lost, error, value));
++  endtask
++
++  // MOD_READY AROUND MEMORY TEST
++  bit ready_after [4096];                      // mod_ready in the cycle after each core edge
++  bit offered_at [4096];                       // mod_valid at each core edge
++
++  always @(negedge clk) begin
++    ready_after[int'(cyc % 4096)] = mod_ready === 1'b1;
++    offered_at[int'(cyc % 4096)] = mod_valid === 1'b1;
++  end
++
++  function automatic bit accepted_at(longint edge_number);
++    return offered_at[int'(edge_number % 4096)] && ready_after[int'((edge_number - 1) % 4096)];
++  endfunction
++
++  function automatic string ready_trace(longint from, longint to);
++    string text;
++    text = "";
++    for (longint k = from; k <= to; k++) text = {text, ready_after[int'(k % 4096)] ? "1" : "0"};
++    return text;
++  endfunction
++
++  // A CONTROL write takes effect at the first edge of its read window, since a simulation never resolves a
++  // synchronizer late. Each round sets MEM_TEST, where mod_ready must fall at that edge, and clears it with a word
++  // offered from before the edge, only at E + 1, or only at E + 2.
++  task automatic memory_test_edges(int rounds);
++    longint set_edge;
++    longint clear_edge;
++    int position [int];
++    for (int round = 0; round < rounds; round++) begin
++      int pattern;
++      pattern = round % 3;
++      stream_on = 0;
++      wait_cycles(4 + $urandom_range(0, 11));
++      if (!memory_test_on) begin
++        write_reg(A_CONTROL, 4);
++        set_edge = tx_first_edge;
++        if (ready_trace(set_edge - 2, set_edge + 2) != "11000")
++          bench_error($sformatf("MEM_TEST set at edge E = %0d: mod_ready after edges E - 2 to E + 2 is %s, expected 11000",
++                                set_edge, ready_trace(set_edge - 2, set_edge + 2)));
++        wait_cycles($urandom_range(0, 11));
++      end
++      stream_on = pattern == 0;
++      tx_first_edge = -1;
++      fork
++        write_reg(A_CONTROL, 0);
++        begin
++          while (tx_first_edge < 0) @(negedge clk);
++          clear_edge = tx_first_edge;
++          if (pattern > 0) begin
++            while (cyc < clear_edge + pattern - 1) @(negedge clk);
++            stream_on = 1;
++            @(negedge clk);
++            stream_on = 0;
++          end
++        end
++      join
++      position[int'(clear_edge - tx_ring_edge)]++;
++      if (ready_trace(clear_edge - 2, clear_edge + 3) != "000111")
++        bench_error($sformatf("MEM_TEST cleared at edge E = %0d: mod_ready after edges E - 2 to E + 3 is %s, expected 000111",
++                              clear_edge, ready_trace(clear_edge - 2, clear_edge + 3)));
++      if (offered_at[int'((clear_edge + 1) % 4096)] != (pattern != 2) || offered_at[int'((clear_edge + 2) % 4096)] != (pattern != 1))
++        bench_error($sformatf("MEM_TEST clear, round %0d: the stream was not offered as planned", round));
++      if (accepted_at(clear_edge + 1))
++        bench_error($sformatf("a stream word was accepted at E + 1 after MEM_TEST cleared at E = %0d", clear_edge));
++      if (pattern != 1 && !accepted_at(clear_edge + 2))
++        bench_error($sformatf("the stream word offered at E + 2 after MEM_TEST cleared at E = %0d was not accepted", clear_edge));
++      stream_on = 0;
++    end
++    $display("MEM_TEST cleared at the 9th core edge after the data word's ring edge in %0d rounds, at the 10th in %0d",
++             position.exists(9) ? position[9] : 0, position.exists(10) ? position[10] : 0);
++    if (!position.exists(9) || !position.exists(10) || position.size() != 2)
++      bench_error("the MEM_TEST clears did not meet both the 9th and the 10th core edge after the ring edge, and no other");
++  endtask
++
 +  // memory test, register rules and window resets
 +  task automatic test_memtest();
 +    coefficients_t c;
@@ -132,6 +290,22 @@ diff -ruN a/tb/padstow_ifr_tb.sv b/tb/padstow_ifr_tb.sv
 +    int landed;
 +    int answered;
 +    limit_cycles = 400000;
++
++    // From the random start state both resets are held for their minimum length from their fall just after time
++    // zero, and each rises at the next falling edge of its own clock. The block must answer as after any reset
++    // before the bring-up resets it again.
++    #(300.01 - $realtime);
++    rst_wanted = 0;
++    ring_rst_wanted = 0;
++    wait_cycles(20);
++    check_reg(A_ID);
++    check_reg(A_CONTROL);
++    check_reg(A_STATUS);
++    write_reg(A_CONTROL, 4);
++    raw_playout(250, seen, served);
++    if (!served) bench_error("window read after the first resets was not served");
++    $display("playout word 250 as the start state left it: %016h", seen);
++    write_reg(A_CONTROL, 0);
 +    stream_amplitude = 3000;
 +    bring_up(4096, 48'h0000_0F00_0000);
 +    read_reg(A_ID, value);
@@ -208,6 +382,10 @@ diff -ruN a/tb/padstow_ifr_tb.sv b/tb/padstow_ifr_tb.sv
 +    end
 +    check_reg(A_STATUS);
 +    read_counters();
++
++    // mod_ready at the edges that set and clear MEM_TEST
++    memory_test_edges(24);
++    stream_on = 1;
 +
 +    // the stream plays from its first word after MEM_TEST clears
 +    write_reg(A_CONTROL, 0);
@@ -347,7 +525,72 @@ diff -ruN a/tb/padstow_ifr_tb.sv b/tb/padstow_ifr_tb.sv
 +                              word, seen, served, offset));
 +    end
 +    $display("window reads cut by a core reset: %0d of 18 answered", answered);
-+    for (int k = 100; k < 178; k += 7) check_playout(k);
++
++    // both resets together in the middle of a window write, then a window access at once
++    for (int k = 180; k < 216; k++) write_playout(k, test_word(0, k));
++    landed = 0;
++    answered = 0;
++    for (int offset = 0; offset < 18; offset++) begin
++      bit write_answered;
++      bit write_error;
++      int word;
++      word = 180 + offset;
++      old_word = test_word(0, word);
++      new_word = {32'h5B00_0000 + 32'(word), 32'h5A00_0000 + 32'(offset)};
++      write_reg(A_CONTROL, 4);
++      write_reg(A_PLAYOUT + 2 * word, new_word[31:0]);
++      resets_cut = 0;
++      fork
++        cut_access(1, A_PLAYOUT + 2 * word + 1, new_word[63:32], write_answered, write_error, value);
++        both_resets_after(offset, real'($urandom_range(0, 39999)) / 1000.0);
++      join
++      if (write_answered && write_error)
++        bench_error($sformatf("window write answered with an error before both resets %0d ring cycles in", offset));
++      first_after_resets(word, offset % 2 == 0, $sformatf("both resets %0d ring cycles into a window write", offset));
++      write_reg(A_CONTROL, 4);
++      raw_playout(word, seen, served);
++      if (!served) bench_error("window read after both resets and a new MEM_TEST was not served");
++      else if (seen !== old_word && seen !== new_word)
++        bench_error($sformatf("word %0d is %016h after both resets %0d ring cycles into its write, neither %016h nor %016h",
++                              word, seen, offset, old_word, new_word));
++      else if (write_answered && seen !== new_word)
++        bench_error($sformatf("acknowledged write of word %0d did not land", word));
++      landed += seen === new_word;
++      answered += write_answered;
++
++      // the resets cleared the staged half
++      write_reg(A_PLAYOUT + 2 * word + 1, ~new_word[63:32]);
++      check_playout(word);
++    end
++    $display("window writes cut by both resets: %0d of 18 landed, %0d answered; rst_n low %0.3f ns, ring_rst_n low %0.3f ns",
++             landed, answered, core_low_ns, ring_low_ns);
++
++    // both resets together in the middle of a window read
++    answered = 0;
++    for (int offset = 0; offset < 18; offset++) begin
++      bit read_answered;
++      bit read_error;
++      int word;
++      word = 198 + offset;
++      old_word = test_word(0, word);
++      write_reg(A_CONTROL, 4);
++      resets_cut = 0;
++      fork
++        cut_access(0, A_PLAYOUT + 2 * word + offset % 2, 0, read_answered, read_error, value);
++        both_resets_after(offset, real'($urandom_range(0, 39999)) / 1000.0);
++      join
++      if (read_answered && (read_error || value !== (offset % 2 ? old_word[63:32] : old_word[31:0])))
++        bench_error($sformatf("read of word %0d answered before both resets with error %0b and %08h", word, read_error, value));
++      answered += read_answered;
++      first_after_resets(word, offset % 2 == 1, $sformatf("both resets %0d ring cycles into a window read", offset));
++      write_reg(A_CONTROL, 4);
++      raw_playout(word, seen, served);
++      if (!served || seen !== old_word)
++        bench_error($sformatf("word %0d read as %016h (served %0b) after both resets %0d ring cycles into a read",
++                              word, seen, served, offset));
++    end
++    $display("window reads cut by both resets: %0d of 18 answered", answered);
++    for (int k = 100; k < 216; k += 7) check_playout(k);
 +    write_reg(A_CONTROL, 0);
 +  endtask
 +
@@ -555,7 +798,7 @@ diff -ruN a/tb/padstow_ifr_tb.sv b/tb/padstow_ifr_tb.sv
    initial begin
      if (!$value$plusargs("test=%s", test)) test = "workload";
      @(negedge clk);
-@@ -2021,6 +2527,8 @@
+@@ -2021,6 +2770,8 @@
        "segments": test_segments();
        "tables": test_tables();
        "ramps": test_ramps();
