@@ -59,7 +59,7 @@ script of commit ``8a87d73``.
      - ``356dd4ce...a115b9``
 
 Both equal the patch of run ``release-1.1``, and the summary is the same
-(1,242 cells added once placed, 23 pairs alike in simulation only). The model
+(40 registers and 867 gates added, 23 pairs alike in simulation only). The model
 count of each round matched the record's (12, 12, 12, 12, 12, 12, 11, 9, 3).
 ``eco1_rebuild`` was ``make eco1 THREADS=6`` in the working checkout. It
 reran the patch, apply, route and final stages, and wrote the ECO's final DEF
