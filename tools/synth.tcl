@@ -1,7 +1,7 @@
 # Arguments: output folder, then the RTL files.
 set out [lindex $argv 0]
 set sources [lrange $argv 1 end]
-set top padstow_ifr
+set top $env(DESIGN)
 file mkdir $out
 
 # LIBRARIES

@@ -4,6 +4,10 @@ SYNTH_TOOL := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 synthesize = $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(2)
 
+# One unit synthesized alone, for the cell count by unit. Arguments: output folder, unit module, its parameters
+# (NAME=VALUE words), RTL files.
+unit_cells = $(SYNTH_TOOL) tools/unit_cells.tcl $(1) $(2) "$(3)" $(4)
+
 # Register-transfer reference for the equivalence check, with the stitched scan outputs taken off.
 # Arguments: output file, RTL files.
 write_reference = $(SYNTH_TOOL) ref --top $(DESIGN) --lib $(SLOW_LIB) $(foreach lib,$(MACRO_SLOW_LIBS),--lib $(lib)) \
