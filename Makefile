@@ -48,14 +48,20 @@ $(SYNTH)/$(DESIGN).v $(SYNTH)/synchronizers.txt &: $(STAMPS)/synth
 # LAYOUT STAGES
 # A layout that another flow built (the ECO's) is checked with GIVEN_LAYOUT set, and no rule here may rebuild it.
 ifndef GIVEN_LAYOUT
+# The stage scripts and every script that they read. A derivative names its own.
+FLOORPLAN_SCRIPT ?= flow/scripts/floorplan.tcl
+FLOORPLAN_SCRIPTS ?= flow/scripts/read_libraries.tcl $(FLOORPLAN_SCRIPT) flow/scripts/macros.tcl flow/scripts/pins.tcl \
+	flow/scripts/scan_replace.tcl flow/scripts/regions.tcl flow/scripts/grid.tcl
+
 $(STAMPS)/floorplan: FORCE
 	$(call content_stamp,floorplan,$(SYNTH)/$(DESIGN).v $(SYNTH)/synchronizers.txt $(PIN_ORDER) \
-	  flow/scripts/read_libraries.tcl flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl \
-	  flow/scripts/scan_replace.tcl flow/scripts/regions.tcl flow/scripts/grid.tcl $(FLOW_SETTINGS),"$(THREADS)")
+	  $(FLOORPLAN_SCRIPTS) $(FLOW_SETTINGS),"$(THREADS)")
+
+PLACE_SCRIPT ?= flow/scripts/place.tcl
+PLACE_SCRIPTS ?= flow/scripts/read_libraries.tcl $(PLACE_SCRIPT) flow/scripts/scan_stitch.tcl flow/scripts/report.tcl
 
 $(STAMPS)/place: FORCE
-	$(call content_stamp,place,$(FLOORPLAN)/$(DESIGN).odb flow/scripts/read_libraries.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
-	  flow/scripts/report.tcl $(FLOW_SETTINGS),"$(THREADS)")
+	$(call content_stamp,place,$(FLOORPLAN)/$(DESIGN).odb $(PLACE_SCRIPTS) $(FLOW_SETTINGS),"$(THREADS)")
 
 # FLOORPLAN
 # Outline, macros, pins, scan flops and power grid.
@@ -63,7 +69,7 @@ floorplan: $(FLOORPLAN)/$(DESIGN).odb
 $(FLOORPLAN)/$(DESIGN).odb: $(STAMPS)/synth $(SYNTH)/$(DESIGN).v $(STAMPS)/floorplan
 	@mkdir -p $(FLOORPLAN)
 	NETLIST=$(SYNTH)/$(DESIGN).v SYNCHRONIZERS=$(SYNTH)/synchronizers.txt OUT=$(FLOORPLAN) \
-	  $(call layout,flow/scripts/floorplan.tcl,$(FLOORPLAN)/floorplan.log) > /dev/null || { tail -30 $(FLOORPLAN)/floorplan.log; exit 1; }
+	  $(call layout,$(FLOORPLAN_SCRIPT),$(FLOORPLAN)/floorplan.log) > /dev/null || { tail -30 $(FLOORPLAN)/floorplan.log; exit 1; }
 	@grep -h "^floorplan:" $(FLOORPLAN)/floorplan.log
 
 # PLACEMENT
@@ -72,7 +78,7 @@ place: $(PLACE)/$(DESIGN).odb
 $(PLACE)/$(DESIGN).odb: $(FLOORPLAN)/$(DESIGN).odb $(STAMPS)/place
 	@mkdir -p $(PLACE)
 	DB=$(FLOORPLAN)/$(DESIGN).odb SYNCHRONIZERS=$(SYNTH)/synchronizers.txt OUT=$(PLACE) \
-	  $(call layout,flow/scripts/place.tcl,$(PLACE)/place.log) > /dev/null || { tail -30 $(PLACE)/place.log; exit 1; }
+	  $(call layout,$(PLACE_SCRIPT),$(PLACE)/place.log) > /dev/null || { tail -30 $(PLACE)/place.log; exit 1; }
 	@grep -h "^place:" $(PLACE)/place.log
 endif
 
@@ -81,8 +87,9 @@ FORCE:
 # CHECKS
 # The floorplan and the placed design against their targets, read from DEF by the open tools.
 OPENROAD := openroad -no_splash -no_init -threads $(THREADS) -exit
+CHECK_LAYOUT_SCRIPT ?= flow/scripts/check_layout.tcl
 check_layout = CHECK_STAGE=$(1) DEF=$(2) SYNCHRONIZERS=$(SYNTH)/synchronizers.txt \
-	$(OPENROAD) flow/scripts/check_layout.tcl 2>&1 | grep "^check:" | tee $(3)
+	$(OPENROAD) $(CHECK_LAYOUT_SCRIPT) 2>&1 | grep "^check:" | tee $(3)
 
 # The floorplan's items on a finished layout that has no placement stage of its own (the ECO's). Its chains are
 # traced from its netlist by the scan shift check.
@@ -94,14 +101,14 @@ check: $(PLACE)/$(DESIGN).odb
 	$(call check_layout,place,$(PLACE)/$(DESIGN).def,$(BUILD)/check_place.txt)
 
 # Each case edits a copy of the placed DEF; the check must fail on every one.
-BAD_CASES := $(wildcard tests/cases/*.sed)
+BAD_CASES ?= $(wildcard tests/cases/*.sed)
 check-fails: $(PLACE)/$(DESIGN).odb
 	@mkdir -p $(BUILD)/cases
 	@for case in $(BAD_CASES); do \
 	  name=$$(basename $$case .sed); \
 	  sed -f $$case $(PLACE)/$(DESIGN).def > $(BUILD)/cases/$$name.def; \
 	  if CHECK_STAGE=place DEF=$(BUILD)/cases/$$name.def SYNCHRONIZERS=$(SYNTH)/synchronizers.txt \
-	       $(OPENROAD) flow/scripts/check_layout.tcl > $(BUILD)/cases/$$name.log 2>&1; then \
+	       $(OPENROAD) $(CHECK_LAYOUT_SCRIPT) > $(BUILD)/cases/$$name.log 2>&1; then \
 	    echo "check-fails: $$name passed the check"; exit 1; \
 	  fi; \
 	  echo "check-fails: $$name fails as it should:"; grep "FAIL" $(BUILD)/cases/$$name.log; \
@@ -152,7 +159,7 @@ ci-eco: eco-synth
 	  EQUIV_DIR=$(realpath $(ECO_BUILD))/equiv_synth
 	signoff run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_eco1
 
-ci: ci-flow ci-signoff ci-eco
+ci: ci-flow ci-signoff ci-eco ci-taps2
 
 clean:
 	rm -rf $(BUILD)
@@ -164,6 +171,7 @@ include flow/reports.mk
 include flow/docs.mk
 ifndef GIVEN_LAYOUT
 include flow/eco.mk
+include flow/taps2.mk
 endif
 
 # SIGN-OFF
@@ -199,6 +207,27 @@ own-checks-eco:
 eco-except:
 	python3 flow/scripts/eco_except.py --release-def $(FINAL)/$(DESIGN).def --eco-def $(ECO_BUILD)/final/$(DESIGN).def
 
+# RELEASE 1.2 DERIVATIVE
+# The own checks and their fault cases on the two-tap block, with its variables. Every part always runs.
+TAPS2_OWN_CHECKS := check check-final checks check-xprop check-xprop-netlist check-latency check-passthrough \
+	check-loop check-scan-shift check-views readback worst-paths congestion
+TAPS2_OWN_CHECK_FAULTS := check-fails checks-fail check-xprop-fault check-xprop-netlist-fault check-latency-fault \
+	check-passthrough-fault check-loop-fault check-scan-shift-fault check-snapshot-fault check-views-fault \
+	readback-fault worst-paths-fault congestion-fault
+
+.PHONY: own-checks-taps2 own-check-faults-taps2 ci-taps2
+own-checks-taps2:
+	$(MAKE) --no-print-directory -k $(TAPS2_OWN_CHECKS) $(TAPS2_CHECK_VARS)
+
+own-check-faults-taps2:
+	$(MAKE) --no-print-directory -k $(TAPS2_OWN_CHECK_FAULTS) $(TAPS2_CHECK_VARS)
+
+# CI of the derivative: its patched sources through placement with the flow gates and the layout check, the placed
+# netlist against its RTL, early sign-off on the placed DEF, then lock, design, bench and mutants of its
+# configuration.
+ci-taps2: taps2-flow-gates taps2-check taps2-equivalence taps2-early
+	signoff run signoff/$(TAPS2_DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_taps2
+
 SIGNOFF_FLAGS :=
 
 signoff: final eco-views
@@ -210,6 +239,7 @@ signoff: final eco-views
 	  exit $$result; } > $(BUILD)/own_checks.log 2>&1 & release_checks=$$!; \
 	signoff run signoff/$(ECO_DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS) $(ECO_VARS) || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence THREADS=$(THREADS) || status=1; \
 	$(MAKE) --no-print-directory worst-paths $(ECO_VARS) SIGNOFF_RUN=$(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory eco-figures || status=1; \
 	wait $$release_checks || status=1; \

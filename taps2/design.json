@@ -59,16 +59,16 @@
     "plusargs": [
       "+test=workload",
       "+test=swaps",
-      "+test=ratio",
+      "+test=ratio_ramps",
       "+test=underrun",
-      "+test=ring",
+      "+test=ring_tables",
       "+test=resets",
       "+test=lms",
       "+test=segments",
-      "+test=tables",
-      "+test=ramps",
-      "+test=memtest",
-      "+test=memflush"
+      "+test=memtest +verilator+rand+reset+2",
+      "+test=memflush",
+      "+test=closedloop",
+      "+test=swapsweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,6 +6,12 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_DIR := build/checks
 DESIGN_JSON ?= design.json
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+BENCH_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
+# The benches instantiate the top that the design names, and the fault cases patch the copy of the RTL under
+# SOURCE_ROOT (a derivative's patched sources).
+DUT_DEFINE = +define+DUT_TOP=$(DESIGN)
+SOURCE_ROOT ?= .
+FAULT_RTL = $(patsubst $(SOURCE_ROOT)/%,%,$(RTL_FILES))
 KIT_MODELS := \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
@@ -18,16 +24,16 @@ KIT_MODELS := \
 .PHONY: check-xprop check-xprop-fault
 check-xprop:
 	mkdir -p $(CHECK_DIR)/xprop
-	printf '%s\n' $(abspath $(RTL_FILES)) $(KIT_MODELS) $(abspath tests/xprop/padstow_ifr_xprop_tb.sv) > $(CHECK_DIR)/xprop/files.f
+	printf '%s\n' $(abspath $(RTL_FILES)) $(KIT_MODELS) $(abspath tests/xprop/padstow_ifr_xprop_tb.sv) $(DUT_DEFINE) > $(CHECK_DIR)/xprop/files.f
 	$(call four_state_sim,$(CHECK_DIR)/xprop/files.f,padstow_ifr_xprop_tb,$(CHECK_DIR)/xprop/sim.log)
 	grep -q '^XPROP PASS' $(CHECK_DIR)/xprop/sim.log
 
 check-xprop-fault:
 	rm -rf $(CHECK_DIR)/xprop_fault
 	mkdir -p $(CHECK_DIR)/xprop_fault
-	cp -r rtl $(CHECK_DIR)/xprop_fault/
+	cp -r $(SOURCE_ROOT)/rtl $(CHECK_DIR)/xprop_fault/
 	cd $(CHECK_DIR)/xprop_fault && patch -p1 < $(abspath tests/cases/xprop_skid_count_without_reset.patch)
-	printf '%s\n' $(addprefix $(abspath $(CHECK_DIR)/xprop_fault)/,$(RTL_FILES)) $(KIT_MODELS) $(abspath tests/xprop/padstow_ifr_xprop_tb.sv) > $(CHECK_DIR)/xprop_fault/files.f
+	printf '%s\n' $(addprefix $(abspath $(CHECK_DIR)/xprop_fault)/,$(FAULT_RTL)) $(KIT_MODELS) $(abspath tests/xprop/padstow_ifr_xprop_tb.sv) $(DUT_DEFINE) > $(CHECK_DIR)/xprop_fault/files.f
 	! $(call four_state_sim,$(CHECK_DIR)/xprop_fault/files.f,padstow_ifr_xprop_tb,$(CHECK_DIR)/xprop_fault/sim.log)
 	grep -q '^XPROP FAIL' $(CHECK_DIR)/xprop_fault/sim.log
 
@@ -58,7 +64,7 @@ require_file = test -f $(1) || { echo "$@: $(1) is missing"; exit 1; }
 .PHONY: check-latency check-latency-fault
 check-latency:
 	mkdir -p $(CHECK_DIR)/latency
-	printf '%s\n' $(abspath $(RTL_FILES)) $(KIT_MODELS) $(abspath tests/latency/padstow_ifr_latency_tb.sv) > $(CHECK_DIR)/latency/files.f
+	printf '%s\n' $(abspath $(RTL_FILES)) $(KIT_MODELS) $(abspath tests/latency/padstow_ifr_latency_tb.sv) $(DUT_DEFINE) > $(CHECK_DIR)/latency/files.f
 	timeout $(CHECK_TIMEOUT) $(call four_state_sim,$(CHECK_DIR)/latency/files.f,padstow_ifr_latency_tb,$(CHECK_DIR)/latency/sim.log)
 	grep '^latency:' $(CHECK_DIR)/latency/sim.log
 	grep -q '^LATENCY PASS' $(CHECK_DIR)/latency/sim.log
@@ -66,9 +72,9 @@ check-latency:
 check-latency-fault:
 	rm -rf $(CHECK_DIR)/latency_fault
 	mkdir -p $(CHECK_DIR)/latency_fault
-	cp -r rtl $(CHECK_DIR)/latency_fault/
+	cp -r $(SOURCE_ROOT)/rtl $(CHECK_DIR)/latency_fault/
 	cd $(CHECK_DIR)/latency_fault && patch -p1 < $(abspath tests/cases/latency_extra_output_stage.patch)
-	printf '%s\n' $(addprefix $(abspath $(CHECK_DIR)/latency_fault)/,$(RTL_FILES)) $(KIT_MODELS) $(abspath tests/latency/padstow_ifr_latency_tb.sv) > $(CHECK_DIR)/latency_fault/files.f
+	printf '%s\n' $(addprefix $(abspath $(CHECK_DIR)/latency_fault)/,$(FAULT_RTL)) $(KIT_MODELS) $(abspath tests/latency/padstow_ifr_latency_tb.sv) $(DUT_DEFINE) > $(CHECK_DIR)/latency_fault/files.f
 	! timeout $(CHECK_TIMEOUT) $(call four_state_sim,$(CHECK_DIR)/latency_fault/files.f,padstow_ifr_latency_tb,$(CHECK_DIR)/latency_fault/sim.log)
 	grep -q '^LATENCY FAIL' $(CHECK_DIR)/latency_fault/sim.log
 
@@ -129,7 +135,7 @@ define scan_shift
 	yosys -q -p "read_liberty -ignore_miss_func $(SLOW_LIB); write_verilog -noattr $(abspath $(2))/cells.v"
 	python3 tests/scan/chain_lengths.py $(1) $(NETLIST_LIBS) --plusargs $(2)/chains.f | tee $(2)/chains.log
 	printf '%s\n' $(abspath $(2))/cells.v $(abspath tests/scan/clock_gate_cells.v) $(SRAM_MODELS) \
-	  $(abspath $(1)) $(abspath tests/scan/padstow_ifr_scan_tb.sv) > $(2)/files.f
+	  $(abspath $(1)) $(abspath tests/scan/padstow_ifr_scan_tb.sv) $(DUT_DEFINE) > $(2)/files.f
 	cat $(2)/chains.f >> $(2)/files.f
 endef
 
@@ -156,7 +162,7 @@ check-scan-shift-fault:
 check-xprop-netlist:
 	$(call require_file,$(SYNTH_NETLIST))
 	mkdir -p $(CHECK_DIR)/xprop_netlist
-	printf '%s\n' $(KIT_MODELS) $(abspath $(SYNTH_NETLIST)) $(abspath tests/xprop/padstow_ifr_xprop_tb.sv) > $(CHECK_DIR)/xprop_netlist/files.f
+	printf '%s\n' $(KIT_MODELS) $(abspath $(SYNTH_NETLIST)) $(abspath tests/xprop/padstow_ifr_xprop_tb.sv) $(DUT_DEFINE) > $(CHECK_DIR)/xprop_netlist/files.f
 	timeout $(CHECK_TIMEOUT) $(call gate_sim,$(CHECK_DIR)/xprop_netlist/files.f,padstow_ifr_xprop_tb,$(CHECK_DIR)/xprop_netlist/sim.log)
 	grep -q '^XPROP PASS' $(CHECK_DIR)/xprop_netlist/sim.log
 
@@ -166,7 +172,7 @@ check-xprop-netlist-fault:
 	mkdir -p $(CHECK_DIR)/xprop_netlist_fault
 	sed -f tests/cases/xprop_netlist_skid_count_without_reset.edit $(SYNTH_NETLIST) > $(CHECK_DIR)/xprop_netlist_fault/netlist.v
 	! cmp -s $(SYNTH_NETLIST) $(CHECK_DIR)/xprop_netlist_fault/netlist.v
-	printf '%s\n' $(KIT_MODELS) $(abspath $(CHECK_DIR)/xprop_netlist_fault/netlist.v) $(abspath tests/xprop/padstow_ifr_xprop_tb.sv) > $(CHECK_DIR)/xprop_netlist_fault/files.f
+	printf '%s\n' $(KIT_MODELS) $(abspath $(CHECK_DIR)/xprop_netlist_fault/netlist.v) $(abspath tests/xprop/padstow_ifr_xprop_tb.sv) $(DUT_DEFINE) > $(CHECK_DIR)/xprop_netlist_fault/files.f
 	! timeout $(CHECK_TIMEOUT) $(call gate_sim,$(CHECK_DIR)/xprop_netlist_fault/files.f,padstow_ifr_xprop_tb,$(CHECK_DIR)/xprop_netlist_fault/sim.log)
 	grep -q '^XPROP FAIL' $(CHECK_DIR)/xprop_netlist_fault/sim.log
 
@@ -176,7 +182,7 @@ check-xprop-netlist-fault:
 .PHONY: check-snapshot-fault
 check-snapshot-fault:
 	mkdir -p $(CHECK_DIR)/snapshot_fault
-	printf '%s\n' $(abspath $(RTL_FILES)) $(KIT_MODELS) $(abspath model/ifr_model_pkg.sv tb/padstow_ifr_tb.sv) \
+	printf '%s\n' $(abspath $(RTL_FILES)) $(KIT_MODELS) $(abspath $(BENCH_FILES)) \
 	  +test=segments +snapshot_skew=2 +period_ns=7.27 > $(CHECK_DIR)/snapshot_fault/files.f
 	! timeout $(CHECK_TIMEOUT) $(call four_state_sim,$(CHECK_DIR)/snapshot_fault/files.f,padstow_ifr_tb,$(CHECK_DIR)/snapshot_fault/sim.log)
 	grep -m1 "TIMEBASE_SNAP_LO read at" $(CHECK_DIR)/snapshot_fault/sim.log

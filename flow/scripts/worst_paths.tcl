@@ -9,11 +9,12 @@ foreach lib $env(MACRO_${suffix}_LIBS) {
 read_db $env(DB)
 set_thread_count $env(THREADS)
 
-# CONSTRAINTS AND PARASITICS
+# PARASITICS AND CONSTRAINTS
+# The wires go in first, because the constraints take the port budgets' reference from the clock arrivals.
+read_spef $env(SPEF)
 set MODE $env(MODE)
 set ::clock_tree_built 1
 read_sdc $env(SDC)
-read_spef $env(SPEF)
 
 # WORST PATHS
 # Five paths in each path group, one to an endpoint. The table takes the five worst of all groups.

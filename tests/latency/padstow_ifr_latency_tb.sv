@@ -38,7 +38,11 @@ module padstow_ifr_latency_tb;
     logic [7:0]   scan_in = '0;
     logic [7:0]   scan_out;
 
-    padstow_ifr dut (.*);
+    // Top module, padstow_ifr unless DUT_TOP names another
+`ifndef DUT_TOP
+`define DUT_TOP padstow_ifr
+`endif
+    `DUT_TOP dut (.*);
 
     always #3.635 clk = ~clk;
     always #20.0 ring_clk = ~ring_clk;

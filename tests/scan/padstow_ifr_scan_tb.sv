@@ -26,7 +26,11 @@ module padstow_ifr_scan_tb;
     logic [7:0]   scan_in = '0;
     logic [7:0]   scan_out;
 
-    padstow_ifr dut (.*);
+    // Top module, padstow_ifr unless DUT_TOP names another
+`ifndef DUT_TOP
+`define DUT_TOP padstow_ifr
+`endif
+    `DUT_TOP dut (.*);
 
     // Shift mode runs both clocks at 25 MHz, in phase.
     always #20.0 clk = ~clk;
