@@ -172,3 +172,77 @@ run, so the changed logic is found by function, not by structure:
   Antennas are repaired after detailed routing.
 
 The figures against release 1.0 are in the run record of release 1.1.
+
+Release 1.2 two-tap derivative
+------------------------------
+
+The derivative ``padstow_ifr_taps2`` has its own layout with six SRAMs. It
+keeps release 1.0's methods, settings and shared stage scripts. Its own
+scripts place the column of six SRAMs, the tap-sum and output register
+regions, and keep the scan port buffers through placement. ``make
+taps2-final`` builds it into its own folder.
+
+The outline follows from the derivative's synthesis at the same 53% and
+1.4:1. Cells at scan size take 933,826 um2 (6,976 flops) and the six SRAMs
+571,428 um2, so the core needs ``(933,826 + 571,428) / 0.53 = 2,840,100 um2``
+and ``H = sqrt(A / 1.4) = 1,424 um``.
+
+============================  =====================
+Figure                        Value
+============================  =====================
+core                          1,992.96 x 1,425.06 um
+die (12 um margin each side)  2,028.68 x 1,449.06 um
+aspect ratio                  1.4000
+utilization at start          53.00%
+============================  =====================
+
+The column holds three facing pairs. Channels are sized from their pin-edge
+demand as in release 1.0, and the height left over (624.5 um) is shared in
+proportion:
+
+=====================  ============  =========  =========================================
+Instance               Orientation   Pins face  Neighbours
+=====================  ============  =========  =========================================
+``u_segment_ram``      R0            south      flush with the north edge
+channel A              438.48 um     --         84,849 um2 (805 cells, 152 hold pins)
+``u_playout_ram``      MX            north      channel A
+gap                    7.56 um       --         kept free
+``g_table[0]`` table   R0            south      channel B
+channel B              94.50 um      --         9,041 um2 (225 cells, 108 hold pins)
+``g_table[1]`` table   MX            north      channel B
+gap                    7.56 um       --         kept free
+``g_table[2]`` table   R0            south      channel C
+channel C              91.52 um      --         9,036 um2 (225 cells, 108 hold pins)
+``g_table[3]`` table   MX            north      flush with the south edge
+=====================  ============  =========  =========================================
+
+We tried to widen channels B and C to release 1.0's 139 um at the cost of
+channel A. Global routing then overflowed on 192 gcell edges instead of 6,
+because the placer filled the taller channels with the LMS updater and their
+west mouths and the core margin east of the tables ran out of tracks. Capping
+the cell density of the channels or of their west mouths moved the overflow
+into the channels, so the heights stay as derived.
+
+The tap-sum register (E24) is held in a region just west of the keep-out of
+the ``g_table[1]`` and ``g_table[2]`` pair, between the two taps'
+multipliers, and the output register (E25) in a region on the south edge over
+the ``dac_`` pins. Each region is 45 um tall and wide enough for its flops at
+a density of 0.5. The pass-through stages sit at a third (486.4 um) and two
+thirds (961.4 um) of the core height, so no segment of the bus is longer than
+488 um. The pin order, the power grid scheme and the scan chains are release
+1.0's. Chains 0 to 6 hold 977 or 978 flops each and chain 7 the 136 flops of
+the ring node.
+
+The SRAMs keep their clock branch at a lead of 0.45 ns. The macros and their
+Liberty are those of release 1.0, and the lead covers the fast corner's input
+hold of up to 0.41 ns plus the 0.05 ns hold uncertainty, while the slow read
+access of up to 5.40 ns still gains it. On the routed layout the six SRAM
+clock pins arrive 0.42 to 0.43 ns ahead of the mean register arrival at the
+slow corner.
+
+Placement keeps the buffers that scan stitching puts at the scan ports. On
+the first layout, timing repair removed the buffer behind ``scan_in[6]``,
+which left the port driving its first flop directly.
+
+The figures are those of the layout in the run record "First layout of the
+two-tap derivative".

@@ -51,9 +51,10 @@ outside the units are the two reset synchronizers.
 
 * The second tap doubles the predistorter (5,283 cells more), which matches
   the plan's 5,300 for a tap.
-* The LMS updater grows by 3,054 cells. It carries both taps' reference
-  inputs and table indexes in its queue (814 more registers) and writes both
-  shadow tables.
+* The LMS updater grows by 3,054 cells and 814 registers: both taps' inputs
+  and indexes in the reference queue (360), a second set of 256 update marks,
+  port B registers for the second tap's tables (118), and the second input
+  and index in the update pipeline (80).
 * Release 1.1's memory test accounts for the growth of the playout, the
   timing accumulator and the register file over release 1.0; the derivative
   adds 29 cells in the register file for the second table window.
