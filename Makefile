@@ -222,6 +222,15 @@ own-checks-taps2:
 own-check-faults-taps2:
 	$(MAKE) --no-print-directory -k $(TAPS2_OWN_CHECK_FAULTS) $(TAPS2_CHECK_VARS)
 
+# The derivative's own sign-off, while it is open: its layout, the sign-off command, then its own checks, the
+# worst-path report reading that run.
+.PHONY: signoff-taps2
+signoff-taps2: taps2-final
+	@status=0; \
+	signoff run signoff/$(TAPS2_DESIGN).toml -j $(THREADS) --out build/signoff/$(TAPS2_DESIGN) || status=1; \
+	$(MAKE) --no-print-directory own-checks-taps2 THREADS=$(THREADS) || status=1; \
+	exit $$status
+
 # CI of the derivative: its patched sources through placement with the flow gates and the layout check, the placed
 # netlist against its RTL, early sign-off on the placed DEF, then lock, design, bench and mutants of its
 # configuration.
