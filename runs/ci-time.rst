@@ -97,3 +97,32 @@ figures.
    ci: ci-eco passed in 269 s
    ci: 593 s
    7 passed, 0 failed
+
+Release 1.2, first part
+-----------------------
+
+With the derivative's step (``ci-taps2``: its patched sources, synthesis and
+placement with the flow gates and the layout check, the equivalence check of
+its placed netlist against its RTL, its early sign-off, and lock, design,
+bench and mutants of its configuration), ``.ci/run`` ran once from a fresh
+clone of commit ``93c6498`` with an empty ``HOME``, at four threads and four
+sign-off jobs, while a whole sign-off run (``release-1.2a``) used six more
+cores. ``ci-eco`` now also runs the two new release 1.1 tests in its bench.
+
+.. code-block:: text
+
+   ci: flow-gates passed in 20 s
+   ci: check passed in 9 s
+   ci: check-fails passed in 13 s
+   ci: equivalence passed in 15 s
+   ci: early passed in 39 s
+   ci: ci-signoff passed in 215 s
+   ci: ci-eco passed in 272 s
+   ci: ci-taps2 passed in 371 s
+   ci: 954 s
+   8 passed, 0 failed
+
+At 954 s the run stays under the 20 minutes that CI aims at. The derivative's
+coverage and its layout check's broken cases are left out of CI (about a
+minute together); both run in ``make signoff-taps2`` and
+``make own-check-faults-taps2``.
