@@ -30,6 +30,15 @@ padstow_ifr_eco1,max_delays_ns,72.27
 padstow_ifr_eco1,period_ns,7.27
 padstow_ifr_eco1,power_mw,42.4963
 padstow_ifr_eco1,setup_slack_ns,0.252339
-padstow_ifr_eco1,synth_cells,57255
+padstow_ifr_eco1,synth_cells,50346
 padstow_ifr_eco1,timed_endpoints,29328
 padstow_ifr_eco1,wire_length_um,2.76471e+06
+padstow_ifr_taps2,bench_cycles,96120
+padstow_ifr_taps2,bench_samples_per_kilocycle,1000
+padstow_ifr_taps2,bench_segment_swaps,1
+padstow_ifr_taps2,bench_table_swaps,6
+padstow_ifr_taps2,hold_slack_ns,0.056099
+padstow_ifr_taps2,period_ns,7.27
+padstow_ifr_taps2,power_mw,44.828
+padstow_ifr_taps2,setup_slack_ns,0.445191
+padstow_ifr_taps2,synth_cells,59007
