@@ -148,10 +148,12 @@ run, so the changed logic is found by function, not by structure:
 
 * Registers, SRAM pins and ports pair by name. Every other net of the new
   netlist gets a partner in release 1.0's final netlist by random simulation,
-  and the equivalence checker's SAT solver proves the pairs by induction. A
-  group of pairs whose proof runs out of time is split and tried again, and
-  the pairs still open then are used as simulation shows them; the
-  equivalence check of the finished layout covers them.
+  and the equivalence checker's SAT solver proves the pairs by induction.
+  Pairs whose cones of new logic exceed 250 gates are not given to the solver
+  and are used as simulation shows them; the equivalence check of the
+  finished layout covers them. Every round has 12 groups, and each solver run
+  goes to its answer, so the patch does not depend on the machine's speed or
+  the thread count.
 * Every register input, SRAM input and port whose net has no proved partner is
   a changed endpoint. Its cone is copied from the new netlist, reusing every
   net that has a partner. The match is against the final netlist, not the
