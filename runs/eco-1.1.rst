@@ -201,6 +201,7 @@ Not checked
   bench checks only that it is high by the clear's response).
 * The hand-off integration tables were not regenerated for release 1.1.
 
-After the release, the first two items got tests in the ``memtest`` run
-(review rows M5 and M6), and the ECO level's ``files.synth`` became the
+After the release, both resets together during a window access and the edge
+at which ``mod_ready`` rises got tests in the ``memtest`` run (review rows M5
+and M6), and the ECO level's ``files.synth`` became the
 synthesis of the patched RTL (runs/eco-equivalence.rst).
