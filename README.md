@@ -9,7 +9,10 @@ Ephemeris cubics, written over a register ring, drive the ramps. A 128-bit
 monitor bus passes through in two register stages. The block is signed off
 flat as `padstow_ifr` in IHP SG13G2 at 137.5 MHz: 50,120 cells after
 synthesis and four SRAMs. Release 1.1 adds a memory test of the playout SRAM
-over the ring, built as a functional ECO on release 1.0's layout.
+over the ring, built as a functional ECO on release 1.0's layout. Release
+1.2 adds the two-tap block `padstow_ifr_taps2` as a derivative with six SRAMs
+and a layout of its own; its first part, from the specification to a routed
+layout and a whole sign-off run, is below, and its closure is still open.
 
 ![Routed layout of release 1.1](doc/layout.png)
 
@@ -22,6 +25,67 @@ pins, which mark the pass-through corridor in the western third. The
 TopMetal1 and TopMetal2 supply straps are left out. From the top of the
 column: the segment SRAM, channel A, the playout SRAM and the first table SRAM
 back to back, channel B and the second table SRAM.
+
+## Release 1.2, first part: the two-tap derivative
+
+`padstow_ifr_taps2` is release 1.1's function at `MEMORY_TAPS = 2`: two
+predistorter taps with one tap sum, four table SRAMs under one bank bit, the
+LMS updater at half the step for each tap, and the same ports, clocks, modes,
+throughput and 25-cycle latency. Its sources are a copy of release 1.0's
+with release 1.1's patches and then its own (`taps2/`) applied with
+`--fuzz=0`, so `rtl/`, `model/`, `tb/`, `design.json` and `eco/` stay as
+released and both releases rebuild byte for byte. Its RTL freeze is commit
+`5afe404` (`taps2/rtl.patch`, unchanged since).
+
+![Routed layout of the two-tap derivative](doc/layout_taps2.png)
+
+The routed layout of the derivative (2,028.68 x 1,449.06 um), drawn as the
+one above: six SRAMs in the east column as three facing pairs (segment SRAM,
+channel A, playout SRAM and tap 0's first table SRAM, channel B, tap 0's
+second and tap 1's first table SRAM, channel C, tap 1's second table SRAM),
+the corridor's Metal2 and Metal4 wires in blue.
+
+`make signoff-taps2 THREADS=6` (run `taps2-first`, runs/taps2-first.rst)
+passed every check but `record`, for which eight figures had not yet been
+recorded; with them recorded, the whole sign-off of run `taps2-second`
+(runs/taps2-second.rst) gave **SIGNOFF PASS** with 30 checks passed. Every
+own check passed on its layout. The figures below are those of run
+`taps2-first` (commit `505a7f2`), which `taps2-second` repeated.
+
+| Target | Specification or plan | Derivative | Run |
+|---|---|---|---|
+| Core clock, slow corner, OCV 5% | 7.27 ns | setup slack +0.445 ns | sign-off `slack` |
+| Hold, fast and slow corners | met | +0.056 ns (fast) | sign-off `slack` |
+| Scan shift, 25 MHz | met | setup +14.21 ns, hold +0.056 ns | sign-off `slack` |
+| Outline | 1.4:1, 53% at the start of placement | 2,028.68 x 1,449.06 um, 2,939,669 um2 (goal at most 2,940,000) | sign-off `goals` |
+| Cells | specification 39,000, plan 58,000, limit 78,000 | 59,007 after synthesis (runs/cell-count-taps2.rst) | sign-off `size` |
+| Throughput | 1,000 samples per 1,000 cycles | 1,000 | bench `workload` |
+| Segment and table swaps of both taps, bit-exact | at least 20 each | 44 and 29 (`swaps`); 152 and 111 at most | bench |
+| Both taps' tables over the ring | every word | every word of tap 1, written, read, copied and read back | bench `ring_tables`, `swapsweep` |
+| LMS step at two taps (review D2) | table error shrinks over 20 swaps | 3,290.9 to 4.2 LSB over 24 updates | bench `closedloop` |
+| Swap during the copy (review D3) | error response, copy within 260 cycles | 220 refused writes over every cycle of the copy | bench `swapsweep` |
+| Latency, playout read to port (review D4) | 25 cycles, at most 27 | 25 cycles; `lms` bit for bit | `make check-latency`, bench `lms` |
+| Accumulator loop | one cycle, no exception | slack +2.01 ns | `make check-loop` |
+| Pass-through | exactly two scanned stages | 128 of 128 bits | `make check-passthrough` |
+| Port registers | within 0.218 ns of the mean arrival | 0.061 ns | `make checks`, sign-off `clocks` |
+| Scan | eight chains | 978, 6 x 977 on `clk`, 136 on `ring_clk`, flushed | `make check-scan-shift` |
+| Static IR drop | 3% per rail | 0.058% | sign-off `ir` |
+| Power, workload | none | 44.8 mW | sign-off `power` |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.3% lines, 98.7% branches; 29 of 30, 17 of 20 | sign-off `coverage`, `mutants` |
+| DRC, LVS, antennas | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| Global route | no overflow | 6 gcell edges one track over the derated capacity, all with free tracks | the flow's global route |
+
+Open for the derivative: the six gcell edges over the derated capacity at
+channel A's south-west corner and channel B's west mouth (eleven floorplan
+trials did not remove them, runs/layout-taps2-first.rst); the bench never
+reaches the LMS update's saturation at two taps; the mutant survivors 20, 93,
+96 and 104 were analysed at one tap only; 632 of 22,919 compare points of the
+command's `rtl` check rest on random cycles; the questions that the bench's
+author left on the specification text (the edge from which the copy's 260
+cycles count, whether `u(n - 1)` carries across a block boundary within a
+run, and how closely "both resets together" must coincide) are answered by
+the bench's reading, not yet by the specification. The release of the
+derivative follows its closure.
 
 ## Release 1.1
 
@@ -36,14 +100,30 @@ limits, pass the sign-off command's lock check at both levels.
 
 `make signoff` on a clean checkout of `cb80999` with an empty build folder
 (run `release-1.1`, runs/eco-1.1.rst) rebuilt release 1.0 and then the ECO,
-and gave **SIGNOFF PASS** for `padstow_ifr`, with release 1.0's figures to the
-last digit, and **SIGNOFF PASS** for `padstow_ifr_eco1`, the frozen check
-included. Every own check passed on both layouts.
+and gave **SIGNOFF PASS** for both levels. That run compared the ECO's final
+netlist with the patched netlist that its own apply stage writes.
+
+Since then `files.synth` of `padstow_ifr_eco1` is the synthesis of the
+patched RTL, as the sign-off help asks after a functional change. Against it
+the command's `equiv` check leaves 23 next states of one Farrow product
+undecided (runs/eco-equivalence.rst), so the ECO level stands at **SIGNOFF
+OPEN** with that one pending row, whose reason starts with `tool:`. The
+project's equivalence proof of the final netlist against the patched RTL
+(`make eco-equivalence`, exit 0, part of `make signoff`) stands in for it.
+`make signoff` on a clean checkout of `f996b34` (run `release-1.2a`,
+runs/rebuild-1.2a.rst) rebuilt both releases with the recorded final DEF
+SHA-256 of each; the ECO level was signed off again on that build once its
+recorded `synth_cells` figure had been corrected (run `eco1-resign`).
+The ECO's patch no longer depends on the machine's speed or the thread
+count, and the bench now covers both resets during a window access and the
+edge at which `mod_ready` rises (runs/eco-patch-repeat.rst, review rows M5
+and M6).
 
 ## Targets and results
 
-Figures from run `release-1.1` (commit `cb80999`); release 1.0's from the
-same run, equal to those of its own release run.
+Figures from run `release-1.2a` (commit `f996b34`), equal to those of run
+`release-1.1` except coverage, which the two new tests raised; release 1.0's
+from the same run, equal to those of its own release run.
 
 | Target | Specification | Release 1.1 | Release 1.0 | Run |
 |---|---|---|---|---|
@@ -65,8 +145,9 @@ same run, equal to those of its own release run.
 | Port registers | within 3% of the period of the mean arrival | 0.109 ns | 0.098 ns | sign-off `clocks`, `make checks` |
 | Scan | eight chains | 804, 804, 817, 818, 817, 804, 804 on `clk`, 136 on `ring_clk`, flushed | 7 x 804, 136 | `make check-scan-shift` |
 | Control outputs after reset | never unknown | none unknown | none unknown | `make check-xprop`, `check-xprop-netlist` |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.0% lines, 98.3% branches; 29 of 30, 17 of 20 | 98.9%, 98.2%; 29 of 30, 17 of 20 | sign-off `coverage`, `mutants` |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.1% lines, 98.5% branches; 29 of 30, 17 of 20 | 98.9%, 98.2%; 29 of 30, 17 of 20 | sign-off `coverage`, `mutants` |
 | Cells | planned 33,000, limit 66,000 | 50,346 after synthesis of the patched RTL | 50,120 | synthesis, sign-off `size` |
+| Layout equivalence | proved | open in `equiv`: 23 Farrow next states undecided; full proof by `make eco-equivalence` | proved | sign-off `equiv`, `make eco-equivalence` |
 | DRC, LVS, antennas | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
 | Hand-off views | read back alone | within the 0.10 ns tolerance of flat timing | outputs within 0.033 ns | `make readback` |
 
@@ -85,10 +166,27 @@ Release 1.0 is commit `53c2713` (tag `v1.0`). `make release` on a clean
 checkout of it gave **SIGNOFF PASS** under the sign-off command's release bars
 (run `release`, runs/release-1.0.rst), and the run of record `full_sixth`
 (runs/signoff-sixth.rst) gave the same figures. `make signoff` still
-rebuilds it unchanged: its final DEF in run `release-1.1` is byte for byte the
-released one.
+rebuilds it unchanged: its final DEF in runs `release-1.1` and `release-1.2a`
+is byte for byte the released one.
 
 ## Status
+
+Closed in the first part of release 1.2:
+
+* The two-tap derivative `padstow_ifr_taps2`: its limits copied from the
+  specification, its specification and interface sections, review rows D1
+  to D4, the RTL, model and bench patches applied with `--fuzz=0` on release
+  1.1's, the bench at two taps in twelve runs (17 s), the cell count by unit,
+  floorplan and flow scripts of its own beside the release ones, a routed
+  layout with GDS and views, a whole sign-off run in both modes at every
+  corner (SIGNOFF PASS, run `taps2-second`), its own checks, and its CI step.
+* Release 1.1's findings: `files.synth` of the ECO level is the synthesis of
+  the patched RTL, with the one undecided item pending and its cause found
+  (runs/eco-equivalence.rst); the ECO's patch is the same at any thread count
+  (runs/eco-patch-repeat.rst); the bench covers both resets during a window
+  access and the edge at which `mod_ready` rises (review rows M5, M6); the
+  layout picture shows the SRAM column, channels, corridor and logic.
+* GDS written without timestamps, so that a rebuild gives the same bytes.
 
 Closed in release 1.1:
 
@@ -130,26 +228,27 @@ Open, or known weak:
   register file's read multiplexer, and 409 of its gates were copied anew. The
   keep-out west of the playout SRAM lost up to 14 free vertical tracks, and
   setup slack fell from +0.520 to +0.252 ns on a path through that copy.
-* The ECO's net matching hands groups of pairs to the solver with a 30 s
-  limit, so a much slower machine could match differently and change the
-  patch; two runs here wrote the same patch. The frozen exceptions list the
-  swept gates by name, so a changed patch shows as a frozen failure.
-* The sign-off command's layout equivalence for the ECO level compares the
-  final netlist with the patched netlist that the ECO's routing starts from.
-  Against a fresh synthesis of the patched RTL it left 23 Farrow multiplier
-  registers undecided, because that synthesis builds the multipliers
-  differently from the release's cells that the ECO keeps. The patched RTL is
-  tied to the layout by the project's equivalence check (a full proof) and by
-  the command's `rtl` check (498 of 18,787 points on random cycles).
+* The sign-off command's `equiv` check of the ECO level, against the
+  synthesis of the patched RTL, leaves 23 next states of
+  `u_farrow.g_part[0].scaled_e8` undecided: that synthesis recodes the other
+  operand of one Farrow product than release 1.0's, whose cells the ECO
+  keeps, and the check stops at its conflict limit. Pending with a `tool:`
+  reason in `signoff/pending`; the project's full proof of the final netlist
+  against the patched RTL stands in (runs/eco-equivalence.rst).
+* The ECO's net matching leaves those 23 pairs to random simulation, because
+  their cones exceed its gate limit; the final proof covers them.
 * The integration tables are release 1.0's; runs/eco-1.1.rst gives what
   release 1.1 changes.
-* Both resets together during a window access are not tested.
-* The cell count is 50,120 against the plan's 33,000; runs/cell-count.rst
-  gives the units and the cause. No function was cut or padded.
+* The cell count is 50,120 against the plan's 33,000 at one tap, and 59,007
+  against the specification's 39,000 (plan 58,000) at two; runs/cell-count.rst
+  and runs/cell-count-taps2.rst give the units and the cause. No function was
+  cut or padded.
 * The plan's Metal5 straps over the logic are not in the grid; the grid
   generator could not join them to the rails (runs/floorplan-grid-metal5.rst).
   Metal5 carries the grid over the SRAMs only. The drop passes without them.
-* The bench does not run with `MEMORY_TAPS = 2`.
+* The own clock slew check (`make checks`) judges nothing at either level,
+  because the constraints set no clock-path transition limit; it says so in
+  its log. The sign-off command's clock checks judge the clock slew.
 * Metal density was not checked, and the SRAMs are black boxes to DRC and LVS.
 * Mutant 104 (the end of a segment access held by an evaluation) survives as a
   listed miss: the specification now states the rule, but no check at the
@@ -172,9 +271,10 @@ It runs the flow through placement with its gates (`flow-gates`), the layout
 check of the floorplan and scan targets (`check`, `check-fails`), the
 equivalence check of the placed netlist (`equivalence`), the early sign-off of
 the placed layout (`early`), the sign-off command's lock, design, bench,
-coverage and mutant checks (`ci-signoff`), and for release 1.1 the patched
+coverage and mutant checks (`ci-signoff`), for release 1.1 the patched
 synthesis with its equivalence check and the same sign-off checks of the ECO
-level (`ci-eco`). It took 593 s from a fresh clone at four threads and four
+level (`ci-eco`), and for the two-tap derivative its own step (`ci-taps2`).
+It took 954 s from a fresh clone of `93c6498` at four threads and four
 sign-off jobs, beside a whole sign-off run (runs/ci-time.rst).
 
 `make signoff` rebuilds release 1.0 from the RTL to the GDS, builds the
@@ -185,8 +285,20 @@ layouts. `make release` does the same under the command's release bars.
 at the ECO's GDS and figures (`make eco-views` adds its views). `make
 own-checks` and `make own-checks-eco` run the own checks on the last layouts,
 and `make own-check-faults` runs each of them on its broken input, where it
-must fail. The ECO's patch depends on the thread count through the solver's
-grouping: the run of record used `THREADS=6`.
+must fail. The ECO's patch is the same at any thread count
+(runs/eco-patch-repeat.rst).
+
+The two-tap derivative has targets of its own while it is open. `make
+taps2-final` builds its layout, GDS and views from its patched sources into
+`build/padstow_ifr_taps2`, and `make signoff-taps2` runs the sign-off command
+on it with its own checks. `make own-checks-taps2` and `make
+own-check-faults-taps2` run the own checks and their broken inputs on its
+last layout. `make ci` also runs `ci-taps2`: its flow through placement with
+the gates and the layout check, the equivalence check of its placed netlist,
+its early sign-off, and its lock, design, bench and mutant checks.
+
+`make release` runs the command's release bars, under which nothing may be
+open, so it fails at the ECO level while its `equiv` item is pending.
 
 `build/` should be a link to a folder outside the checkout (for example under
 `/var/cache`); the flow writes all results there.
