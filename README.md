@@ -80,8 +80,8 @@ channel A's south-west corner and channel B's west mouth (eleven floorplan
 trials did not remove them, runs/layout-taps2-first.rst); the bench never
 reaches the LMS update's saturation at two taps; the mutant survivors 20, 93,
 96 and 104 were analysed at one tap only; 632 of 22,919 compare points of the
-command's `rtl` check rest on random cycles; the questions that the bench's
-author left on the specification text (the edge from which the copy's 260
+command's `rtl` check rest on random cycles; the questions that the
+specification text leaves open for the bench (the edge from which the copy's 260
 cycles count, whether `u(n - 1)` carries across a block boundary within a
 run, and how closely "both resets together" must coincide) are answered by
 the bench's reading, not yet by the specification. The release of the
@@ -112,8 +112,9 @@ project's equivalence proof of the final netlist against the patched RTL
 (`make eco-equivalence`, exit 0, part of `make signoff`) stands in for it.
 `make signoff` on a clean checkout of `f996b34` (run `release-1.2a`,
 runs/rebuild-1.2a.rst) rebuilt both releases with the recorded final DEF
-SHA-256 of each; the ECO level was signed off again on that build once its
-recorded `synth_cells` figure had been corrected (run `eco1-resign`).
+SHA-256 of each. Once the ECO level's recorded `synth_cells` figure had been
+corrected, its whole sign-off ran again on that build (run `eco1-resign`)
+and left only the pending item open.
 The ECO's patch no longer depends on the machine's speed or the thread
 count, and the bench now covers both resets during a window access and the
 edge at which `mod_ready` rises (runs/eco-patch-repeat.rst, review rows M5
