@@ -126,3 +126,7 @@ At 954 s the run stays under the 20 minutes that CI aims at. The derivative's
 coverage and its layout check's broken cases are left out of CI (about a
 minute together); both run in ``make signoff-taps2`` and
 ``make own-check-faults-taps2``.
+
+On commit ``714272f``, with the script's own settings (six threads, twelve
+sign-off jobs) and nothing else running, a fresh clone with an empty ``HOME``
+passed all eight steps in 538 s (``ci-taps2`` 218 s of it).
