@@ -93,3 +93,7 @@ min = 20
 [[goal]]
 figure = "bench_max_table_swaps"         # bit-exact across at least 20 table swaps
 min = 20
+
+[[goal]]
+figure = "die_area_um2"                  # outline at RTL freeze: 1.4:1, 53% utilization at the start of placement
+max = 2940000

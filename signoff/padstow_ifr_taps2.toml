@@ -66,10 +66,3 @@ reason = "response words held stable by the core from the rise to the fall of th
 scheme = "qualified"
 from = ["u_ring_node.req_write", "u_ring_node.req_addr", "u_ring_node.req_wdata"]
 reason = "request words held stable by the ring node from the rise of the request level to the fall of the acknowledge, copied by the core only after its synchronized request has risen"
-
-# OUTLINE
-# Fixed at the derivative's RTL freeze: 1.4:1 at 53% utilization at the start of placement, from the first synthesis
-# (Floorplan, power and clocking, section "Release 1.2 two-tap derivative").
-[[goal]]
-figure = "die_area_um2"
-max = 2940000
