@@ -61,7 +61,7 @@ $(ECO_SOURCES)/files.txt: $(ECO_STAMPS)/sources
 	cp -r rtl model tb $(ECO_SOURCES)/
 	@for patch in $(ECO_PATCHES); do \
 	  if [ -s $$patch ]; then \
-	    patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch || exit 1; \
+	    patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch || exit 1; \
 	  else \
 	    echo "eco-sources: $$patch is missing or empty, not applied"; \
 	  fi; \

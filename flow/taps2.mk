@@ -117,4 +117,4 @@ taps2-place-congestion: taps2-place
 # sign-off run.
 TAPS2_SIGNOFF_RUN ?= build/signoff/$(TAPS2_DESIGN)
 TAPS2_CHECK_VARS = $(TAPS2_VARS) GIVEN_LAYOUT=1 CHECK_DIR=$(TAPS2_BUILD)/checks_own SOURCE_ROOT=$(TAPS2_SOURCES) \
-	SIGNOFF_RUN=$(TAPS2_SIGNOFF_RUN)
+	SIGNOFF_RUN=$(TAPS2_SIGNOFF_RUN) XPROP_FAULT_PATCH=tests/cases/taps2/xprop_skid_count_without_reset.patch

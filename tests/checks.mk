@@ -11,6 +11,9 @@ BENCH_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('$(
 # SOURCE_ROOT (a derivative's patched sources).
 DUT_DEFINE = +define+DUT_TOP=$(DESIGN)
 SOURCE_ROOT ?= .
+XPROP_FAULT_PATCH ?= tests/cases/xprop_skid_count_without_reset.patch
+LATENCY_FAULT_PATCH ?= tests/cases/latency_extra_output_stage.patch
+fault_patch = cd $(1) && patch -p1 --fuzz=0 --batch < $(abspath $(2))
 FAULT_RTL = $(patsubst $(SOURCE_ROOT)/%,%,$(RTL_FILES))
 KIT_MODELS := \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
@@ -32,7 +35,7 @@ check-xprop-fault:
 	rm -rf $(CHECK_DIR)/xprop_fault
 	mkdir -p $(CHECK_DIR)/xprop_fault
 	cp -r $(SOURCE_ROOT)/rtl $(CHECK_DIR)/xprop_fault/
-	cd $(CHECK_DIR)/xprop_fault && patch -p1 < $(abspath tests/cases/xprop_skid_count_without_reset.patch)
+	$(call fault_patch,$(CHECK_DIR)/xprop_fault,$(XPROP_FAULT_PATCH))
 	printf '%s\n' $(addprefix $(abspath $(CHECK_DIR)/xprop_fault)/,$(FAULT_RTL)) $(KIT_MODELS) $(abspath tests/xprop/padstow_ifr_xprop_tb.sv) $(DUT_DEFINE) > $(CHECK_DIR)/xprop_fault/files.f
 	! $(call four_state_sim,$(CHECK_DIR)/xprop_fault/files.f,padstow_ifr_xprop_tb,$(CHECK_DIR)/xprop_fault/sim.log)
 	grep -q '^XPROP FAIL' $(CHECK_DIR)/xprop_fault/sim.log
@@ -73,7 +76,7 @@ check-latency-fault:
 	rm -rf $(CHECK_DIR)/latency_fault
 	mkdir -p $(CHECK_DIR)/latency_fault
 	cp -r $(SOURCE_ROOT)/rtl $(CHECK_DIR)/latency_fault/
-	cd $(CHECK_DIR)/latency_fault && patch -p1 < $(abspath tests/cases/latency_extra_output_stage.patch)
+	$(call fault_patch,$(CHECK_DIR)/latency_fault,$(LATENCY_FAULT_PATCH))
 	printf '%s\n' $(addprefix $(abspath $(CHECK_DIR)/latency_fault)/,$(FAULT_RTL)) $(KIT_MODELS) $(abspath tests/latency/padstow_ifr_latency_tb.sv) $(DUT_DEFINE) > $(CHECK_DIR)/latency_fault/files.f
 	! timeout $(CHECK_TIMEOUT) $(call four_state_sim,$(CHECK_DIR)/latency_fault/files.f,padstow_ifr_latency_tb,$(CHECK_DIR)/latency_fault/sim.log)
 	grep -q '^LATENCY FAIL' $(CHECK_DIR)/latency_fault/sim.log
