@@ -175,10 +175,10 @@ include flow/taps2.mk
 endif
 
 # SIGN-OFF
-# Release 1.0 rebuilt from the RTL to the GDS, then the release 1.1 ECO on it. The sign-off command judges each
-# layout in turn; the project's own checks of the targets that the command does not measure, and the worst-path
-# and congestion reports, run on each. The release's own checks run beside the ECO's sign-off. Every part always
-# runs; the target fails if any fails.
+# Release 1.0 rebuilt from the RTL to the GDS, the release 1.1 ECO on it, and the two-tap derivative. The sign-off
+# command judges each layout in turn; the project's own checks of the targets that the command does not measure,
+# and the worst-path and congestion reports, run on each. Every part always runs; the target fails if any fails,
+# or if a final DEF or GDS differs from its recorded hash.
 OWN_CHECKS := check checks check-xprop check-xprop-netlist check-latency check-passthrough check-loop check-scan-shift \
 	check-views readback
 OWN_CHECK_FAULTS := check-fails checks-fail check-xprop-fault check-xprop-netlist-fault check-latency-fault \
@@ -238,29 +238,64 @@ ci-taps2: taps2-flow-gates taps2-check taps2-equivalence taps2-early
 	signoff run signoff/$(TAPS2_DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_taps2
 
 SIGNOFF_FLAGS :=
+TAPS2_SIGNOFF_OUT := build/signoff/$(TAPS2_DESIGN)
+LAYOUT_HASHES := runs/layouts.sha256
 
-signoff: final eco-views
+# Release 1.0 and the derivative are judged under SIGNOFF_FLAGS. The ECO level always runs whole without them: its
+# state is SIGNOFF PASS, or SIGNOFF OPEN on pending rows whose reasons start with 'tool:', with its own equivalence
+# proof passing. Each level's own checks run beside the next level's sign-off, so that one sign-off runs at a time.
+signoff: final eco-views taps2-final
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	{ result=0; \
 	  $(MAKE) --no-print-directory -k $(OWN_CHECKS) || result=1; \
 	  $(MAKE) --no-print-directory worst-paths congestion SIGNOFF_RUN=$(SIGNOFF_OUT) || result=1; \
 	  exit $$result; } > $(BUILD)/own_checks.log 2>&1 & release_checks=$$!; \
-	signoff run signoff/$(ECO_DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS) $(ECO_VARS) || status=1; \
-	$(MAKE) --no-print-directory eco-equivalence THREADS=$(THREADS) || status=1; \
-	$(MAKE) --no-print-directory worst-paths $(ECO_VARS) SIGNOFF_RUN=$(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory eco-figures || status=1; \
+	signoff run signoff/$(ECO_DESIGN).toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT); \
+	python3 flow/scripts/release_state.py $(ECO_SIGNOFF_OUT)/report.json --name $(ECO_DESIGN) || status=1; \
 	wait $$release_checks || status=1; \
-	echo "signoff: own checks of release 1.0 ($(BUILD)/own_checks.log)"; cat $(BUILD)/own_checks.log; \
+	{ result=0; \
+	  $(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS) $(ECO_VARS) || result=1; \
+	  $(MAKE) --no-print-directory eco-equivalence THREADS=$(THREADS) || result=1; \
+	  $(MAKE) --no-print-directory worst-paths $(ECO_VARS) SIGNOFF_RUN=$(ECO_SIGNOFF_OUT) || result=1; \
+	  $(MAKE) --no-print-directory eco-figures || result=1; \
+	  exit $$result; } > $(ECO_BUILD)/own_checks.log 2>&1 & eco_checks=$$!; \
+	signoff run signoff/$(TAPS2_DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(TAPS2_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks-taps2 THREADS=$(THREADS) TAPS2_SIGNOFF_RUN=$(TAPS2_SIGNOFF_OUT) \
+	  > $(TAPS2_BUILD)/own_checks.log 2>&1 || status=1; \
+	wait $$eco_checks || status=1; \
+	for log in $(BUILD)/own_checks.log $(ECO_BUILD)/own_checks.log $(TAPS2_BUILD)/own_checks.log; do \
+	  echo "signoff: own checks ($$log)"; cat $$log; \
+	done; \
+	sha256sum -c $(LAYOUT_HASHES) || status=1; \
 	exit $$status
 
 # RELEASE
-# The same rebuild and checks under the sign-off command's release bars, with nothing open.
+# The same rebuild and checks under the sign-off command's release bars for release 1.0 and the derivative.
 release: SIGNOFF_FLAGS := --release
 release: SIGNOFF_OUT := build/signoff/release
 release: ECO_SIGNOFF_OUT := build/signoff/release_eco1
+release: TAPS2_SIGNOFF_OUT := build/signoff/release_taps2
 release: signoff
+
+# The ECO level's release state refuses a run with another item open, a pending row without a 'tool:' reason, and
+# a run that left checks out. A wrong layout hash fails its comparison.
+RELEASE_STATE_CASES := $(wildcard tests/cases/release_state/*.json)
+.PHONY: release-state-fault layout-hashes-fault
+release-state-fault:
+	@for case in $(RELEASE_STATE_CASES); do \
+	  if python3 flow/scripts/release_state.py $$case --name $(ECO_DESIGN); then \
+	    echo "$@: $$case passed"; exit 1; \
+	  fi; \
+	done
+
+layout-hashes-fault:
+	@mkdir -p $(BUILD)/cases
+	sed '1s/^./0/' $(LAYOUT_HASHES) > $(BUILD)/cases/layouts.sha256
+	! cmp -s $(LAYOUT_HASHES) $(BUILD)/cases/layouts.sha256
+	! sha256sum -c $(BUILD)/cases/layouts.sha256
+
+OWN_CHECK_FAULTS += release-state-fault layout-hashes-fault
 
 own-checks: $(OWN_CHECKS)
 own-check-faults: $(OWN_CHECK_FAULTS)
