@@ -79,3 +79,17 @@ registers on random runs. Not tried: a synthesis that takes release 1.0's
 netlist for units outside the patch, since the synthesis tool offers no
 option that fixes a product's form, and a netlist assembled that way would no
 longer be a synthesis of the patched RTL.
+
+Tried again with sign-off 1.6d
+------------------------------
+
+The pending row was tried again with the sign-off command at version 1.6d,
+on the same final layout and files (run ``equiv_retry``, ``signoff run
+signoff/padstow_ifr_eco1.toml -j 4 --only equiv``). The result is unchanged,
+so the row stays pending with its reason:
+
+.. code-block:: text
+
+   OPEN  equiv        5 of 6 items passed, 624 s
+           error registers: 23 of 5804 registers' next states are undecided:
+           u_farrow.g_part[0].scaled_e8[0], u_farrow.g_part[0].scaled_e8[10], ...
