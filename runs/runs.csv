@@ -20,3 +20,5 @@ taps2-first,derivative sign-off (FAIL: record; every other check passed),0.445,0
 release-1.2a,both releases rebuilt from a clean checkout (1.0 PASS; ECO FAIL: record; equiv open),0.252,0.00,0.066,0,0,856972
 eco1-resign,ECO level signed off again on the clean build with its figure corrected (OPEN: equiv pending),0.252,0.00,0.066,0,0,856972
 taps2-second,derivative sign-off with its figures recorded (PASS),0.445,0.00,0.056,6,0,1009264
+groute-taps2,derivative global route after routability-driven placement (placement unchanged; 6 edges over),0.522,0.00,0.100,6,,
+equiv_retry,ECO level's equiv check alone with sign-off 1.6d (OPEN: the same 23 next states undecided),,,,,,
