@@ -48,10 +48,10 @@ $(SYNTH)/$(DESIGN).v $(SYNTH)/synchronizers.txt &: $(STAMPS)/synth
 # LAYOUT STAGES
 # A layout that another flow built (the ECO's) is checked with GIVEN_LAYOUT set, and no rule here may rebuild it.
 ifndef GIVEN_LAYOUT
-# The stage scripts and every script that they read. A derivative names its own.
+# The stage scripts and every script that they read. A level names its macro and region scripts in its settings.
 FLOORPLAN_SCRIPT ?= flow/scripts/floorplan.tcl
-FLOORPLAN_SCRIPTS ?= flow/scripts/read_libraries.tcl $(FLOORPLAN_SCRIPT) flow/scripts/macros.tcl flow/scripts/pins.tcl \
-	flow/scripts/scan_replace.tcl flow/scripts/regions.tcl flow/scripts/grid.tcl
+FLOORPLAN_SCRIPTS ?= flow/scripts/read_libraries.tcl $(FLOORPLAN_SCRIPT) $(MACRO_SCRIPT) flow/scripts/pins.tcl \
+	flow/scripts/scan_replace.tcl $(REGION_SCRIPTS) flow/scripts/grid.tcl
 
 $(STAMPS)/floorplan: FORCE
 	$(call content_stamp,floorplan,$(SYNTH)/$(DESIGN).v $(SYNTH)/synchronizers.txt $(PIN_ORDER) \
@@ -179,11 +179,11 @@ endif
 # command judges each layout in turn; the project's own checks of the targets that the command does not measure,
 # and the worst-path and congestion reports, run on each. Every part always runs; the target fails if any fails,
 # or if a final DEF or GDS differs from its recorded hash.
-OWN_CHECKS := check checks check-xprop check-xprop-netlist check-latency check-passthrough check-loop check-scan-shift \
-	check-views readback
-OWN_CHECK_FAULTS := check-fails checks-fail check-xprop-fault check-xprop-netlist-fault check-latency-fault \
-	check-passthrough-fault check-loop-fault check-scan-shift-fault check-snapshot-fault check-views-fault \
-	readback-fault worst-paths-fault congestion-fault doc-tables-fail
+OWN_CHECKS := check checks clock-arrival check-xprop check-xprop-netlist check-latency check-passthrough check-loop \
+	check-scan-shift check-views readback
+OWN_CHECK_FAULTS := check-fails checks-fail clock-arrival-fault check-xprop-fault check-xprop-netlist-fault \
+	check-latency-fault check-passthrough-fault check-loop-fault check-scan-shift-fault check-snapshot-fault \
+	check-views-fault readback-fault worst-paths-fault congestion-fault doc-tables-fail
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
 # RELEASE 1.1 ECO
@@ -193,8 +193,8 @@ ECO_SIGNOFF_OUT := build/signoff/$(ECO_DESIGN)
 ECO_VARS = BUILD=$(ECO_BUILD) GIVEN_LAYOUT=1 DESIGN_JSON=eco/design.json CHECK_DIR=$(ECO_BUILD)/checks_own \
 	SYNTH_NETLIST=$(ECO_BUILD)/synth/$(DESIGN).v FINAL_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v \
 	FINAL_DEF=$(ECO_BUILD)/final/$(DESIGN).def FINAL_SPEF=$(ECO_BUILD)/final/$(DESIGN).spef
-ECO_OWN_CHECKS := check-final checks check-xprop check-xprop-netlist check-latency check-passthrough check-loop \
-	check-scan-shift check-views readback
+ECO_OWN_CHECKS := check-final checks clock-arrival check-xprop check-xprop-netlist check-latency check-passthrough \
+	check-loop check-scan-shift check-views readback
 
 .PHONY: eco-views eco-except own-checks-eco
 eco-views: eco-final
@@ -209,11 +209,11 @@ eco-except:
 
 # RELEASE 1.2 DERIVATIVE
 # The own checks and their fault cases on the two-tap block, with its variables. Every part always runs.
-TAPS2_OWN_CHECKS := check check-final checks check-xprop check-xprop-netlist check-latency check-passthrough \
-	check-loop check-scan-shift check-views readback worst-paths congestion
-TAPS2_OWN_CHECK_FAULTS := check-fails checks-fail check-xprop-fault check-xprop-netlist-fault check-latency-fault \
-	check-passthrough-fault check-loop-fault check-scan-shift-fault check-snapshot-fault check-views-fault \
-	readback-fault worst-paths-fault congestion-fault
+TAPS2_OWN_CHECKS := check check-final checks clock-arrival check-xprop check-xprop-netlist check-latency \
+	check-passthrough check-loop check-scan-shift check-views readback worst-paths congestion
+TAPS2_OWN_CHECK_FAULTS := check-fails checks-fail clock-arrival-fault check-xprop-fault check-xprop-netlist-fault \
+	check-latency-fault check-passthrough-fault check-loop-fault check-scan-shift-fault check-snapshot-fault \
+	check-views-fault readback-fault worst-paths-fault congestion-fault
 
 .PHONY: own-checks-taps2 own-check-faults-taps2 ci-taps2
 own-checks-taps2:

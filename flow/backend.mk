@@ -20,7 +20,7 @@ ROUTE_START_SLACK := -0.3
 
 export ROUTE_START_SLACK
 
-.PHONY: cts groute route final views picture checks checks-fail eco
+.PHONY: cts groute route final views picture clock-arrival clock-arrival-fault checks checks-fail eco
 
 BACKEND_SETTINGS = $(FLOW_SETTINGS) flow/backend.mk flow/scripts/read_libraries.tcl flow/scripts/open_layout.tcl \
 	flow/scripts/free_scan_enable.tcl flow/scripts/report.tcl
@@ -88,34 +88,47 @@ picture: $(LAYOUT_PICTURE)
 $(LAYOUT_PICTURE): $(FINAL)/$(DESIGN).gds flow/scripts/picture.py
 	$(GDS_PYTHON) flow/scripts/picture.py --gds $< --layers $(LAYER_PROPERTIES) --out $@ --width $(PICTURE_WIDTH)
 
-# LAYOUT CHECKS
-# Clock arrivals and clock slew in every mode at both corners, and the layers above the signal range.
-CHECK_MODES := func shift
-CHECK_CORNERS := slow fast
+# CLOCK ARRIVALS
+# Insertion delay and skew of each clock at its registers, and the arrival at the SRAM clock pins, in every mode at
+# both corners. They are figures for the integration notes, and the sign-off clock and electrical checks judge the
+# trees. A session that gives no arrival fails.
+CLOCK_MODES := func shift
+CLOCK_CORNERS := slow fast
 
-checks: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds
-	@mkdir -p $(CHECKS)
+clock-arrival: $(FINAL)/$(DESIGN).def
+	@mkdir -p $(REPORTS)
 	@status=0; \
-	for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do for check in clock_arrival clock_slew; do \
-	  log=$(CHECKS)/$$check.$$mode.$$corner.log; \
-	  DEF=$(FINAL)/$(DESIGN).def MODE=$$mode CORNER=$$corner $(call open_timer,flow/checks/$$check.tcl) > $$log 2>&1 \
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  log=$(REPORTS)/clock_arrival.$$mode.$$corner.log; \
+	  DEF=$(FINAL)/$(DESIGN).def MODE=$$mode CORNER=$$corner $(call open_timer,flow/scripts/clock_arrival.tcl) > $$log 2>&1 \
 	    || status=1; \
-	  grep -h "^$$mode $$corner" $$log || { echo "$$check $$mode $$corner: no result, see $$log"; status=1; }; \
-	done; done; done; \
-	$(GDS_PYTHON) flow/checks/top_layers.py --def $(FINAL)/$(DESIGN).def --tech-lef $(TECH_LEF) \
-	  --gds $(FINAL)/$(DESIGN).gds || status=1; \
+	  grep -h "^$$mode $$corner" $$log || { echo "clock-arrival $$mode $$corner: no result, see $$log"; status=1; }; \
+	done; done; \
 	exit $$status
 
-# Each case must fail its check.
+# A layout that is missing, and a clock defined on a data input that reaches no clock pin, must each fail.
+clock-arrival-fault:
+	@mkdir -p $(REPORTS)/cases
+	@if DEF=$(REPORTS)/cases/missing.def MODE=func CORNER=slow $(call open_timer,flow/scripts/clock_arrival.tcl) \
+	     > $(REPORTS)/cases/clock_arrival_missing.log 2>&1; then \
+	  echo "clock-arrival-fault: the report passed without a layout"; exit 1; \
+	fi
+	@grep -h "missing.def does not exist" $(REPORTS)/cases/clock_arrival_missing.log
+	@if DEF=tests/cases/clock_tree/skewed.def SDC=tests/cases/clock_tree/clock_on_data_port.sdc MODE=func CORNER=slow \
+	     $(call open_timer,flow/scripts/clock_arrival.tcl) > $(REPORTS)/cases/clock_arrival_unclocked.log 2>&1; then \
+	  echo "clock-arrival-fault: the report passed a clock that reaches no register"; exit 1; \
+	fi
+	@grep -h "no register with a clock arrival" $(REPORTS)/cases/clock_arrival_unclocked.log
+
+# LAYER CHECK
+# No signal above the top routing layer, and nothing of the block on the chip's layers, in the DEF and the GDS.
+checks: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds
+	$(GDS_PYTHON) flow/checks/top_layers.py --def $(FINAL)/$(DESIGN).def --tech-lef $(TECH_LEF) \
+	  --gds $(FINAL)/$(DESIGN).gds
+
+# The high wires must fail it.
 checks-fail:
 	@mkdir -p $(CHECKS)/cases
-	@for check in clock_arrival clock_slew; do \
-	  if DEF=tests/cases/clock_tree/skewed.def SDC=tests/cases/clock_tree/skewed.sdc MODE=func CORNER=slow \
-	       $(call open_timer,flow/checks/$$check.tcl) > $(CHECKS)/cases/$$check.log 2>&1; then \
-	    echo "checks-fail: $$check passed the skewed tree"; exit 1; \
-	  fi; \
-	  grep -h "FAIL" $(CHECKS)/cases/$$check.log; \
-	done
 	@$(GDS_PYTHON) flow/scripts/merge_gds.py --def tests/cases/top_layers/high_wires.def --top high_wires \
 	  --map $(LAYER_MAP) --lef $(TECH_LEF) --out $(CHECKS)/cases/high_wires.gds > /dev/null
 	@if $(GDS_PYTHON) flow/checks/top_layers.py --def tests/cases/top_layers/high_wires.def --tech-lef $(TECH_LEF) \

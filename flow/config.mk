@@ -35,6 +35,8 @@ CORRIDOR_PITCH := 2.88
 CORRIDOR_EAST_FRACTION := 0.30
 PASS_BAND_HEIGHT := 45.0
 SCAN_FLOPS := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 sg13g2_dfrbp_1:sg13g2_sdfrbp_1
+MACRO_SCRIPT := flow/scripts/macros.tcl
+REGION_SCRIPTS := flow/scripts/regions.tcl
 
 # GRID
 RAIL_WIDTH := 0.44
@@ -49,7 +51,14 @@ PLACE_DONT_USE := sg13g2_dfrbp* sg13g2_dlhq* sg13g2_dlhr* sg13g2_dllr* sg13g2_lg
 SCAN_CHAINS := 8
 RING_CHAIN := 7
 SCAN_BUFFER := sg13g2_buf_2
+PLACE_DONT_TOUCH :=
 
 # ROUTING
 MIN_ROUTING_LAYER := Metal2
 MAX_ROUTING_LAYER := Metal5
+
+# LAYOUT CHECK
+TABLE_RAMS := 2
+REGISTER_REGIONS :=
+
+export MACRO_SCRIPT REGION_SCRIPTS PLACE_DONT_TOUCH TABLE_RAMS REGISTER_REGIONS

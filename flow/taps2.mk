@@ -16,16 +16,11 @@ include flow/config_taps2.mk
 FLOW_SETTINGS += flow/config_taps2.mk
 endif
 
-# The release's stages run again in a make of their own with the derivative's names, files and scripts.
-TAPS2_FLOORPLAN_SCRIPTS := flow/scripts/read_libraries.tcl flow/scripts/floorplan_taps2.tcl \
-	flow/scripts/macros_taps2.tcl flow/scripts/pins.tcl flow/scripts/scan_replace.tcl flow/scripts/regions.tcl \
-	flow/scripts/regions_taps2.tcl flow/scripts/grid.tcl
-TAPS2_PLACE_SCRIPTS := flow/scripts/read_libraries.tcl flow/scripts/place_taps2.tcl flow/scripts/scan_stitch.tcl \
-	flow/scripts/report.tcl
+# The release's stages run again in a make of their own with the derivative's names and files. The layout check's
+# macro count and regions are given here and not in the settings, because the own checks read the derivative's
+# layout in a make that leaves out this file and the settings with it.
 TAPS2_VARS = DESIGN=$(TAPS2_DESIGN) DESIGN_JSON=$(TAPS2_JSON) SDC=flow/constraints/padstow_ifr.sdc \
-	PIN_ORDER=flow/pins/padstow_ifr.pins FLOORPLAN_SCRIPT=flow/scripts/floorplan_taps2.tcl \
-	FLOORPLAN_SCRIPTS="$(TAPS2_FLOORPLAN_SCRIPTS)" PLACE_SCRIPT=flow/scripts/place_taps2.tcl \
-	PLACE_SCRIPTS="$(TAPS2_PLACE_SCRIPTS)" CHECK_LAYOUT_SCRIPT=flow/scripts/check_layout_taps2.tcl \
+	PIN_ORDER=flow/pins/padstow_ifr.pins TABLE_RAMS=4 REGISTER_REGIONS="tap_sum output_register" \
 	BAD_CASES="$(wildcard tests/cases/*.sed tests/cases/taps2/*.sed)" LAYOUT_PICTURE=doc/layout_taps2.png \
 	EARLY=build/signoff/$(TAPS2_DESIGN).early CONGESTION_PICTURE=$(TAPS2_BUILD)/congestion.png
 TAPS2_TARGETS := synth floorplan place cts groute route final views picture check check-fails flow-gates equivalence \

@@ -41,6 +41,9 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
+# TOP
+judge [expr {[$block getName] eq $env(DESIGN)}] top "design [$block getName]"
+
 # OUTLINE
 set ratio [expr {$die_width / $die_height}]
 judge [expr {abs($ratio - $env(ASPECT_RATIO)) < 0.001}] outline [format "die %.2f x %.2f um, %.4f:1" $die_width $die_height $ratio]
@@ -58,8 +61,9 @@ if {$stage eq "floorplan"} {
 }
 
 # MACROS
-# Column against the east edge: segment RAM at the north edge pins south, playout RAM pins north back to back with
-# table RAM 0 pins south, table RAM 1 at the south edge pins north.
+# One column against the east edge, from north to south: segment RAM (pins south) at the north edge, channel A,
+# playout RAM (pins north) back to back with table RAM 0 (pins south), then the table RAMs in facing pairs with a
+# channel above each pair, and the last table RAM (pins north) at the south edge.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -73,11 +77,21 @@ proc macro {pattern} {
 }
 set segment_ram [macro *u_segment_ram*]
 set playout_ram [macro *u_playout_ram*]
-lassign [macro *u_table_ram*] table_ram_0 table_ram_1
-judge [expr {[llength $macros] == 4 && $table_ram_1 ne ""}] macro_count "[llength $macros] macros"
+set table_rams [macro *u_table_ram*]
+judge [expr {[llength $macros] == $env(TABLE_RAMS) + 2 && [llength $table_rams] == $env(TABLE_RAMS) \
+    && [llength $segment_ram] == 1 && [llength $playout_ram] == 1}] macro_count \
+    "[llength $macros] macros, [llength $table_rams] of them tables"
 
-set expected [list $segment_ram R0 $playout_ram MX $table_ram_0 R0 $table_ram_1 MX]
-foreach {inst orient} $expected {
+set column [list $segment_ram $playout_ram {*}$table_rams]
+set labels [list "segment RAM" "playout RAM"]
+for {set i 0} {$i < [llength $table_rams]} {incr i} {
+    lappend labels "table RAM $i"
+}
+set last [expr {[llength $column] - 1}]
+
+for {set i 0} {$i <= $last} {incr i} {
+    set inst [lindex $column $i]
+    set orient [expr {$i % 2 ? "MX" : "R0"}]
     set box [$inst getBBox]
     judge [expr {[$inst getOrient] eq $orient}] macro_orientation "[$inst getName] [$inst getOrient], wants $orient"
     judge [expr {[$box xMax] == [$core xMax]}] macro_east_edge "[$inst getName] ends at [um [$box xMax]] um"
@@ -86,9 +100,26 @@ foreach {inst orient} $expected {
     judge [expr {$inside && $on_grid && [$inst isFixed]}] macro_legal "[$inst getName] inside the core, fixed, on the 5 nm grid"
 }
 judge [expr {[[$segment_ram getBBox] yMax] == [$core yMax]}] macro_north "segment RAM flush with the north edge"
-judge [expr {[[$table_ram_1 getBBox] yMin] == [$core yMin]}] macro_south "table RAM 1 flush with the south edge"
-set back_gap [expr {[um [[$playout_ram getBBox] yMin]] - [um [[$table_ram_0 getBBox] yMax]]}]
-judge [expr {abs($back_gap - $env(MACRO_BACK_GAP)) < 0.001}] macro_back_to_back [format "playout RAM %.2f um above table RAM 0" $back_gap]
+judge [expr {[[[lindex $column $last] getBBox] yMin] == [$core yMin]}] macro_south \
+    "[lindex $labels $last] flush with the south edge"
+for {set i 1} {$i < $last} {incr i 2} {
+    set back_gap [expr {[um [[[lindex $column $i] getBBox] yMin]] - [um [[[lindex $column $i+1] getBBox] yMax]]}]
+    judge [expr {abs($back_gap - $env(MACRO_BACK_GAP)) < 0.001}] macro_back_to_back \
+        [format "%s above %s by %.2f um" [lindex $labels $i] [lindex $labels $i+1] $back_gap]
+}
+
+set in_order 1
+for {set i 1} {$i <= $last} {incr i} {
+    if {[[[lindex $column $i] getBBox] yMax] > [[[lindex $column $i-1] getBBox] yMin]} {
+        set in_order 0
+    }
+}
+judge $in_order macro_order "[join $labels {, }] from north to south"
+for {set i 0} {$i < $last} {incr i 2} {
+    set name [format %c [expr {65 + $i / 2}]]
+    set height [expr {[um [[[lindex $column $i] getBBox] yMin]] - [um [[[lindex $column $i+1] getBBox] yMax]]}]
+    judge [expr {$height > 2 * $env(MACRO_HALO)}] channel_$name [format "channel %s %.2f um" $name $height]
+}
 foreach a $macros {
     foreach b $macros {
         if {$a ne $b && [overlaps [rect $a] [rect $b]]} {
@@ -113,7 +144,7 @@ if {$stage in {place final}} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
         foreach blockage [$block getBlockages] {
-            if {[overlaps [rect $blockage] [rect $inst]] && ![$blockage isSoft]} {
+            if {[overlaps [rect $blockage] [rect $inst]] && ![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
                 incr intruders
             }
         }
@@ -202,12 +233,77 @@ judge [expr {$bit == 128 && $apart == 0 && $outside == 0}] pass_through_pins \
 
 set clock_box [pin_box clk]
 judge [expr {abs([centre_y $clock_box] - [centre_y $die]) < 3 * $dbu}] clock_pin "clk at [um [centre_y $clock_box]] um"
-set table_left [expr {min([[$table_ram_0 getBBox] xMin], [[$table_ram_1 getBBox] xMin])}]
+set table_left Inf
+foreach table $table_rams {
+    set table_left [expr {min($table_left, [[$table getBBox] xMin])}]
+}
 set dac_right [[pin_box "dac_data\[31\]"] xMax]
 judge [expr {$dac_right < $table_left && $dac_right > $table_left - 150 * $dbu}] dac_pins "converter pins end [um [expr {$table_left - $dac_right}]] um west of the tables"
 set segment_left [[$segment_ram getBBox] xMin]
 set fb_right [[pin_box "fb_data\[31\]"] xMax]
 judge [expr {$fb_right < $segment_left && $fb_right > $segment_left - 150 * $dbu}] fb_pins "feedback pins end [um [expr {$segment_left - $fb_right}]] um west of the segment RAM"
+
+# REGIONS
+# The pass-through stages a third and two thirds of the way up the core, and the registers that REGISTER_REGIONS
+# names: the tap-sum register west of the table pair between channels B and C, and the output register on the
+# south edge over the converter pins. Once placed, every member lies in its box.
+set regions [dict create]
+foreach region [$block getRegions] {
+    dict set regions [$region getName] [lindex [$region getBoundaries] 0]
+}
+foreach {name fraction} [list pass_stage1 [expr {1.0 / 3}] pass_stage2 [expr {2.0 / 3}]] {
+    set ok 0
+    set detail "missing"
+    if {[dict exists $regions $name]} {
+        set box [dict get $regions $name]
+        set centre [um [centre_y $box]]
+        set aim [expr {[um [$core yMin]] + $fraction * [um [$core dy]]}]
+        set ok [expr {abs($centre - $aim) < 1.0}]
+        set detail [format "centre at %.1f um, aim %.1f um" $centre $aim]
+    }
+    judge $ok region_$name $detail
+}
+foreach name $env(REGISTER_REGIONS) {
+    set ok 0
+    set detail "missing"
+    if {[dict exists $regions $name]} {
+        set box [dict get $regions $name]
+        switch $name {
+            tap_sum {
+                set upper [[lindex $table_rams 1] getBBox]
+                set lower [[lindex $table_rams 2] getBBox]
+                set ok [expr {[centre_y $box] < [$upper yMin] && [centre_y $box] > [$lower yMax]
+                    && [$box xMax] <= [$upper xMin] - $env(MACRO_WEST_HALO) * $dbu}]
+            }
+            output_register {
+                set pins [pin_box "dac_data\[0\]"]
+                set ok [expr {[$box yMin] == [$core yMin] && $pins ne "" && [$box xMin] <= [$pins xMax]
+                    && [$box xMax] >= [$pins xMin]}]
+            }
+            default {
+                error "check: no rule for the region $name"
+            }
+        }
+        set detail [format "box %.1f %.1f %.1f %.1f um" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+    judge $ok region_$name $detail
+}
+if {$stage in {place final}} {
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        set box [lindex [$region getBoundaries] 0]
+        set members 0
+        set outside 0
+        foreach inst [$group getInsts] {
+            incr members
+            if {![contains [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [rect $inst]]} {
+                incr outside
+            }
+        }
+        judge [expr {$members > 0 && $outside == 0}] members_[$group getName] "$members cells, $outside outside the box"
+    }
+}
 
 # LAYERS
 set signal_top [[[ord::get_db_tech] findLayer $env(MAX_ROUTING_LAYER)] getRoutingLevel]

@@ -97,7 +97,7 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
 
 # MACROS AND CHANNELS
-source flow/scripts/macros.tcl
+source $env(MACRO_SCRIPT)
 
 # PINS
 source flow/scripts/pins.tcl
@@ -106,8 +106,10 @@ source flow/scripts/pins.tcl
 # Swapped before the grid is built, which the kit's own replacement cannot survive.
 source flow/scripts/scan_replace.tcl
 
-# PASS-THROUGH STAGES
-source flow/scripts/regions.tcl
+# REGIONS
+foreach script $env(REGION_SCRIPTS) {
+    source $script
+}
 
 # POWER GRID
 source flow/scripts/grid.tcl

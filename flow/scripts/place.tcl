@@ -21,6 +21,11 @@ global_placement -timing_driven -density $env(PLACE_DENSITY)
 source flow/scripts/scan_stitch.tcl
 global_connect
 
+# CELLS THAT REPAIR KEEPS
+if {$env(PLACE_DONT_TOUCH) ne ""} {
+    set_dont_touch [get_cells $env(PLACE_DONT_TOUCH)]
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
