@@ -2,6 +2,6 @@
 # KLayout's Python merges the GDS, draws the picture and reads the GDS for the layer check.
 GDS_PYTHON := $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 
-# OpenROAD reads the final DEF for the layout's own clock checks. Argument: script.
+# OpenROAD reads the final DEF for the clock arrival report. Argument: script.
 OPENROAD ?= openroad -no_splash -no_init -threads $(THREADS) -exit
 open_timer = $(OPENROAD) $(1)
