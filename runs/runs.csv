@@ -22,3 +22,4 @@ eco1-resign,ECO level signed off again on the clean build with its figure correc
 taps2-second,derivative sign-off with its figures recorded (PASS),0.445,0.00,0.056,6,0,1009264
 groute-taps2,derivative global route after routability-driven placement (placement unchanged; 6 edges over),0.522,0.00,0.100,6,,
 equiv_retry,ECO level's equiv check alone with sign-off 1.6d (OPEN: the same 23 next states undecided),,,,,,
+views-taps2,derivative hand-off views rebuilt and read back alone against flat timing (PASS),,,,,,

@@ -80,6 +80,47 @@ while {[gets $order_file line] >= 0} {
 }
 close $order_file
 
+# SAME LAYOUT
+# Sign-off names its inputs by their path in the project, and an ECO's run also reads the release's DEF as its
+# frozen start. The layout is the DEF of the configuration's [files] table, expanded with its [vars].
+package require json
+set run $env(RUN_NAME)
+set section ""
+set variables [dict create]
+set layout_key ""
+set config_file [open $env(CONFIG)]
+while {[gets $config_file line] >= 0} {
+    if {[regexp {^\s*\[+\s*([\w.]+)\s*\]+} $line -> section]} continue
+    if {![regexp {^\s*(\w+)\s*=\s*"([^"]*)"} $line -> key value]} continue
+    if {$section eq "vars"} {
+        dict set variables $key $value
+    } elseif {$section eq "files" && $key eq "def"} {
+        set layout_key $value
+    }
+}
+close $config_file
+if {$layout_key eq ""} {
+    fail "$env(CONFIG) names no def in \[files\]"
+}
+for {set round 0} {$round <= [dict size $variables]} {incr round} {
+    dict for {key value} $variables {
+        set layout_key [string map [list "\$$key" $value] $layout_key]
+    }
+}
+if {[string first "\$" $layout_key] >= 0} {
+    fail "$env(CONFIG): cannot expand the def path $layout_key"
+}
+set report_file [open [file join $env(SIGNOFF) report.json]]
+if {[catch {json::json2dict [read $report_file]} report]} {
+    fail "the report of sign-off run $run does not read: $report"
+}
+close $report_file
+set layout_hash [lindex [exec sha256sum $env(DEF)] 0]
+if {![dict exists $report inputs $layout_key] || [dict get $report inputs $layout_key] ne $layout_hash} {
+    fail "$env(DEF) is not the layout that sign-off run $run read as $layout_key"
+}
+set layout "the final DEF that sign-off run ``$run`` read (SHA-256 ``[string range $layout_hash 0 11]``)"
+
 # DEF PINS
 set def_file [open $env(DEF)]
 set microns ""
@@ -427,7 +468,8 @@ foreach mode $modes {
     lappend period_notes "[join $clocks {, }] in $mode"
 }
 set port_header {Port Dir Edge Layer "First x, y (um)" "Last x, y (um)" "Pitch (um)" Clock "Func (ns)" "Shift (ns)"}
-write_generated ports.rst "the pin order,\n   the final DEF and the constraints" [list \
+write_generated ports.rst "the pin order, the constraints\n   and the final DEF of sign-off run $run" [list \
+    "Ports of $layout, with the pin order and the constraints:" \
     [rst_table $port_header $rows] \
     "The die is [um $die_width] x [um $die_height] um. Every signal pin is a\
      [join [lsort [dict keys $shapes]] { or }] rectangle at the edge, and its position is the\
@@ -435,7 +477,8 @@ write_generated ports.rst "the pin order,\n   the final DEF and the constraints"
 
 set supply_header {Supply Use Layer Straps "Width (um)" "Pitch (um)" "First x (um)" "Last x (um)" "y (um)"}
 set coverage [expr {100.0 * $strap_area / ($die_width * $die_height)}]
-write_generated supply.rst "the final DEF" [list \
+write_generated supply.rst "the final DEF of sign-off run $run" [list \
+    "Supply pins of $layout:" \
     [rst_table $supply_header $supply_rows] \
     [format "The supply straps cover %.1f%% of the die area." $coverage]]
 puts "port_table: [llength $rows] rows for [llength $listed] ports, [llength $supply_rows] supplies"

@@ -4,6 +4,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 CORNERS = ("slow", "typ", "fast")
 CLOCKS = ("clk", "ring_clk")
@@ -43,16 +44,20 @@ def write(folder, name, source, paragraphs):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--signoff", required=True, help="folder of one sign-off run")
-parser.add_argument("--checks", required=True, help="folder of the layout checks")
+parser.add_argument("--run-name", required=True, help="name of that sign-off run")
+parser.add_argument("--config", required=True, help="sign-off configuration of the level")
 parser.add_argument("--def", dest="def_file", required=True)
-parser.add_argument("--stitching", required=True, help="placement log with the scan stitching lines")
+parser.add_argument("--clock-arrivals", required=True, help="folder of the clock arrival logs")
+parser.add_argument("--checks-run-name", required=True, help="name of the run of the own checks")
+parser.add_argument("--stitching", required=True, help="placement or ECO log with the scan stitching lines")
 parser.add_argument("--scan-check", required=True, help="folder of the scan shift check")
 parser.add_argument("--chains", type=int, required=True)
 parser.add_argument("--ring-chain", type=int, required=True)
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
-run = os.path.basename(os.path.normpath(arguments.signoff))
+run = arguments.run_name
+checks_run = arguments.checks_run_name
 try:
     report = json.loads(read(os.path.join(arguments.signoff, "report.json")))
 except json.JSONDecodeError as error:
@@ -77,14 +82,28 @@ def item(check, name):
 
 
 # SAME LAYOUT
+# Sign-off names its inputs by their path in the project, and an ECO's run also reads the release's DEF as its
+# frozen start. The layout is the DEF of the configuration's [files] table.
+try:
+    config = tomllib.loads(read(arguments.config))
+except tomllib.TOMLDecodeError as error:
+    fail(f"{arguments.config} does not read: {error}")
+layout_key = config.get("files", {}).get("def")
+if not layout_key:
+    fail(f"{arguments.config} names no def in [files]")
+variables = config.get("vars", {})
+for _ in range(len(variables) + 1):
+    layout_key = re.sub(r"\$(\w+)", lambda found: variables.get(found.group(1), found.group(0)), layout_key)
+if "$" in layout_key:
+    fail(f"{arguments.config}: cannot expand the def path {layout_key}")
+
 digest = hashlib.sha256()
 with open(arguments.def_file, "rb") as handle:
     for block in iter(lambda: handle.read(1 << 20), b""):
         digest.update(block)
 layout_hash = digest.hexdigest()
-read_hashes = {value for key, value in report.get("inputs", {}).items() if key.endswith(".def")}
-if layout_hash not in read_hashes:
-    fail(f"{arguments.def_file} is not the layout that sign-off run {run} read")
+if report.get("inputs", {}).get(layout_key) != layout_hash:
+    fail(f"{arguments.def_file} is not the layout that sign-off run {run} read as {layout_key}")
 layout = f"sign-off run ``{run}`` (verdict {report.get('verdict')}, DEF SHA-256 ``{layout_hash[:12]}``)"
 
 # CLOCK INSERTION AT SIGN-OFF
@@ -123,69 +142,79 @@ same_in_shift = all(arrivals["func", key[1], key[2]] == arrivals["shift", key[1]
 shift_note = ("The shift mode reads the same arrivals." if same_in_shift
               else "The shift mode reads other arrivals, which this table does not show.")
 
-# CLOCK ARRIVALS IN THE LAYOUT CHECKS
-register_line = re.compile(r"^func (\w+) (\w+): (\d+) registers, insertion ([\d.]+) to ([\d.]+) ns, mean ([\d.]+) ns")
+# PORT REGISTERS AT SIGN-OFF
+port_rows = []
+for clock in CLOCKS:
+    for corner in CORNERS:
+        entry = item("clocks", f"port_skew/func/{corner_names[corner]}/{clock}")
+        found = re.fullmatch(r"([\d.e+-]+) ns \(at most ([\d.e+-]+)\), (\S+) at [\d.]+, mean [\d.]+; "
+                             r"(\d+) of (\d+) port registers over", entry["text"])
+        if not found or entry["status"] != "pass":
+            fail(f"cannot read the port registers of {clock} at {corner_names[corner]}: "
+                 f"'{entry['text']}' ({entry['status']})")
+        register = found.group(3).rsplit("/", 1)[0]
+        port_rows.append([f"``{clock}``", corner_names[corner], found.group(5), ns(float(found.group(1))),
+                          f"``{register}``", f"{float(found.group(2)):g}"])
+
+# CLOCK ARRIVAL LOGS
+# Logs written before the port register verdict left the clock arrival report still carry that line. Sign-off
+# judges the port registers, so the line is passed over and none of its figures is used.
+register_line = re.compile(r"^func (\w+) (\w+): (\d+) registers, insertion ([\d.]+) to ([\d.]+) ns, mean ([\d.]+) ns"
+                           r"(, skew [\d.]+ ns)?$")
 macro_line = re.compile(r"^func (\w+) (\w+): macro clock pin (\S+) at ([\d.]+) ns, (-?[\d.]+) ns ahead of the mean$")
-port_line = re.compile(r"^func (\w+) (\w+): (\d+) port registers, worst ([\d.]+) ns from the mean \((\S+)\), "
-                       r"limit ([\d.]+) ns: (PASS|FAIL)$")
-check_registers = {}
-check_macros = {}
-check_ports = {}
+port_line = re.compile(r"^func (\w+) (\w+): \d+ port registers, worst ")
+log_registers = {}
+log_macros = {}
 for corner in ("slow", "fast"):
-    path = os.path.join(arguments.checks, f"clock_arrival.func.{corner}.log")
+    path = os.path.join(arguments.clock_arrivals, f"clock_arrival.func.{corner}.log")
     for line in read(path).splitlines():
         if found := register_line.match(line):
-            check_registers[corner, found.group(2)] = (int(found.group(3)), float(found.group(4)),
-                                                      float(found.group(6)), float(found.group(5)))
+            log_registers[corner, found.group(2)] = (int(found.group(3)), float(found.group(4)),
+                                                    float(found.group(6)), float(found.group(5)))
         elif found := macro_line.match(line):
-            check_macros[corner, found.group(3)] = (float(found.group(4)), float(found.group(5)))
-        elif found := port_line.match(line):
-            if found.group(7) != "PASS":
-                fail(f"{path} fails its port register check")
-            check_ports[corner, found.group(2)] = (float(found.group(4)), float(found.group(6)))
-        elif line.startswith("func ") or "FAIL" in line:
+            log_macros[corner, found.group(3)] = (float(found.group(4)), float(found.group(5)))
+        elif port_line.match(line):
+            continue
+        elif line.startswith(("func ", "Error")) or "[ERROR" in line:
             fail(f"{path}: cannot read '{line}'")
     for clock in CLOCKS:
-        if (corner, clock) not in check_registers or (corner, clock) not in check_ports:
-            fail(f"{path} gives no register or port arrivals of {clock}")
+        if (corner, clock) not in log_registers:
+            fail(f"{path} gives no register arrivals of {clock}")
 
-check_rows = []
+log_rows = []
 for clock in CLOCKS:
     for corner in ("slow", "fast"):
-        count, low, mean, high = check_registers[corner, clock]
-        check_rows.append([f"``{clock}``", corner, count, ns(low), ns(mean), ns(high)])
-    check_rows.append([f"``{clock}``", "typ", "not run", "", "", ""])
+        count, low, mean, high = log_registers[corner, clock]
+        log_rows.append([f"``{clock}``", corner, count, ns(low), ns(mean), ns(high)])
+    log_rows.append([f"``{clock}``", "typ", "not run", "", "", ""])
 
-pins = sorted({pin for _, pin in check_macros})
+pins = sorted({pin for _, pin in log_macros})
 if not pins:
-    fail("the layout checks list no SRAM clock pin")
+    fail("the clock arrival logs list no SRAM clock pin")
 sram_rows = []
 for pin in pins:
     row = [f"``{pin}``"]
     for corner in ("slow", "fast"):
-        if (corner, pin) not in check_macros:
-            fail(f"the {corner} layout check has no arrival at {pin}")
-        arrival, lead = check_macros[corner, pin]
+        if (corner, pin) not in log_macros:
+            fail(f"the {corner} clock arrival log has no arrival at {pin}")
+        arrival, lead = log_macros[corner, pin]
         row += [ns(arrival), ns(lead)]
     sram_rows.append(row)
-leads = {corner: [check_macros[corner, pin][1] for pin in pins] for corner in ("slow", "fast")}
+leads = {corner: [log_macros[corner, pin][1] for pin in pins] for corner in ("slow", "fast")}
 
-limits = sorted({ns(check_ports[corner, "clk"][1]) for corner in ("slow", "fast")})
-port_text = (f"No ``clk`` port register lies more than {ns(check_ports['slow', 'clk'][0])} ns from the mean at the "
-             f"slow corner or {ns(check_ports['fast', 'clk'][0])} ns at the fast corner, against a limit of "
-             f"{' and '.join(limits)} ns.")
-
-write(arguments.out, "clocks.rst", f"sign-off run {run} and the layout checks", [
+write(arguments.out, "clocks.rst", f"sign-off run {run} and the clock arrival logs of run {checks_run}", [
     f"Clock arrival at the register clock pins in {layout}, in the functional mode:",
     table(["Clock", "Corner", "Registers", "Earliest (ns)", "Mean (ns)", "Latest (ns)"], signoff_rows),
     shift_note,
-    "The layout checks (``make checks``) in the functional mode. They read the final DEF as well, but their logs "
-    "do not record its hash:",
-    table(["Clock", "Corner", "Registers", "Earliest (ns)", "Mean (ns)", "Latest (ns)"], check_rows),
-    "SRAM clock pins in the same layout checks, with the lead over the mean arrival of the ``clk`` registers:",
+    "Port registers in the same run, with the one farthest from the mean arrival and the limit of its clock check:",
+    table(["Clock", "Corner", "Port registers", "Worst (ns)", "Register", "Limit (ns)"], port_rows),
+    f"The clock arrival report of run ``{checks_run}`` in the functional mode. It reads the final DEF in "
+    f"OpenROAD with the platform's extraction rules, but its logs do not record the hash:",
+    table(["Clock", "Corner", "Registers", "Earliest (ns)", "Mean (ns)", "Latest (ns)"], log_rows),
+    "SRAM clock pins in the same report, with the lead over the mean arrival of the ``clk`` registers:",
     table(["SRAM clock pin", "Slow (ns)", "Lead, slow (ns)", "Fast (ns)", "Lead, fast (ns)"], sram_rows),
     f"The lead is {ns(min(leads['slow']))} to {ns(max(leads['slow']))} ns at the slow corner and "
-    f"{ns(min(leads['fast']))} to {ns(max(leads['fast']))} ns at the fast corner. {port_text}",
+    f"{ns(min(leads['fast']))} to {ns(max(leads['fast']))} ns at the fast corner.",
 ])
 
 # POWER AND DROP
@@ -215,7 +244,7 @@ for entry in checks.get("ir", {}).get("items", []):
     if rail not in feeds:
         fail(f"sign-off run {run} does not say how {rail} was fed")
     drop, limit = float(found.group(1)), float(found.group(2))
-    drop_rows.append([f"``{rail}``", f"{drop:.3f}", found.group(3), f"``{found.group(4)}``",
+    drop_rows.append([f"``{rail}``", f"{drop:.3f}", f"{float(found.group(3)):.3f}", f"``{found.group(4)}``",
                       f"{found.group(5)}, {found.group(6)}", f"{feeds[rail][0]} on {feeds[rail][1]}",
                       f"{limit:g}", f"{limit - drop:.3f}"])
 if not drop_rows:
@@ -225,14 +254,23 @@ write(arguments.out, "power.rst", f"sign-off run {run}", [
     f"Power in {layout}, over {figure('workload_ns') / 1000:.1f} us of the bench run ``{test}``, "
     f"mode {mode}, corner {corner}:",
     table(["Part", "Power (mW)"], power_rows),
-    f"Static drop in the same run, at that power:",
+    "Static drop in the same run, at that power:",
     table(["Rail", "Drop (%)", "Drop (mV)", "Worst at", "x, y (um)", "Fed at", "Limit (%)", "Left for the chip (%)"],
           drop_rows),
 ])
 
 # SCAN CHAINS
+# Placement stitches every chain and logs each count. An ECO stitches only its new flops and logs the counts of
+# all chains on one line.
+stitching = read(arguments.stitching)
 stitched = {int(index): int(count) for index, count in
-            re.findall(r"^place: scan chain (\d+) holds (\d+) flops$", read(arguments.stitching), re.M)}
+            re.findall(r"^place: scan chain (\d+) holds (\d+) flops$", stitching, re.M)}
+stitched_by = "the stitching after placement"
+if not stitched:
+    found = re.search(r"^eco_apply: .*, (\d+) flops stitched into scan chains of ([\d ]+) flops$", stitching, re.M)
+    if found:
+        stitched = dict(enumerate(int(count) for count in found.group(2).split()))
+        stitched_by = f"the ECO's stitching of its {found.group(1)} new flops"
 traced = {int(index): int(count) for index, count in
           re.findall(r"^chain (\d+): (\d+) flops(?:, inverting)?$",
                      read(os.path.join(arguments.scan_check, "chains.log")), re.M)}
@@ -241,10 +279,12 @@ shifted = {int(index): (int(count), int(compared), int(wrong)) for index, count,
            re.findall(r"^chain (\d+): (\d+) flops, (\d+) bits compared, (\d+) wrong$", simulation, re.M)}
 if not re.search(r"^SCAN PASS$", simulation, re.M):
     fail("the scan shift simulation did not pass")
+if set(stitched) != set(range(arguments.chains)):
+    fail(f"{arguments.stitching} names chains {sorted(stitched)}, expected {arguments.chains}")
 scan_rows = []
 for index in range(arguments.chains):
-    if index not in stitched or index not in traced or index not in shifted:
-        fail(f"scan chain {index} is missing from the stitching log, the netlist trace or the simulation")
+    if index not in traced or index not in shifted:
+        fail(f"scan chain {index} is missing from the netlist trace or the simulation")
     count, compared, wrong = shifted[index]
     if not stitched[index] == traced[index] == count or wrong or not compared:
         fail(f"scan chain {index}: {stitched[index]} flops stitched, {traced[index]} traced, {count} shifted "
@@ -252,14 +292,12 @@ for index in range(arguments.chains):
     clock = "ring_clk" if index == arguments.ring_chain else "clk"
     scan_rows.append([index, f"``scan_in[{index}]``", f"``scan_out[{index}]``", f"``{clock}``", count,
                       f"{compared - wrong} of {compared}"])
-if set(stitched) != set(range(arguments.chains)):
-    fail(f"the stitching log names chains {sorted(stitched)}, expected {arguments.chains}")
 
-write(arguments.out, "scan.rst", "the placement log and the scan shift check", [
+write(arguments.out, "scan.rst", f"the stitching log and the scan shift check of run {checks_run}", [
     table(["Chain", "Input", "Output", "Clock", "Flops", "Shift check, bits right"], scan_rows),
-    f"The chains hold {sum(stitched.values())} flops in all. Each count is the same in the stitching after "
-    f"placement and in the trace of the final netlist by the scan shift check (``make check-scan-shift``), which "
-    f"then shifted a pattern through every chain in a simulation without cell delays. The check's log does not "
-    f"record the netlist's hash.",
+    f"The chains hold {sum(stitched.values())} flops in all. Each count is the same in {stitched_by} and in the "
+    f"trace of the final netlist by the scan shift check of run ``{checks_run}`` (``make check-scan-shift``), "
+    f"which then shifted a pattern through every chain in a simulation without cell delays. The check's log does "
+    f"not record the netlist's hash.",
 ])
 print(f"run_figures: tables of sign-off run {run} written to {arguments.out}")
