@@ -325,6 +325,9 @@ Findings on the two-tap derivative
 
 The plan of release 1.2, the block ``padstow_ifr_taps2`` at two taps, was
 reviewed before its RTL was changed. Rows D1 to D4 give its four findings.
+Rows D5 to D9 came later from a reading of the derivative's testbench
+against the specification, with the RTL left as it is. Their figures are
+from the bench check of sign-off run ``taps2_t``.
 
 .. list-table::
    :header-rows: 1
@@ -385,3 +388,75 @@ reviewed before its RTL was changed. Rows D1 to D4 give its four findings.
        an assertion ties it to the pipeline.
      - ``make check-latency`` at two taps; ``lms`` at two taps bit for bit;
        the E23 to E24 paths at the slow corner
+   * - D5
+     - The copy's 260 cycles had no stated first edge. The swap sweep
+       refused ``SWAP`` writes up to 255 edges after the swap's E19 edge and
+       accepted them from 260 on, so a copy that ended one cycle late, with
+       a ``SWAP`` at 259 refused, passed all twelve runs.
+     - low
+     - The copy counts from the E19 edge at which the bank bit inverts. As
+       the RTL has it, a ``SWAP`` write or table window access that takes
+       effect up to 258 edges after that edge gets an error response, and
+       from 259 on it is executed. The interface gives the row.
+     - ``swapsweep``: refused ``SWAP`` writes over every cycle from -32 to
+       258, taking effect at each of 255 to 258, 9 swaps accepted at 259,
+       a table write refused at 258 and two executed at 259; an RTL copy
+       whose copy ends one cycle late fails it
+   * - D6
+     - The specification said only that ``u(n - 1)`` is zero in the first
+       slot of a run. Whether tap 1 of a boundary slot inside a run takes
+       the last slot of the block before was not stated, although the RTL
+       and the model both do so and the output is compared bit for bit.
+     - low
+     - Stated: inside a run ``u(n - 1)`` is always the slot before, across
+       block boundaries and table swaps.
+     - ``swaps``: bit-exact output with tap 1 carried over 127 boundaries, 29
+       of them table swaps, and the run fails if either count is zero; a
+       model or RTL copy that clears tap 1 at a boundary fails ``swaps``
+       and ``workload``
+   * - D7
+     - How closely the two resets must coincide to act as both was not
+       stated. The bench let ``ring_rst_n`` fall within one ring period after
+       ``rst_n``, so no run drove them further apart in either order, and the
+       outcome for a request in flight between the two falls was open.
+     - medium
+     - Any overlap of the two low times counts as both, in either order. A
+       request in flight follows the reset that reaches the ring node first,
+       and a response without the error bit leaves the node at the third
+       rising ``ring_clk`` edge after ``rst_n`` falls at the latest.
+     - ``resets``: 24 table writes of tap 1 cut by both resets, from
+       ``ring_rst_n`` 222 ns ahead to 282 ns behind, over six packet
+       offsets, with 6 error responses and 18 lost packets, each entry old or
+       new and ``CONTROL`` at its reset value afterwards; a ring node copy
+       that answers without the error bit after it sees the core in reset
+       fails it
+   * - D8
+     - No run drove an LMS update into saturation at two taps. The RTL with
+       the updater's saturation removed from both components passed all
+       twelve runs.
+     - medium
+     - A directed case, ``tests/cases/taps2/lms_saturation.txt``, read by the
+       ``closedloop`` run through ``+lms_case``, drives both components of
+       each tap's update to 32,767 and to -32,768. The specification gives
+       the largest step.
+     - ``closedloop``: entry 255 of each tap read back as ``7FFF7FFF`` and
+       ``80008000`` as the case expects and bit for bit with the model,
+       which counted two clamps at each limit for each tap; RTL or model
+       copies without the saturation fail it
+   * - D9
+     - Release 1.0's ``resets`` run lowers ``ring_rst_n`` at the falling ring
+       edge after a task asks for it and releases it at the first falling
+       edge 300 ns after the request, so its low time depends on which
+       process the simulator runs first at an edge. A probe in a copy of
+       that bench measured 320.032 and 360.036 ns in the simulator of
+       sign-off, but 280.028 ns for the first reset of the ``SWAP`` sweep in
+       four-state simulation, below the 300 ns minimum. Release 1.1's
+       ``memtest`` run has the same task and gave two more at 280.028 ns.
+     - low
+     - The released benches are locked and keep this. The derivative's
+       bench holds a ring reset release until ``ring_rst_n`` has been low for
+       300 ns, and fails any reset that it drives for less.
+     - every run of the derivative: the shortest ``rst_n`` 305.340 ns and
+       ``ring_rst_n`` 300.000 ns, also in four-state simulation of
+       ``resets`` and ``memtest``; without the hold, ``resets`` fails in
+       four-state simulation at 280.028 ns

@@ -281,8 +281,11 @@ Addresses 0xA00 to 0xBFF stay unmapped. ``STATUS.BANK`` selects the active
 table of both taps, and ``STATUS.SWAP_PENDING`` and ``STATUS.COPY`` are
 shared by both taps, whose copies run side by side. ``LMS_UPDATES`` and
 ``LMS_SKIPPED`` count each tap on its own, so a paired reference adds two
-to their sum. The arithmetic, the step of each tap and the latency are the
-Padstow-IFR specification's, section Two-tap derivative.
+to their sum. Inside a run, ``dac_data`` of the slot at a block boundary
+takes tap 1 from the last slot of the block before, also where the tables
+swap. Only the first slot of a run has ``u(n - 1) = 0``. The arithmetic, the
+step of each tap and the latency are the Padstow-IFR specification's, section
+Two-tap derivative.
 
 ==============================================  ============================
 Requests that meet                              Outcome
@@ -297,4 +300,22 @@ ring write and an LMS update                    the write waits until both
                                                 written
 ring access to tap 1 and an LMS update of       as for tap 0 in Table window
 tap 1
+``SWAP`` write or table window access and the   error response when it takes
+end of the copy                                 effect (edge ``E`` of Read
+                                                timing) up to 258 edges after
+                                                the E19 edge of the swap's
+                                                boundary slot; executed from
+                                                259 edges after it
+``rst_n`` and ``ring_rst_n`` low at once,       both start from their reset
+falling and rising in either order, during      states; no response if
+an access                                       ``ring_rst_n`` falls first; if
+                                                ``rst_n`` falls first, an error
+                                                response unless
+                                                ``ring_rst_n`` falls before it
+                                                has left the node, and no
+                                                response without the error bit
+                                                after the third rising
+                                                ``ring_clk`` edge after the
+                                                fall; a write takes full
+                                                effect or none
 ==============================================  ============================

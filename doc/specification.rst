@@ -472,6 +472,16 @@ ring reset alone            The core sees the request level fall, lowers
 both                        Both start from their reset states.
 ==========================  ==============================================
 
+The resets count as both when their low times overlap, by any amount and in
+either order of their falls and releases. A request in flight then meets the
+reset that reaches the ring node first. If ``ring_rst_n`` falls first, the
+packet is lost. If ``rst_n`` falls first, the node turns to an error response
+at the third rising ``ring_clk`` edge after the fall, so a response without
+the error bit leaves the node at that edge at the latest, and the error
+response is lost if ``ring_rst_n`` falls before it has left. A write in
+flight takes full effect or none. Resets whose low times do not overlap act
+one after the other, each as a reset alone.
+
 Each reset asserts asynchronously and is released through a two-stage
 synchronizer in its own domain. The minimum length of ``rst_n`` and of
 ``ring_rst_n`` low is 300 ns: three periods of the slower clock (120 ns) plus
@@ -566,8 +576,11 @@ Taps and tables
 
 Tap 0 works on ``u(n)`` and tap 1 on ``u(n - 1)``, each with the index of
 its own sample. In the first slot of a run ``u(n - 1)`` is zero, so tap 1
-reads entry 0 and adds nothing. The products of both taps are added exactly,
-and the sum is rounded and saturated once:
+reads entry 0 and adds nothing. Inside a run ``u(n - 1)`` is always the slot
+before, across block boundaries and table swaps. Tap 1 of a boundary slot
+therefore works on the last slot of the block before, with the table that
+the boundary slot's bank selects. The products of both taps are added
+exactly, and the sum is rounded and saturated once:
 
 .. code-block:: text
 
@@ -598,6 +611,10 @@ Each tap's step is half the one-tap step, one more bit of shift:
    gI = sat16(gI + rnd(dI, 17 + s))
    gQ = sat16(gQ + rnd(dQ, 17 + s))
 
+Each tap saturates on its own. At ``s = 0`` a step can be as large as
+2^15, because ``|d|`` stays below 2^32, so an update can take an entry to
+either limit.
+
 Both taps are corrected from the same error. After a swap the error left at
 a pair of entries is ``e * (1 - a * (U0^2 + U1^2) * 2^-(s+1))``, with ``U0``
 and ``U1`` the normalised amplitudes of ``u(n)`` and ``u(n - 1)``. Since
@@ -616,11 +633,17 @@ Swap and copy at two taps
 The swap states, their timing and the rules on captures are those of Table
 swaps and the LMS updater. After the swap each tap copies its new active
 table into its new shadow table on its own port B. The two copies run side
-by side and end together in less than 260 cycles, as at one tap, and
-``STATUS.COPY`` covers both. A ``SWAP`` write while a swap is pending or the
-copy runs gets an error response and changes nothing. A table window access
-of either tap from the ``SWAP`` write to the end of the copy gets an error
-response and changes nothing.
+by side and end together, and ``STATUS.COPY`` covers both. A ``SWAP`` write
+while a swap is pending or the copy runs gets an error response and changes
+nothing. A table window access of either tap from the ``SWAP`` write to the
+end of the copy gets an error response and changes nothing.
+
+The copy's cycles count from the edge at which the swap's boundary slot
+reaches E19, where the bank bit inverts. A ``SWAP`` write or a table window
+access that takes effect (at the edge ``E`` of Read timing of the status
+registers) 258 or fewer edges after it meets the copy and gets an error
+response. One that takes effect 259 or more edges after it is executed, so
+the copy takes less than 260 cycles, as at one tap.
 
 Latency at two taps
 ~~~~~~~~~~~~~~~~~~~

@@ -53,7 +53,9 @@
       "build/padstow_ifr_taps2/src/tb/padstow_ifr_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/taps2/lms_saturation.txt"
+    ],
     "timescale": "1ns/1ps",
     "seconds": 6,
     "plusargs": [
@@ -67,7 +69,7 @@
       "+test=segments",
       "+test=memtest +verilator+rand+reset+2",
       "+test=memflush",
-      "+test=closedloop",
+      "+test=closedloop +lms_case=tests/cases/taps2/lms_saturation.txt",
       "+test=swapsweep"
     ]
   },
