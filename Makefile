@@ -213,7 +213,7 @@ TAPS2_OWN_CHECKS := check check-final checks clock-arrival check-xprop check-xpr
 	check-passthrough check-loop check-scan-shift check-views readback worst-paths congestion
 TAPS2_OWN_CHECK_FAULTS := check-fails checks-fail clock-arrival-fault check-xprop-fault check-xprop-netlist-fault \
 	check-latency-fault check-passthrough-fault check-loop-fault check-scan-shift-fault check-snapshot-fault \
-	check-views-fault readback-fault worst-paths-fault congestion-fault
+	check-views-fault readback-fault worst-paths-fault congestion-fault check-held-access-fault
 
 .PHONY: own-checks-taps2 own-check-faults-taps2 ci-taps2
 own-checks-taps2:

@@ -153,6 +153,13 @@ the SRAM and clears the slot's valid bit. A read returns the addressed half of
 the stored word. The host writes a segment as: both halves of each word it
 changes, then ``SEGMENT_COMMIT``.
 
+Once a segment access starts in the core, the core raises its acknowledge
+level two core edges later for a write and four for a read. The response
+header then follows through the two-stage synchronizers of the ring
+handshake. An access held by an evaluation starts no later than one cycle
+before the evaluation completes (``EVAL_CYCLES`` after the boundary), which
+bounds the ring edge of its response header.
+
 ===========================================  ============================
 Requests that meet                           Outcome
 ===========================================  ============================

@@ -163,3 +163,212 @@ Not checked
 * The design takes every read at the 9th or 10th core edge after ``R``. The
   11th, allowed for a synchronizer that resolves late, is not reached in
   simulation.
+
+Survivors at two taps
+---------------------
+
+The mutant check of the two-tap derivative (``signoff run
+signoff/padstow_ifr_taps2.toml --only mutants -j 4 --out
+build/signoff/mut_m``, on the sources of ``make taps2-sources``) ran on the
+sources of commit ``1fc5051`` and again after commit ``3118b32`` had changed
+the derivative's bench. The RTL is the same in both. Each run caught 29 of 30
+mutants over all modules and 17 of 20 in control logic, as run
+``taps2-second`` did, and left the same four survivors, 20, 93, 96 and 104.
+They sit on the lines of release 1.1's survivors 20, 90, 96 and 104, moved by
+the derivative's patch, so we repeated the analysis on the patched sources.
+The figures below come from the bench of commit ``3118b32``.
+
+How we ran them
+~~~~~~~~~~~~~~~
+
+Each mutation was applied by hand to a scratch copy of the patched sources,
+with the RTL assertions taken out as the mutant check does, and the bench was
+built as the sign-off command builds it (Verilator). Every survivor passes all
+twelve runs of the bench this way too.
+
+To see where a change goes, we also built the unmutated and the mutated
+derivative side by side on the same inputs, with the bench driven by the
+unmutated one. That build compares every output port at every ``clk`` and
+``ring_clk`` edge, compares all six SRAMs word by word every 256 core edges
+and at the end, and counts the edges at which named registers differ. A build
+with no mutation in it showed no difference. The ``memtest`` run starts from
+a random state, which differs between the two copies, so it was repeated from
+all ones for the comparison. Three directed runs, which exist only in the
+scratch bench, add the cases that the twelve runs never reach:
+
+* ``cutfetch``: 48 time-base loads swept over the fetch of an evaluation with
+  four valid slots.
+* ``tablewait``: 400 table reads posted without scheduling while the updater
+  runs at two taps, so that some wait for it.
+* ``segnear``: 120 segment reads and writes swept over the cycles before a
+  block boundary.
+
+Results
+~~~~~~~
+
+The figures below add up the twelve runs (``memtest`` from all ones) and the
+three directed runs, 2,089,274 core edges in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 18 32 31
+
+   * - No.
+     - Line
+     - Mutation
+     - What it changes
+     - Reached at two taps
+   * - 20
+     - ``ifr_evaluator.sv`` 153
+     - ``phase[1]`` stuck at 0 in the hold input of the ``search_done`` mux
+     - ``phase`` goes from 2 to 0 or from 3 to 1, in the search after a
+       marker that cut a fetch in phase 2 or 3, so the multiplier works on
+       other operands during that search.
+     - No. In ``cutfetch`` 18 loads cut a fetch in phase 2 or 3. ``phase``
+       differed at 126 edges and ``horner_result`` at 148, and no next-block
+       value or slope, pending set, ``eval_cycles``, SRAM word or port
+       differed. The twelve runs never cut a fetch there.
+   * - 93
+     - ``ifr_lms.sv`` 502
+     - ``step == 3'd0`` inverted in the port B read of tap ``t``'s shadow
+       table
+     - Each tap's update reads its shadow entry in steps 1 to 5 instead of
+       step 0. The first read returns in step 4, the first step that uses it.
+     - No. The port B enables differed at 5,866 edges in seven runs, with
+       3,664 updater cycles on tap 1. ``read_data`` differed at 925 edges,
+       never in step 4 or 6 of its own tap nor at a table read's acknowledge.
+       No table write, SRAM word or port differed.
+   * - 96
+     - ``ifr_segment_store.sv`` 41
+     - ``!ring_busy`` stuck at 1 in ``ring_start``
+     - A ring access repeats its SRAM access, at the same address with the
+       same data, while ``seg_req`` is still high, and raises ``seg_ack``
+       again after the register block has moved on.
+     - No. ``ring_start`` and ``seg_ack`` differed at 1,845 edges and the SRAM
+       write enable at 769. No SRAM word, valid bit, ``eval_rdata``,
+       acknowledge level or word, or port differed, also for the 7 repeats
+       that came two cycles or less before a marker (6 of them in
+       ``segnear``).
+   * - 104
+     - ``ifr_evaluator.sv`` 109
+     - ``cubic <= 2'd2`` stuck at 1 in ``fetch_read``
+     - The evaluator reads words 0, 15, 15 and 14 of its slot after the last
+       coefficient, so a held segment access starts in the cycle after the
+       evaluation completes instead of the cycle before.
+     - Yes. The response header left one ``ring_clk`` edge later for 45
+       accesses (135 differing ring edges in ``ring_tables``, ``segments``
+       and ``segnear``). The bench passed, since it judged no response time.
+
+Nothing at two taps changes the reasoning for 20, 96 and 104. The evaluator
+and the segment store differ from release 1.1 only in the ``PORT_DELAY``
+parameter. Mutant 93 does meet the second tap. The updater runs tap 0 and
+then tap 1, and each ``read_data[t]`` belongs to one tap, so tap 0's late
+reads, which return during tap 1's first steps, land in tap 0's own
+register. The last late read reaches ``read_data`` at the end of the cycle
+after step 6 of tap 1. A ring table read can start in that cycle at the
+earliest, and its word reaches ``read_data`` two cycles later. In
+``tablewait``, 22 table reads started within three cycles of the updater's
+end and returned the same words with the mutant.
+
+For 20, 93 and 96 the answer rests on reading the RTL and on these runs. It
+is not a proof. The sign-off command's own proof did not decide them either.
+
+A check for mutant 104
+~~~~~~~~~~~~~~~~~~~~~~
+
+The Padstow-IFR specification, section Segments and evaluation, states that
+a held access starts no later than one cycle before the evaluation completes,
+and ``EVAL_CYCLES`` holds the longest evaluation since reset. We added a check
+of that rule at the ring port to the derivative's bench.
+
+* The bench records, for every judged segment access, the ``ring_clk`` edge
+  ``R`` that takes its data word and the edge that puts out its response
+  header.
+* An access counts as held when the store first sees it between a block
+  boundary and the cycle before the evaluation completes, which closes at
+  boundary + ``EVAL_CYCLES`` - 1. The store first sees it in the cycle that
+  closes at the fifth core edge after ``R + 40 ns``, or at the sixth when the
+  core's synchronizer resolves late, and both must fall in that span.
+  ``EVAL_CYCLES`` is read after the access, so the bound can only be loose,
+  never too tight.
+* The latest header edge follows from that start with the core's
+  acknowledge timing (the level rises two core edges after a write starts and
+  four after a read) and the nominal two-stage synchronizers of the four-phase
+  handshake. A later header fails.
+* The ``segments`` run judges its accesses after the ``K_EVAL`` rewrites,
+  after the reads of slot 9, and in a new loop that posts one access at each
+  of 24 boundaries, four cycles before the boundary. The evaluations of these
+  blocks end at many ``ring_clk`` phases. The run fails when fewer than 24
+  accesses are judged.
+* ``+held_skew=N`` adds N ring edges to every judged header, so that the
+  check can be seen to fail. It is zero unless given, and no entry of the
+  design file needs it.
+
+From the ``segments`` run of the changed bench:
+
+.. code-block:: text
+
+   held segment accesses judged: 30, 30 of them answered at the latest ring edge allowed
+
+With mutant 104 applied, the same run fails. Seven of the 30 headers came one
+edge late, the first of them:
+
+.. code-block:: text
+
+   bench: held segment read at ring edge 7162: header at ring edge 7176, after edge 7175 (boundary 39411, EVAL_CYCLES 29)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Changed bench
+     - Result
+   * - twelve runs, unmutated (Verilator)
+     - 12 of 12 pass, 9.3 s in all (9.3 s before)
+   * - ``segments``, unmutated, four-state simulator
+     - pass, 30 of 30 at the latest edge
+   * - ``segments +held_skew=1``
+     - fails in both simulators (30 of 30 late)
+   * - ``segments``, mutant 104
+     - fails in both simulators (7 of 30 late)
+   * - mutant check rebuilt with the changed bench (below)
+     - 104 caught in ``segments``, every other verdict unchanged
+   * - length of the ``segments`` run
+     - 142,126 cycles (135,341 before)
+
+The mutant check could not be run on the changed bench through the sign-off
+command, whose configuration names the derivative's committed bench. We
+rebuilt its bench from the mutated netlist of run ``mut_m``, with the same
+build command and the changed bench, and ran all 50 mutants through the
+twelve runs as the check starts them. With no mutant on, every run passed.
+
+=======================  ===================  ======================
+Mutants caught           Run ``mut_m``        Changed bench, rebuilt
+=======================  ===================  ======================
+all modules              29 of 30 (96.7%)     29 of 30 (96.7%)
+control logic            17 of 20 (85.0%)     18 of 20 (90.0%)
+=======================  ===================  ======================
+
+The survivors table of the run of record left 104 as a listed miss, because
+no response timing at the ring port was stated. The check now takes that
+timing from the RTL.
+
+Not checked at two taps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The sign-off command has not run the changed bench. Its figures stay at 29
+  of 30 and 17 of 20 until the bench change is applied and the check runs
+  again.
+* The changed bench was not run on the netlists, and coverage was not
+  measured again.
+* The check assumes nominal synchronizers. A synchronizer that resolved late
+  would put a header one ``ring_clk`` edge later and fail the check. Zero-delay
+  simulation never does this, but on silicon such timing would be legal.
+* The acknowledge timing that the check uses (two or four core edges after
+  the start, and the ring node's edges) comes from the RTL. Neither the
+  specification nor the interface states it.
+* In the ``segments`` run the ``K_EVAL`` rewrites of slot 0 reach the store
+  at least two cycles after their evaluation has completed, so none is held
+  and they do not test the hold. The new loop provides the held accesses.
+* The three directed runs are not part of the bench, which already has the
+  twelve runs that the sign-off command allows.

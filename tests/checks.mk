@@ -189,3 +189,14 @@ check-snapshot-fault:
 	  +test=segments +snapshot_skew=2 +period_ns=7.27 > $(CHECK_DIR)/snapshot_fault/files.f
 	! timeout $(CHECK_TIMEOUT) $(call four_state_sim,$(CHECK_DIR)/snapshot_fault/files.f,padstow_ifr_tb,$(CHECK_DIR)/snapshot_fault/sim.log)
 	grep -m1 "TIMEBASE_SNAP_LO read at" $(CHECK_DIR)/snapshot_fault/sim.log
+
+# HELD SEGMENT ACCESS TIMING
+# The derivative's segments run with every judged response header moved one ring edge late. The bound on a segment
+# access held by an evaluation must reject it.
+.PHONY: check-held-access-fault
+check-held-access-fault:
+	mkdir -p $(CHECK_DIR)/held_access_fault
+	printf '%s\n' $(abspath $(RTL_FILES)) $(KIT_MODELS) $(abspath $(BENCH_FILES)) \
+	  +test=segments +held_skew=1 +period_ns=7.27 > $(CHECK_DIR)/held_access_fault/files.f
+	! timeout $(CHECK_TIMEOUT) $(call four_state_sim,$(CHECK_DIR)/held_access_fault/files.f,padstow_ifr_tb,$(CHECK_DIR)/held_access_fault/sim.log)
+	grep -m1 "held segment .* after edge" $(CHECK_DIR)/held_access_fault/sim.log
