@@ -325,9 +325,10 @@ Findings on the two-tap derivative
 
 The plan of release 1.2, the block ``padstow_ifr_taps2`` at two taps, was
 reviewed before its RTL was changed. Rows D1 to D4 give its four findings.
-Rows D5 to D9 came later from a reading of the derivative's testbench
-against the specification, with the RTL left as it is. Their figures are
-from the bench check of sign-off run ``taps2_t``.
+Rows D5 to D10 came later from a reading of the derivative's testbench
+against the specification, with the RTL left as it is. The figures of D5 to
+D9 are from the bench check of sign-off run ``taps2_t``, and those of D10 from
+the mutant runs that runs/mutant-survivors.rst describes.
 
 .. list-table::
    :header-rows: 1
@@ -460,3 +461,18 @@ from the bench check of sign-off run ``taps2_t``.
        ``ring_rst_n`` 300.000 ns, also in four-state simulation of
        ``resets`` and ``memtest``; without the hold, ``resets`` fails in
        four-state simulation at 280.028 ns
+   * - D10
+     - Mutant 104 (``cubic <= 2'd2`` stuck at 1 in the evaluator's fetch)
+       makes a segment access held by an evaluation start one cycle after
+       the evaluation completes, and 45 ring responses come one ring edge
+       late at two taps, yet every run of the bench passed, because no run
+       judged the response time of a held access.
+     - low
+     - The derivative's ``segments`` run posts one access at each of 24
+       boundaries, four cycles before the boundary, and bounds the response
+       header of every held access from the specification's rule and the
+       acknowledge timing of the interface's segment window.
+     - ``segments``: 30 held accesses judged, all at the latest edge
+       allowed; mutant 104 fails it with 7 of 30 late, and
+       ``make check-held-access-fault`` fails with every header one edge
+       late (runs/mutant-survivors.rst)
