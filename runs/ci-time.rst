@@ -130,3 +130,19 @@ minute together); both run in ``make signoff-taps2`` and
 On commit ``714272f``, with the script's own settings (six threads, twelve
 sign-off jobs) and nothing else running, a fresh clone with an empty ``HOME``
 passed all eight steps in 538 s (``ci-taps2`` 218 s of it).
+
+Release 1.2 added the step ``release-state-fault`` (1 s). A fresh clone of
+commit ``4f38dbb`` with an empty ``HOME``, at four threads and four sign-off
+jobs, passed all nine steps in 844 s while the release run ``release-1.2``
+used six more cores:
+
+.. code-block:: text
+
+   ci: release-state-fault passed in 1 s
+   ci: ci-signoff passed in 207 s
+   ci: ci-eco passed in 248 s
+   ci: ci-taps2 passed in 303 s
+   ci: 844 s
+   9 passed, 0 failed
+
+An earlier clone of ``6d20a62`` at the same settings passed in 903 s.
