@@ -23,4 +23,4 @@ taps2-second,derivative sign-off with its figures recorded (PASS),0.445,0.00,0.0
 groute-taps2,derivative global route after routability-driven placement (placement unchanged; 6 edges over),0.522,0.00,0.100,6,,
 equiv_retry,ECO level's equiv check alone with sign-off 1.6d (OPEN: the same 23 next states undecided),,,,,,
 views-taps2,derivative hand-off views rebuilt and read back alone against flat timing (PASS),,,,,,
-release-1.2,all three levels from a clean checkout under make release (1.0 PASS; ECO OPEN on its tool: row; derivative PASS),0.445,0.00,0.056,6,0,1009264
+release-1.2,all three levels from a clean checkout under make release (1.0 PASS; ECO OPEN on its tool: row; derivative PASS; figures of the derivative),0.445,0.00,0.056,6,0,1009264
