@@ -9,16 +9,16 @@ needs to place, connect, time and test the block with its own tools.
 
 There are three levels of the block:
 
-=====================  =======  =====================  ======================  =====  ================  ================
-Level                  Release  Cell in the views      Die (um)                SRAMs  Sign-off run      Own checks
-=====================  =======  =====================  ======================  =====  ================  ================
-``padstow_ifr``        1.0      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.2a``  ``release-1.2a``
+=====================  =======  =====================  ======================  =====  ===============  ===============
+Level                  Release  Cell in the views      Die (um)                SRAMs  Sign-off run     Own checks
+=====================  =======  =====================  ======================  =====  ===============  ===============
+``padstow_ifr``        1.0      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.2``  ``release-1.2``
                                                                                       (PASS)
-``padstow_ifr_eco1``   1.1      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``eco1-resign``   ``release-1.2a``
+``padstow_ifr_eco1``   1.1      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.2``  ``release-1.2``
                                                                                       (OPEN)
-``padstow_ifr_taps2``  1.2      ``padstow_ifr_taps2``  2,028.68 x 1,449.055    6      ``taps2-second``  ``taps2-first``
+``padstow_ifr_taps2``  1.2      ``padstow_ifr_taps2``  2,028.68 x 1,449.055    6      ``release-1.2``  ``release-1.2``
                                                                                       (PASS)
-=====================  =======  =====================  ======================  =====  ================  ================
+=====================  =======  =====================  ======================  =====  ===============  ===============
 
 * Release 1.1 is release 1.0's routed layout with a functional ECO that adds
   the memory test of the playout SRAM. It keeps the pins, pin order, outline,

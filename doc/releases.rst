@@ -11,7 +11,7 @@ Level                    Release  What it is                                    
 ``padstow_ifr``          1.0      the block at one memory tap, four SRAMs              ``v1.0`` (53c2713)
 ``padstow_ifr_eco1``     1.1      memory test of the playout SRAM, a functional ECO    ``v1.1`` (cb80999)
                                   on release 1.0's layout
-``padstow_ifr_taps2``    1.2      the two-tap derivative, six SRAMs, its own layout    ``v1.2``
+``padstow_ifr_taps2``    1.2      the two-tap derivative, six SRAMs, its own layout    ``v1.2`` (4f38dbb)
 =======================  =======  ===================================================  ====================
 
 Sources
@@ -98,6 +98,15 @@ demand (doc/floorplan.rst). Its first whole sign-off (run ``taps2-first``,
 runs/taps2-first.rst) failed only ``record``, and with its figures recorded
 run ``taps2-second`` (runs/taps2-second.rst) gave SIGNOFF PASS.
 
+Release 1.2 is commit ``4f38dbb`` (tag ``v1.2``). ``make release`` on a clean
+checkout of it (run ``release-1.2``, runs/release-1.2.rst) gave SIGNOFF PASS
+under the release bars for release 1.0 and the derivative, with the
+derivative's outline goal, and SIGNOFF OPEN on the one pending ``tool:`` row
+for the ECO level with its equivalence proof passing. The closure of the
+derivative added the bench checks of review rows D5 to D10, the worst-path and
+global-route records (runs/taps2-second.rst, runs/groute-taps2.rst) and the
+read-back of its views (runs/views-readback-taps2.rst).
+
 Rebuild records
 ---------------
 
@@ -107,6 +116,7 @@ Run                    What it rebuilt                             Record
 ``release``            release 1.0 under the release bars          runs/release-1.0.rst
 ``release-1.1``        releases 1.0 and 1.1                        runs/eco-1.1.rst
 ``release-1.2a``       releases 1.0 and 1.1, timestamp-free GDS    runs/rebuild-1.2a.rst
+``release-1.2``        all three levels under ``make release``    runs/release-1.2.rst
 =====================  ==========================================  =====================================
 
 The final DEF and GDS hashes of every level are in runs/layouts.sha256, which

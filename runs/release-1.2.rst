@@ -77,8 +77,11 @@ Notes and what was not checked
 * The notes of earlier runs stand: the SRAMs are black boxes to DRC and LVS,
   metal density was not checked, the drop is static and fed at every TopMetal1
   pin shape, and part of each ``rtl`` check rests on random simulation.
-* The integration tables were generated from the earlier runs named in them
-  (``release-1.2a``, ``eco1-resign``, ``taps2-second``) on the same DEF
-  files, not from this run.
+* The integration tables were then generated from this run's sign-off
+  reports, clock arrival logs and scan checks (``make doc-tables`` in the
+  clone, with the run named ``release-1.2``). Their figures equal those of the
+  earlier runs on the same DEF files; only the run names changed. The
+  read-back figures in the integration notes stay those of the earlier runs
+  that they name.
 * A fresh clone of the same commit passed CI in 844 s beside this run
   (runs/ci-time.rst).
