@@ -116,7 +116,7 @@ Run                    What it rebuilt                             Record
 ``release``            release 1.0 under the release bars          runs/release-1.0.rst
 ``release-1.1``        releases 1.0 and 1.1                        runs/eco-1.1.rst
 ``release-1.2a``       releases 1.0 and 1.1, timestamp-free GDS    runs/rebuild-1.2a.rst
-``release-1.2``        all three levels under ``make release``    runs/release-1.2.rst
+``release-1.2``        all three levels, ``make release``          runs/release-1.2.rst
 =====================  ==========================================  =====================================
 
 The final DEF and GDS hashes of every level are in runs/layouts.sha256, which
