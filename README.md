@@ -114,10 +114,13 @@ command's lock, design, bench, coverage and mutant checks at each level.
 `make signoff` rebuilds all three levels from the RTL to the GDS and the
 hand-off views, runs the sign-off command on each in turn, and runs the
 project's own checks, worst-path and congestion reports on each layout.
-`make release` does the same under the command's release bars.
-`make final`, `make eco1` and `make taps2-final` stop at a level's GDS and
-views. `make own-check-faults` runs each own check on its broken input, where
-it must fail. `build/` should be a link to a folder outside the checkout.
+`make release` runs the release bars on `padstow_ifr` and `padstow_ifr_taps2`
+and the whole run on `padstow_ifr_eco1`, whose release state is SIGNOFF OPEN
+on its one pending `tool:` row with `make eco-equivalence` passing; anything
+else open or failed there fails the target. `make final`, `make eco1` and
+`make taps2-final` stop at a level's GDS and views. `make own-check-faults`
+and `make own-check-faults-taps2` run each own check on its broken input,
+where it must fail. `build/` should be a link to a folder outside the checkout.
 
 The project needs the machine's `signoff` command, which is its sign-off; only
 SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
