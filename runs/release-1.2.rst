@@ -85,3 +85,10 @@ Notes and what was not checked
   that they name.
 * A fresh clone of the same commit passed CI in 844 s beside this run
   (runs/ci-time.rst).
+* ``make release`` does not run the fault cases of the own checks. After it,
+  ``make own-check-faults`` and ``make own-check-faults-taps2`` ran in the
+  working checkout at commit ``ae7ec72``. Every case failed its check as it
+  should, with one exception. ``doc-tables-fail`` stopped for the wrong
+  reason there, because its default sign-off folder
+  (``build/signoff/padstow_ifr``) held no report. In the release clone, with
+  the folders of this run named, it passed.
