@@ -172,6 +172,7 @@ include flow/docs.mk
 ifndef GIVEN_LAYOUT
 include flow/eco.mk
 include flow/taps2.mk
+include flow/f150.mk
 endif
 
 # SIGN-OFF

@@ -46,7 +46,13 @@ judge [expr {[$block getName] eq $env(DESIGN)}] top "design [$block getName]"
 
 # OUTLINE
 set ratio [expr {$die_width / $die_height}]
-judge [expr {abs($ratio - $env(ASPECT_RATIO)) < 0.001}] outline [format "die %.2f x %.2f um, %.4f:1" $die_width $die_height $ratio]
+if {$env(FIXED_OUTLINE) ne ""} {
+    lassign $env(FIXED_OUTLINE) fixed_width fixed_height
+    judge [expr {abs($die_width - $fixed_width) < 0.0005 && abs($die_height - $fixed_height) < 0.0005}] outline \
+        [format "die %.3f x %.3f um, given %.3f x %.3f um" $die_width $die_height $fixed_width $fixed_height]
+} else {
+    judge [expr {abs($ratio - $env(ASPECT_RATIO)) < 0.001}] outline [format "die %.2f x %.2f um, %.4f:1" $die_width $die_height $ratio]
+}
 
 # UTILIZATION AT THE START OF PLACEMENT
 # Read on the floorplan, where every flop is already its scan twin and nothing has been added.
@@ -57,7 +63,13 @@ if {$stage eq "floorplan"} {
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     set utilization [expr {100.0 * $area / $core_area}]
-    judge [expr {abs($utilization - $env(CORE_UTILIZATION)) < 0.5}] utilization [format "%.2f%% of the core" $utilization]
+    if {$env(START_UTILIZATION_MAX) ne ""} {
+        judge [expr {$utilization <= $env(START_UTILIZATION_MAX)}] utilization [format \
+            "%.2f%% of the core, at most %s%% (release 1.0: %s%%)" $utilization $env(START_UTILIZATION_MAX) \
+            $env(CORE_UTILIZATION)]
+    } else {
+        judge [expr {abs($utilization - $env(CORE_UTILIZATION)) < 0.5}] utilization [format "%.2f%% of the core" $utilization]
+    }
 }
 
 # MACROS

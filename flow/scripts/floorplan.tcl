@@ -53,21 +53,27 @@ set core_site [[$db findMaster sg13g2_inv_1] getSite]
 set site_width [expr {double([$core_site getWidth]) / $dbu}]
 set row_height [expr {double([$core_site getHeight]) / $dbu}]
 
-set utilization [expr {$env(CORE_UTILIZATION) / 100.0}]
-set ratio $env(ASPECT_RATIO)
-set margin $env(CORE_MARGIN)
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_target / $ratio)}]
-set rows [expr {int(round($core_height / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_target / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {round($die_height * $ratio * 100) / 100.0}]
-set die_height [expr {$die_width / $ratio}]
-set die_height [expr {round($die_height * 200) / 200.0}]
-set bottom [expr {round(($die_height - $core_height) / 2 / $row_height) * $row_height}]
-set left [expr {round(($die_width - $core_width) / 2 / $site_width) * $site_width}]
+# A level that drops into another's place takes its die and core as given: width, height, core origin and
+# core size in um.
+if {$env(FIXED_OUTLINE) ne ""} {
+    lassign $env(FIXED_OUTLINE) die_width die_height left bottom core_width core_height
+} else {
+    set utilization [expr {$env(CORE_UTILIZATION) / 100.0}]
+    set ratio $env(ASPECT_RATIO)
+    set margin $env(CORE_MARGIN)
+    set core_target [expr {($cell_area + $macro_area) / $utilization}]
+    set core_height [expr {sqrt($core_target / $ratio)}]
+    set rows [expr {int(round($core_height / $row_height))}]
+    set core_height [expr {$rows * $row_height}]
+    set sites [expr {int(round($core_target / $core_height / $site_width))}]
+    set core_width [expr {$sites * $site_width}]
+    set die_height [expr {$core_height + 2 * $margin}]
+    set die_width [expr {round($die_height * $ratio * 100) / 100.0}]
+    set die_height [expr {$die_width / $ratio}]
+    set die_height [expr {round($die_height * 200) / 200.0}]
+    set bottom [expr {round(($die_height - $core_height) / 2 / $row_height) * $row_height}]
+    set left [expr {round(($die_width - $core_width) / 2 / $site_width) * $site_width}]
+}
 set core_area [list $left $bottom [expr {$left + $core_width + 0.001}] [expr {$bottom + $core_height + 0.001}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_area -site [$core_site getName]

@@ -103,6 +103,9 @@ if {$need_a + $need_b > $free_height} {
 }
 set channel_a [expr {$need_a + ($free_height - $need_a - $need_b) * $need_a / ($need_a + $need_b)}]
 set channel_a [expr {round($channel_a / $row_height) * $row_height}]
+if {$env(CHANNEL_A_HEIGHT) ne ""} {
+    set channel_a $env(CHANNEL_A_HEIGHT)
+}
 set channel_b [expr {$free_height - $channel_a}]
 
 puts [format "floorplan: channel A demand %.0f um2 (%d cells, %d hold pins), height %.2f um" \
