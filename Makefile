@@ -159,7 +159,7 @@ ci-eco: eco-synth
 	  EQUIV_DIR=$(realpath $(ECO_BUILD))/equiv_synth
 	signoff run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_eco1
 
-ci: ci-flow ci-signoff ci-eco ci-taps2
+ci: ci-flow ci-signoff ci-eco ci-taps2 ci-f150
 
 clean:
 	rm -rf $(BUILD)
@@ -238,14 +238,43 @@ signoff-taps2: taps2-final
 ci-taps2: taps2-flow-gates taps2-check taps2-equivalence taps2-early
 	signoff run signoff/$(TAPS2_DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_taps2
 
+# RELEASE 1.3 SPEED GRADE
+# The own checks and their fault cases on the 150 MHz grade, with its variables, and its pins held to release
+# 1.1's abstract. Every part always runs.
+F150_OWN_CHECKS := check check-final checks clock-arrival check-xprop check-xprop-netlist check-latency \
+	check-passthrough check-loop check-scan-shift check-views readback worst-paths congestion
+F150_OWN_CHECK_FAULTS := check-fails checks-fail clock-arrival-fault check-xprop-fault check-xprop-netlist-fault \
+	check-latency-fault check-passthrough-fault check-loop-fault check-scan-shift-fault check-snapshot-fault \
+	check-views-fault readback-fault worst-paths-fault congestion-fault
+
+.PHONY: own-checks-f150 own-check-faults-f150 ci-f150
+own-checks-f150:
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(F150_OWN_CHECKS) $(F150_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory f150-same-pins || status=1; \
+	exit $$status
+
+own-check-faults-f150:
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(F150_OWN_CHECK_FAULTS) $(F150_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory f150-same-pins-fault f150-utilization-fault || status=1; \
+	exit $$status
+
+# CI of the grade: its patched sources through placement with the flow gates and the layout check, the placed
+# netlist against its RTL, early sign-off on the placed DEF, then lock, design, bench and mutants of its
+# configuration.
+ci-f150: f150-flow-gates f150-check f150-equivalence f150-early
+	signoff run signoff/$(F150_DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_f150
+
 SIGNOFF_FLAGS :=
 TAPS2_SIGNOFF_OUT := build/signoff/$(TAPS2_DESIGN)
+F150_SIGNOFF_OUT := build/signoff/$(F150_DESIGN)
 LAYOUT_HASHES := runs/layouts.sha256
 
 # Release 1.0 and the derivative are judged under SIGNOFF_FLAGS. The ECO level always runs whole without them: its
 # state is SIGNOFF PASS, or SIGNOFF OPEN on pending rows whose reasons start with 'tool:', with its own equivalence
 # proof passing. Each level's own checks run beside the next level's sign-off, so that one sign-off runs at a time.
-signoff: final eco-views taps2-final
+signoff: final eco-views taps2-final f150-views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	{ result=0; \
@@ -263,9 +292,14 @@ signoff: final eco-views taps2-final
 	  exit $$result; } > $(ECO_BUILD)/own_checks.log 2>&1 & eco_checks=$$!; \
 	signoff run signoff/$(TAPS2_DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(TAPS2_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks-taps2 THREADS=$(THREADS) TAPS2_SIGNOFF_RUN=$(TAPS2_SIGNOFF_OUT) \
-	  > $(TAPS2_BUILD)/own_checks.log 2>&1 || status=1; \
+	  > $(TAPS2_BUILD)/own_checks.log 2>&1 & taps2_checks=$$!; \
+	signoff run signoff/$(F150_DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(F150_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks-f150 THREADS=$(THREADS) F150_SIGNOFF_RUN=$(F150_SIGNOFF_OUT) \
+	  > $(F150_BUILD)/own_checks.log 2>&1 || status=1; \
 	wait $$eco_checks || status=1; \
-	for log in $(BUILD)/own_checks.log $(ECO_BUILD)/own_checks.log $(TAPS2_BUILD)/own_checks.log; do \
+	wait $$taps2_checks || status=1; \
+	for log in $(BUILD)/own_checks.log $(ECO_BUILD)/own_checks.log $(TAPS2_BUILD)/own_checks.log \
+	  $(F150_BUILD)/own_checks.log; do \
 	  echo "signoff: own checks ($$log)"; cat $$log; \
 	done; \
 	sha256sum -c $(LAYOUT_HASHES) || status=1; \
@@ -277,6 +311,7 @@ release: SIGNOFF_FLAGS := --release
 release: SIGNOFF_OUT := build/signoff/release
 release: ECO_SIGNOFF_OUT := build/signoff/release_eco1
 release: TAPS2_SIGNOFF_OUT := build/signoff/release_taps2
+release: F150_SIGNOFF_OUT := build/signoff/release_f150
 release: signoff
 
 # The ECO level's release state refuses a run with another item open, a pending row without a 'tool:' reason, and

@@ -22,7 +22,7 @@ F150_VARS = DESIGN=$(F150_DESIGN) DESIGN_JSON=$(F150_JSON) SDC=flow/constraints/
 	CHANNEL_A_HEIGHT=$(F150_CHANNEL_A_HEIGHT) START_UTILIZATION_MAX=$(F150_START_UTILIZATION_MAX) \
 	EARLY=build/signoff/$(F150_DESIGN).early CONGESTION_PICTURE=$(F150_BUILD)/congestion.png
 F150_TARGETS := synth floorplan place cts groute route final views picture check check-fails flow-gates equivalence \
-	early congestion congestion-picture
+	early congestion congestion-picture unit-slack
 
 .PHONY: f150-sources $(addprefix f150-,$(F150_TARGETS))
 
@@ -126,3 +126,12 @@ f150-same-pins-fault:
 	sed -f tests/cases/f150/moved_pin.sed $(F150_LEF) > $(F150_BUILD)/cases/moved_pin.lef
 	! cmp -s $(F150_LEF) $(F150_BUILD)/cases/moved_pin.lef
 	! python3 tests/views/same_pins.py --lef $(F150_BUILD)/cases/moved_pin.lef --released $(F150_RELEASED_LEF)
+
+# The layout check refuses a floorplan over the grade's starting utilization.
+.PHONY: f150-utilization-fault
+f150-utilization-fault: f150-place
+	@mkdir -p $(F150_BUILD)/cases
+	! CHECK_STAGE=floorplan DEF=$(F150_BUILD)/floorplan/$(F150_DESIGN).def \
+	  SYNCHRONIZERS=$(F150_BUILD)/synth/synchronizers.txt START_UTILIZATION_MAX=50 FIXED_OUTLINE="$(F150_FIXED_OUTLINE)" \
+	  DESIGN=$(F150_DESIGN) $(OPENROAD) $(CHECK_LAYOUT_SCRIPT) > $(F150_BUILD)/cases/utilization.log 2>&1
+	grep "utilization" $(F150_BUILD)/cases/utilization.log

@@ -77,3 +77,16 @@ congestion-picture: congestion
 	  || { tail -20 $(REPORTS)/congestion_picture.log; exit 1; }
 	@test -s $(REPORTS)/congestion.png || { echo "congestion-picture: no picture written"; exit 1; }
 	cp $(REPORTS)/congestion.png $(CONGESTION_PICTURE)
+
+# SLACK BY UNIT
+# The placed layout at the slow corner, worst setup endpoint of each unit. A look at where a period binds, read by
+# no stage.
+UNIT_PREFIXES ?= u_ring_node u_regs u_playout u_segment_store u_evaluator u_timing_acc u_farrow u_nco u_cordic \
+	u_gain u_predistorter u_lms u_passthrough
+
+.PHONY: unit-slack
+unit-slack: $(PLACE)/$(DESIGN).odb
+	@mkdir -p $(REPORTS)
+	DEF=$(PLACE)/$(DESIGN).def UNITS="$(UNIT_PREFIXES)" REPORT=$(REPORTS)/unit_slack.rpt \
+	  $(OPENROAD) flow/scripts/unit_slack.tcl > $(REPORTS)/unit_slack.log 2>&1 || { tail -20 $(REPORTS)/unit_slack.log; exit 1; }
+	@cat $(REPORTS)/unit_slack.rpt
