@@ -58,7 +58,7 @@ FINAL_NETLIST ?= build/$(DESIGN)/final/$(DESIGN).v
 FINAL_DEF ?= build/$(DESIGN)/final/$(DESIGN).def
 FINAL_SPEF ?= build/$(DESIGN)/final/$(DESIGN).spef
 FINAL_CLOCK_TREE ?= 1
-CORE_PERIOD := $(shell python3 -c "import json;print([c['period_ns'] for c in json.load(open('design.json'))['clocks'] if c['port']=='clk'][0])")
+CORE_PERIOD := $(shell python3 -c "import json;print([c['period_ns'] for c in json.load(open('$(DESIGN_JSON)'))['clocks'] if c['port']=='clk'][0])")
 NETLIST_LIBS := $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 SRAM_MODELS := $(filter $(KIT_REF)/sg13g2_sram/%,$(KIT_MODELS))
 require_file = test -f $(1) || { echo "$@: $(1) is missing"; exit 1; }
@@ -106,7 +106,7 @@ check-loop:
 	mkdir -p $(CHECK_DIR)/loop
 	SLOW_LIB="$(SLOW_LIB)" MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" \
 	  MACRO_LEFS="$(MACRO_LEFS)" LAYER_RC="$(LAYER_RC)" DEF=$(FINAL_DEF) CLOCK_TREE_BUILT=$(FINAL_CLOCK_TREE) \
-	  SPEF=$(wildcard $(FINAL_SPEF)) SDC_FILES="$(wildcard flow/constraints/*.sdc)" CLOCK_PERIOD=$(CORE_PERIOD) REPORT=$(CHECK_DIR)/loop/accumulator_paths.rpt \
+	  SPEF=$(wildcard $(FINAL_SPEF)) SDC_FILES="$(SDC)" CLOCK_PERIOD=$(CORE_PERIOD) REPORT=$(CHECK_DIR)/loop/accumulator_paths.rpt \
 	  timeout $(CHECK_TIMEOUT) $(CHECK_STA) tests/loop/check_loop.tcl > $(CHECK_DIR)/loop/check.log 2>&1 \
 	  || { grep -E '^loop:|^LOOP|Error' $(CHECK_DIR)/loop/check.log; exit 1; }
 	grep -E '^loop:|^LOOP' $(CHECK_DIR)/loop/check.log
@@ -120,7 +120,7 @@ check-loop-fault:
 	  name=$$(basename $$case .sdc); \
 	  if SLOW_LIB="$(SLOW_LIB)" MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" \
 	       MACRO_LEFS="$(MACRO_LEFS)" LAYER_RC="$(LAYER_RC)" DEF=$(FINAL_DEF) CLOCK_TREE_BUILT=$(FINAL_CLOCK_TREE) \
-	       SPEF=$(wildcard $(FINAL_SPEF)) SDC_FILES="$(wildcard flow/constraints/*.sdc) $$case" CLOCK_PERIOD=$(CORE_PERIOD) \
+	       SPEF=$(wildcard $(FINAL_SPEF)) SDC_FILES="$(SDC) $$case" CLOCK_PERIOD=$(CORE_PERIOD) \
 	       REPORT=$(CHECK_DIR)/loop_fault/$$name.rpt \
 	       timeout $(CHECK_TIMEOUT) $(CHECK_STA) tests/loop/check_loop.tcl > $(CHECK_DIR)/loop_fault/$$name.log 2>&1; then \
 	    echo "$@: $$name passed the check"; exit 1; \
