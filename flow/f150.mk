@@ -22,7 +22,7 @@ F150_VARS = DESIGN=$(F150_DESIGN) DESIGN_JSON=$(F150_JSON) SDC=flow/constraints/
 	CHANNEL_A_HEIGHT=$(F150_CHANNEL_A_HEIGHT) START_UTILIZATION_MAX=$(F150_START_UTILIZATION_MAX) \
 	EARLY=build/signoff/$(F150_DESIGN).early CONGESTION_PICTURE=$(F150_BUILD)/congestion.png
 F150_TARGETS := synth floorplan place cts groute route final views picture check check-fails flow-gates equivalence \
-	early congestion congestion-picture unit-slack
+	early congestion congestion-picture unit-slack sram-paths
 
 .PHONY: f150-sources $(addprefix f150-,$(F150_TARGETS))
 

@@ -90,3 +90,14 @@ unit-slack: $(PLACE)/$(DESIGN).odb
 	DEF=$(PLACE)/$(DESIGN).def UNITS="$(UNIT_PREFIXES)" REPORT=$(REPORTS)/unit_slack.rpt \
 	  $(OPENROAD) flow/scripts/unit_slack.tcl > $(REPORTS)/unit_slack.log 2>&1 || { tail -20 $(REPORTS)/unit_slack.log; exit 1; }
 	@cat $(REPORTS)/unit_slack.rpt
+
+# SRAM PATHS
+# The routed layout at the slow corner: each SRAM port's clock lead and the worst setup slack of its pin groups,
+# read data taken at the loads that it drives.
+.PHONY: sram-paths
+sram-paths:
+	$(call require_file,$(FINAL_DEF))
+	@mkdir -p $(REPORTS)
+	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) REPORT=$(REPORTS)/sram_paths.rpt \
+	  $(OPENROAD) flow/scripts/sram_paths.tcl > $(REPORTS)/sram_paths.log 2>&1 || { tail -20 $(REPORTS)/sram_paths.log; exit 1; }
+	@cat $(REPORTS)/sram_paths.rpt
