@@ -57,18 +57,18 @@
     "timescale": "1ns/1ps",
     "seconds": 6,
     "plusargs": [
-      "+test=workload",
-      "+test=swaps",
-      "+test=ratio",
-      "+test=underrun",
-      "+test=ring",
-      "+test=resets",
-      "+test=lms",
-      "+test=segments",
-      "+test=tables",
-      "+test=ramps",
-      "+test=memtest +verilator+rand+reset+2",
-      "+test=memflush"
+      "+test=workload +port_latency=25",
+      "+test=swaps +port_latency=25",
+      "+test=ratio_ramps +port_latency=25",
+      "+test=underrun +port_latency=25",
+      "+test=ring_tables +port_latency=25",
+      "+test=resets +port_latency=25",
+      "+test=lms +port_latency=25",
+      "+test=segments +port_latency=25",
+      "+test=memtest +verilator+rand+reset+2 +port_latency=25",
+      "+test=memflush +port_latency=25",
+      "+test=closedloop +port_latency=25",
+      "+test=readtiming +port_latency=25"
     ]
   },
   "spec": "doc/specification.rst",
