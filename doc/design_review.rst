@@ -476,3 +476,86 @@ the mutant runs that runs/mutant-survivors.rst describes.
        allowed; mutant 104 fails it with 7 of 30 late, and
        ``make check-held-access-fault`` fails with every header one edge
        late (runs/mutant-survivors.rst)
+
+Findings on the 150 MHz grade
+-----------------------------
+
+The plan of release 1.3, the block ``padstow_ifr_f150`` at 6.66 ns, was
+reviewed before its RTL was changed. Rows S1 to S4 give its four findings.
+The review also corrected three figures of the plan: the SRAMs' enable setup
+reaches 0.97 ns, the two-port macro's access reaches 5.57 ns at its largest
+load and slew, and the SRAM clock lead does not reach the accumulator loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Seven CORDIC cycles of at most two micro-rotations hold 14 of the 16,
+       so two stages keep three sign-steered 20-bit adds. Release 1.0's
+       worst path (steps 11 to 13) had +0.519 ns at 7.27 ns with -0.115 ns
+       of skew, about -0.09 ns at 6.66 ns, and eight cycles would take both
+       spare cycles.
+     - high
+     - The NCO works out the sixteen rotation directions from the phase in
+       its delay line (E3 to E9), so the rotator's adds run with known
+       directions. The rotator's depth follows ``PORT_LATENCY``, and was
+       settled at six stages from the placed runs at 6.66 ns (specification,
+       150 MHz speed grade).
+     - Placed runs at 6.66 ns with OCV, scan flops and clock gates:
+       ``u_cordic`` +0.321 ns with release 1.1's rotator and +0.309 ns with
+       the grade's, worst endpoint of the block +0.153 and +0.189 ns
+       (runs/f150-first.rst); ``make check-latency`` at 25; every bench run
+       bit-exact against the model
+   * - S2
+     - At 6.66 ns the read bound is ``R + 59.98 ns < E <= R + 73.30 ns``.
+       The 9th core edge after ``R`` falls at most at ``R + 59.94 ns``, so it
+       is never ``E``, and within the 40 ps window ``E`` is the 11th, or the
+       12th with a late synchronizer. A host that assumes 9 to 11 places
+       ``TIMEBASE_SNAP``'s slot one cycle off.
+     - medium
+     - The specification and the interface derive the edges from the
+       formula: the 10th, the 11th within the 40 ps window or with a late
+       synchronizer, the 12th with both.
+     - ``readtiming``: twelve sweeps of the ring phase across the core
+       period (all 24 phase bins) and twelve reads inside the 40 ps window,
+       each read judged against the time base at the first allowed edge;
+       108 reads at edge 10 and 12 at edge 11. It fails with the rule one
+       edge early or late and on an RTL copy whose snapshot is one edge
+       late. ``memtest`` judges its clears against the same rule.
+   * - S3
+     - The derivative computes the pairing offset as
+       ``PORT_LATENCY - 20``. A stage ahead of the capture at E20, such as a
+       CORDIC stage, moves the capture to E21 at latency 26, where the true
+       offset stays 5 and the formula gives 6, so every reference pairs with
+       the next slot's feedback.
+     - medium
+     - ``PORT_LATENCY`` in the grade's top feeds the evaluator's time base.
+       The pairing offset is the count of stages from the capture to the
+       output register, taken from the stage map, and the model's index
+       edge moves with the capture.
+     - ``lms``: every table entry updated since the last read-back is read
+       after each swap and judged by the model (108 entries).
+       ``closedloop``: the error falls from 4,227.6 to 1.0 over 24 updates
+       with the entry judged after every swap, then the updates clamp at
+       both limits. Both fail on an RTL copy with the offset at 6, and on
+       one at latency 26 with the derivative's formula.
+   * - S4
+     - At release 1.0's mean cell area, 66,000 cells and the SRAMs fill 64%
+       of the fixed core and 52,000 fill 54%. Release 1.0 at 53% used 96 to
+       97% of the vertical tracks west of the playout SRAM, so a netlist well
+       inside the cell ceiling can fail global route in channel A.
+     - low
+     - The layout check holds the grade's starting utilization at 56% at
+       most. A global route of the first 6.66 ns netlist on release 1.0's
+       floorplan comes before any upsizing.
+     - The layout check in CI (``make f150-check``): 54.27% of the core on
+       the grade's floorplan, and ``make f150-utilization-fault`` fails a
+       50% bound. The first global route at 6.66 ns left 3 gcell edges one
+       track over the derated capacity with release 1.1's RTL and none with
+       the grade's (runs/f150-first.rst)

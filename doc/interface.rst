@@ -326,3 +326,25 @@ an access                                       ``ring_rst_n`` falls first; if
                                                 fall; a write takes full
                                                 effect or none
 ==============================================  ============================
+
+150 MHz grade
+-------------
+
+``padstow_ifr_f150`` is release 1.1's block closed at a 6.66 ns core clock.
+Its ports, pin positions, packets and registers are those above, with these
+differences:
+
+=======  ==========  ====  ==========  ==========================================
+Address  Name        Type  Reset       Bits
+=======  ==========  ====  ==========  ==========================================
+0x000    ``ID``      RO    0x1F5C0002  block field 0x1F5C (150 MHz grade),
+                                       revision 2
+=======  ==========  ====  ==========  ==========================================
+
+Read timing at 6.66 ns: a register read takes its value at the 10th core
+edge after ``R``, at the 11th when the first core edge follows ``R`` within
+40 ps or the core's synchronizer resolves late, and at the 12th when both
+happen. This is the rule of Read timing, ``R + 40 ns + 3`` to ``+ 5`` core
+periods, worked out at 6.66 ns in the Padstow-IFR specification, section
+150 MHz speed grade. The 9th edge is never the one. Latency, arithmetic and
+throughput are release 1.1's.

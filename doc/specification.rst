@@ -661,3 +661,134 @@ meaning. An assertion in the top module requires ``dac_valid`` to equal the
 window's valid bit of ``PORT_LATENCY - 2`` cycles earlier, so the parameter
 cannot drift from the pipeline. The reference model's latency is the same
 figure, and the latency check measures it at two taps.
+
+150 MHz speed grade
+-------------------
+
+Release 1.3 is a third block, ``padstow_ifr_f150``: release 1.1's function,
+with one memory tap and the memory test, closed at a core period of 6.66 ns
+(150.2 MHz). It takes release 1.1's place in the chip. Its outline is
+release 1.0's, every pin lies where release 1.1 has it, and its abstract
+differs from release 1.1's only in the cell name. Ports, clocks, modes, SRAMs,
+throughput, latency and registers are release 1.1's, except for the ``ID``
+and the read timing below. Everything in this document holds for it except
+what this section changes. Its register differences are in the Padstow-IFR
+interface, section 150 MHz grade.
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+==============================  ==============================================
+Target                          Figure
+==============================  ==============================================
+Core clock ``clk``              6.66 ns at the slow corner (1.08 V, 125 C),
+                                5% OCV, 0.2 ns setup uncertainty; hold at the
+                                fast corner too, 0.05 ns uncertainty
+Ring clock, scan shift          25 MHz; eight chains
+Port budgets                    as the statement, in ns: modulator 2.9,
+                                converter 3.6, feedback 3.3, pass-through 2.9
+                                each side, ring 16
+Latency, playout read to port   25 cycles, fixed (at most 27)
+Accumulator loop                one cycle, under no exception
+Outline                         release 1.0's, 1,790.54 x 1,278.955 um
+                                (at most 2,291,000 um2); pins at release
+                                1.1's positions
+Starting utilization            at most 56% (release 1.0: 53%)
+Static IR drop                  3% per rail
+Layers                          signals Metal1 to Metal5; grid on Metal5 and
+                                TopMetal1; TopMetal2 is the chip's
+Throughput                      1,000 samples per 1,000 cycles
+Swaps, bit-exact                at least 20 segment and 20 table swaps
+Cells                           at most 66,000
+==============================  ==============================================
+
+The port budgets do not scale with the clock, because the neighbours' budgets
+do not, so they take 43% to 54% of the shorter period.
+
+Latency of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The latency stays 25 cycles and the pipeline table of Pipeline and latency
+holds edge for edge. The first placed run at 6.66 ns showed no data-path
+stage that needed one of the two spare cycles, so none was spent.
+
+The RTL takes the latency from one parameter of the top module,
+``PORT_LATENCY`` (25). The evaluator's time base subtracts it. The LMS
+updater's pairing offset is the number of stages between the capture of the
+reference (E20) and the output register (E25), five, counted from the stage
+positions and not from the latency, so a stage added ahead of the capture
+would move the capture edge and the model's index edge and leave the offset
+alone. Assertions in the top module tie both figures to the pipeline.
+
+Stages of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The CORDIC rotator no longer takes its rotation directions from an angle
+chain of its own. The NCO works out the phase of a slot in the window stage
+(E2) instead of at E8, registers ``theta`` at E3, and runs the fifteen angle
+steps over E4 to E9, beside the Farrow interpolator. It hands the rotator
+the quarter turn (``theta`` bits 19:18) and the fifteen directions at E9, so
+the rotator's x and y adds run with known directions and no sign in their
+chain. The quadrant step and micro-rotation 0, which is exactly 45 degrees,
+are folded into one signed sum for each of x and y. The arithmetic, the
+rounding and every result are those of CORDIC rotator, bit for bit.
+
+=======  ========================================================
+Edge     Stage of the grade
+=======  ========================================================
+E2       window, ``mu``; NCO phase and frequency ramp of the slot
+E3       Farrow coefficients; NCO ``theta``
+E4-E9    Farrow Horner; NCO angle steps 1 to 15, directions at E9
+E10      quadrant step with micro-rotation 0, micro-rotation 1
+E11      micro-rotations 2 and 3
+E12-E15  micro-rotations 4 to 15, three per cycle
+=======  ========================================================
+
+Every other edge is as in Pipeline and latency. The rotator's depth is a
+parameter that follows ``PORT_LATENCY``. At 26 or 27 cycles the added stage
+would go to the rotator, and the capture, the output register and the LMS
+index edge would move with it.
+
+The phase and the ramp take the next block's frequency at the marker in the
+window stage, six cycles earlier than at E8, and from the same slot. One
+outcome differs from release 1.1. When a time-base load reaches the
+accumulator three to eight cycles after a boundary marker during a run,
+release 1.1 gave the slots of the cut-short block in the pipeline the
+frequency of the pending set that the load had cleared, while the grade
+gives them their block's own frequency, which is the rule of Sample slots,
+time base and blocks.
+
+The evaluator forms its 48 x 24 product from four 48 x 6 partial products,
+one 6-bit slice of ``x`` each, with the operand selects registered. Its
+sequence and results are unchanged, and its worst case stays 42 cycles from
+the marker, the figure that ``EVAL_CYCLES`` reads after an evaluation with
+all 16 segment slots valid. That is inside both the 120 cycles that
+Segments and evaluation allows and the 256-cycle budget.
+
+ID of the grade
+~~~~~~~~~~~~~~~
+
+``ID`` reads ``0x1F5C0002``: block field 0x1F5C for the 150 MHz grade and
+revision 2 for release 1.1's function.
+
+Read timing at 6.66 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The rule of Read timing of the status registers holds. At 6.66 ns and
+25 MHz it reads
+
+.. code-block:: text
+
+   R + 40 ns + 3 * 6.66 ns < E <= R + 40 ns + 5 * 6.66 ns
+   R + 59.98 ns < E <= R + 73.30 ns
+
+With the first core edge after ``R`` at ``R + p`` (``0 < p <= 6.66 ns``), the
+9th falls at most at ``R + 59.94 ns`` and is never ``E``. ``E`` is the 10th
+core edge after ``R``, the 11th when the first core edge follows ``R``
+within 40 ps (``p <= 0.04 ns``, so that seven core edges fit in the first
+40 ns) or the synchronizer resolves late, and the 12th when both happen. Since
+40 ns is 6.006 core periods, the ring edge drifts through a whole core period
+every 166.5 ring periods, and falls within 40 ps of a core edge once in each
+such drift cycle. A host that reads ``TIMEBASE_SNAP_LO`` learns the port time
+of a slot that left the block 10 to 12 core cycles after its request's data
+word reached the ring port.
