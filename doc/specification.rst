@@ -765,6 +765,12 @@ the marker, the figure that ``EVAL_CYCLES`` reads after an evaluation with
 all 16 segment slots valid. That is inside both the 120 cycles that
 Segments and evaluation allows and the 256-cycle budget.
 
+The grade's RTL was frozen at commit ``730922a``. One change has been made
+since: commit ``07ccd51`` opens the evaluator's four clock gates in front of
+reset registers while the core is in reset, so that a simulation from a random
+start, whose synchronized reset can start low without a falling edge, still
+resets them. It changes no behaviour at any reachable state.
+
 ID of the grade
 ~~~~~~~~~~~~~~~
 

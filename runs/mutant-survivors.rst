@@ -372,3 +372,40 @@ Not checked at two taps
   and they do not test the hold. The new loop provides the held accesses.
 * The three directed runs are not part of the bench, which already has the
   twelve runs that the sign-off command allows.
+
+At the 150 MHz grade
+--------------------
+
+The mutant check of the grade (run ``f150_bench1``, commit ``f071027``, with
+``design``, ``bench`` and ``coverage``) caught 30 of 30 over all modules,
+one more proved equivalent, and 18 of 20 in the control logic. Coverage was
+99.83% of lines and 99.61% of branches. The grade's bench runs twelve cases:
+release 1.1's, with ``ratio`` and ``ramps`` and ``ring`` and ``tables``
+sharing runs, plus ``closedloop`` and ``readtiming``.
+
+The check's baseline first stopped on ``memtest`` from a random start: with
+the synchronized core reset starting low, the evaluator's pending set behind
+a closed clock gate never saw a reset edge and read ``RATIO_SAT`` as 1. The
+grade's RTL now opens those gates during reset (commit ``07ccd51``). The
+same start state shows in release 1.1's RTL at other seeds, which its
+locked bench does not draw.
+
+Each survivor was applied by hand to a copy of the grade's RTL, with the
+assertions stripped as the check does, and all twelve runs passed with each:
+
+* 90 (``ifr_lms.sv`` line 498, the port B read enable of an update taken in
+  steps 1 to 5 instead of step 0). The update's first read result is used in
+  step 4, after the changed reads, and the extra reads reach no port. It is
+  release 1.1's survivor on the same line.
+* 96 (``ifr_segment_store.sv`` line 41, ``!ring_busy`` stuck at 1). The store
+  repeats the same SRAM access and raises a second acknowledge, which the
+  ring node ignores, because no new request can arrive within the ring round
+  trip. The RTL's ``acknowledge_one_cycle`` assertion fails on it when
+  assertions are on. No bench at the ports can see it.
+* 104, a survivor at releases 1.1 and 1.2, is caught at the grade by the
+  held-access bound in ``segments``, which the grade's bench took over from
+  the derivative's.
+
+Both remaining survivors rest on simulation of the twelve runs, not on a
+proof. The two uncovered lines are the LMS tap loop's exit at one tap and
+the ring node waiting in ``ARM`` for the acknowledge to fall.

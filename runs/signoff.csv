@@ -33,6 +33,23 @@ padstow_ifr_eco1,setup_slack_ns,0.252339
 padstow_ifr_eco1,synth_cells,50346
 padstow_ifr_eco1,timed_endpoints,29328
 padstow_ifr_eco1,wire_length_um,2.76471e+06
+padstow_ifr_f150,bench_cycles,63342
+padstow_ifr_f150,bench_samples_per_kilocycle,1000
+padstow_ifr_f150,bench_segment_swaps,1
+padstow_ifr_f150,bench_table_swaps,6
+padstow_ifr_f150,cell_area_um2,877852
+padstow_ifr_f150,core_area_um2,2.19929e+06
+padstow_ifr_f150,die_area_um2,2.29002e+06
+padstow_ifr_f150,excepted_endpoints,5516
+padstow_ifr_f150,exceptions,10
+padstow_ifr_f150,hold_slack_ns,0.069482
+padstow_ifr_f150,max_delays_ns,71.66
+padstow_ifr_f150,period_ns,6.66
+padstow_ifr_f150,power_mw,47.4207
+padstow_ifr_f150,setup_slack_ns,0.240835
+padstow_ifr_f150,synth_cells,51660
+padstow_ifr_f150,timed_endpoints,30088
+padstow_ifr_f150,wire_length_um,2.65146e+06
 padstow_ifr_taps2,bench_cycles,96120
 padstow_ifr_taps2,bench_samples_per_kilocycle,1000
 padstow_ifr_taps2,bench_segment_swaps,1
