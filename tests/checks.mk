@@ -58,6 +58,8 @@ FINAL_NETLIST ?= build/$(DESIGN)/final/$(DESIGN).v
 FINAL_DEF ?= build/$(DESIGN)/final/$(DESIGN).def
 FINAL_SPEF ?= build/$(DESIGN)/final/$(DESIGN).spef
 FINAL_CLOCK_TREE ?= 1
+# Arguments that every bench run of the level carries besides its test, from the first run of its design file.
+BENCH_LEVEL_ARGS := $(shell python3 -c "import json;print(' '.join(w for w in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs'][0].split() if not w.startswith('+test=')))")
 CORE_PERIOD := $(shell python3 -c "import json;print([c['period_ns'] for c in json.load(open('$(DESIGN_JSON)'))['clocks'] if c['port']=='clk'][0])")
 NETLIST_LIBS := $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 SRAM_MODELS := $(filter $(KIT_REF)/sg13g2_sram/%,$(KIT_MODELS))
@@ -186,7 +188,7 @@ check-xprop-netlist-fault:
 check-snapshot-fault:
 	mkdir -p $(CHECK_DIR)/snapshot_fault
 	printf '%s\n' $(abspath $(RTL_FILES)) $(KIT_MODELS) $(abspath $(BENCH_FILES)) \
-	  +test=segments +snapshot_skew=2 +period_ns=7.27 > $(CHECK_DIR)/snapshot_fault/files.f
+	  +test=segments +snapshot_skew=2 +period_ns=$(CORE_PERIOD) $(BENCH_LEVEL_ARGS) > $(CHECK_DIR)/snapshot_fault/files.f
 	! timeout $(CHECK_TIMEOUT) $(call four_state_sim,$(CHECK_DIR)/snapshot_fault/files.f,padstow_ifr_tb,$(CHECK_DIR)/snapshot_fault/sim.log)
 	grep -m1 "TIMEBASE_SNAP_LO read at" $(CHECK_DIR)/snapshot_fault/sim.log
 
