@@ -108,8 +108,10 @@ f150-place-congestion: f150-place
 # rebuild it. The benches and the RTL fault cases take the patched sources, and the worst paths the grade's
 # sign-off run.
 F150_SIGNOFF_RUN ?= build/signoff/$(F150_DESIGN)
+# The xprop fault case is the derivative's, which is written against release 1.1's playout unit that the grade
+# also carries.
 F150_CHECK_VARS = $(F150_VARS) GIVEN_LAYOUT=1 CHECK_DIR=$(F150_BUILD)/checks_own SOURCE_ROOT=$(F150_SOURCES) \
-	SIGNOFF_RUN=$(F150_SIGNOFF_RUN)
+	SIGNOFF_RUN=$(F150_SIGNOFF_RUN) XPROP_FAULT_PATCH=tests/cases/taps2/xprop_skid_count_without_reset.patch
 
 # PINS AGAINST RELEASE 1.1
 # Every pin of the grade's abstract where release 1.1's abstract has it, so that the grade drops into its place.
