@@ -274,7 +274,7 @@ LAYOUT_HASHES := runs/layouts.sha256
 # Release 1.0 and the derivative are judged under SIGNOFF_FLAGS. The ECO level always runs whole without them: its
 # state is SIGNOFF PASS, or SIGNOFF OPEN on pending rows whose reasons start with 'tool:', with its own equivalence
 # proof passing. Each level's own checks run beside the next level's sign-off, so that one sign-off runs at a time.
-signoff: final eco-views taps2-final f150-views
+signoff: final eco-views taps2-final f150-final
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	{ result=0; \
