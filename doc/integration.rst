@@ -7,7 +7,7 @@ straps that run the full height of the core, signals are routed on Metal2 to
 Metal5, and TopMetal2 is left to the chip. These notes give what a chip team
 needs to place, connect, time and test the block with its own tools.
 
-There are three levels of the block:
+There are four levels of the block:
 
 =====================  =======  =====================  ======================  =====  ===============  ===============
 Level                  Release  Cell in the views      Die (um)                SRAMs  Sign-off run     Own checks
@@ -17,6 +17,8 @@ Level                  Release  Cell in the views      Die (um)                S
 ``padstow_ifr_eco1``   1.1      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.2``  ``release-1.2``
                                                                                       (OPEN)
 ``padstow_ifr_taps2``  1.2      ``padstow_ifr_taps2``  2,028.68 x 1,449.055    6      ``release-1.2``  ``release-1.2``
+                                                                                      (PASS)
+``padstow_ifr_f150``   1.3      ``padstow_ifr_f150``   1,790.54 x 1,278.955    4      ``f150_third``   ``f150_third``
                                                                                       (PASS)
 =====================  =======  =====================  ======================  =====  ===============  ===============
 
@@ -32,6 +34,15 @@ Level                  Release  Cell in the views      Die (um)                S
   three facing pairs. Its ports, pin order, clocks, modes and constraints are
   those of release 1.0. The die is larger, so the pins lie at other
   coordinates.
+* The 150 MHz grade is release 1.1's function closed at 6.66 ns, built from
+  the RTL up on release 1.0's die, core and SRAM placement. It drops into
+  release 1.1's place: every pin of its abstract has release 1.1's name,
+  direction, layer and rectangle (``make f150-same-pins``), and the abstract
+  differs only in the cell name, its obstructions and antenna figures. What
+  else differs from release 1.1 is its period and Liberty views, its ``ID``
+  (0x1F5C0002) and the read timing of the status registers at 6.66 ns (the
+  10th to 12th core edge after ``R``). Its latency stays 25 cycles
+  (Padstow-IFR specification, section 150 MHz speed grade).
 
 Tables that say they are generated come from ``make doc-tables``, which
 builds each level's tables with ``make doc-tables-LEVEL`` into
@@ -94,6 +105,7 @@ Level                  Views made by           Read-back run     Outputs, views 
 ``padstow_ifr``        ``make final``          ``release-1.2a``  -0.004 to +0.033 ns     +0.014 to +0.091 ns
 ``padstow_ifr_eco1``   ``make eco-views``      ``release-1.2a``  -0.004 to +0.033 ns     +0.013 to +0.086 ns
 ``padstow_ifr_taps2``  ``make taps2-final``    ``views-taps2``   -0.027 to +0.039 ns     +0.015 to +0.096 ns
+``padstow_ifr_f150``   ``make f150-final``     ``f150_third``    -0.007 to +0.046 ns     +0.015 to +0.083 ns
 =====================  ======================  ================  ======================  ======================
 
 The figures cover setup and hold at both corners. The derivative's views and
@@ -133,6 +145,11 @@ Two-tap derivative
 
 .. include:: integration/padstow_ifr_taps2/ports.rst
 
+150 MHz grade
+~~~~~~~~~~~~~
+
+.. include:: integration/padstow_ifr_f150/ports.rst
+
 A bus row lists its bits in pin order, so ``adc_in[0:127]`` has bit 0 at the
 first position. Bit ``i`` of ``adc_in`` and of ``adc_out`` share one x at
 every level, and the monitor bus runs straight across the block through
@@ -142,7 +159,8 @@ latency budget.
 Clocks
 ------
 
-``clk`` runs at 137.5 MHz in the functional mode and ``ring_clk`` at 25 MHz.
+``clk`` runs at 137.5 MHz in the functional mode, 150.2 MHz in the grade,
+and ``ring_clk`` at 25 MHz.
 The two are asynchronous. Every path between them passes the four-phase ring
 handshake and its two-stage synchronizers, and the constraints bound each
 such path to one ``clk`` period without clock latency. The chip must not time
@@ -184,6 +202,15 @@ Two-tap derivative
 ~~~~~~~~~~~~~~~~~~
 
 .. include:: integration/padstow_ifr_taps2/clocks.rst
+
+150 MHz grade
+~~~~~~~~~~~~~
+
+``clk`` runs at 150.2 MHz (6.66 ns) in the functional mode. The SRAM clock
+pins keep the 0.45 ns lead, which leaves the SRAM read paths with at least
++0.5 ns at 6.66 ns (runs/f150-first.rst).
+
+.. include:: integration/padstow_ifr_f150/clocks.rst
 
 Resets
 ------
@@ -251,6 +278,13 @@ Two-tap derivative
 
 .. include:: integration/padstow_ifr_taps2/power.rst
 
+150 MHz grade
+~~~~~~~~~~~~~
+
+.. include:: integration/padstow_ifr_f150/supply.rst
+
+.. include:: integration/padstow_ifr_f150/power.rst
+
 Over the block
 --------------
 
@@ -296,7 +330,7 @@ Memory                Instance                    SRAM                 Levels   
 ====================  ==========================  ===================  ========  ===========================================
 Segment store         ``u_segment_ram``           one port, 256 x 64   all       all 16 slots over the segment window
 Playout buffer        ``u_playout_ram``           one port, 256 x 64   1.0       none
-Playout buffer        ``u_playout_ram``           one port, 256 x 64   1.1, 1.2  over the ``PLAYOUT`` window while
+Playout buffer        ``u_playout_ram``           one port, 256 x 64   1.1-1.3   over the ``PLAYOUT`` window while
                                                                                  ``CONTROL.MEM_TEST`` is 1
 Table 0, tap 0        ``g_table[0].u_table_ram``  two ports, 256 x 32  all       over port B at 0x800 while
                                                                                  ``STATUS.BANK`` is 1
@@ -351,6 +385,11 @@ Two-tap derivative
 ^^^^^^^^^^^^^^^^^^
 
 .. include:: integration/padstow_ifr_taps2/scan.rst
+
+150 MHz grade
+^^^^^^^^^^^^^
+
+.. include:: integration/padstow_ifr_f150/scan.rst
 
 In the shift mode ``scan_mode`` and ``scan_en`` are high and both clocks run
 at 25 MHz. ``scan_mode`` holds every clock gate open and takes the reset
