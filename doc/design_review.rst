@@ -559,3 +559,15 @@ load and slew, and the SRAM clock lead does not reach the accumulator loop.
        50% bound. The first global route at 6.66 ns left 3 gcell edges one
        track over the derated capacity with release 1.1's RTL and none with
        the grade's (runs/f150-first.rst)
+   * - S5
+     - Own finding from a probe of the grade, not from the review. A
+       time-base load that follows a boundary marker during a run by up to
+       16 cycles makes the cut-short block's slots leave as valid zeros, in
+       release 1.1 and in the grade alike, because the gain stage takes the
+       pending set that the load cleared. The specification gives every slot
+       its block's parameters, and so does the model.
+     - low
+     - None in this release. The grade keeps release 1.1's port behaviour,
+       and the specification's grade section states the case.
+     - Not covered: no bench run loads the time base within eight cycles of
+       a boundary. The probe is recorded in runs/probe-timebase-load.rst.

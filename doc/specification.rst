@@ -750,13 +750,18 @@ would go to the rotator, and the capture, the output register and the LMS
 index edge would move with it.
 
 The phase and the ramp take the next block's frequency at the marker in the
-window stage, six cycles earlier than at E8, and from the same slot. One
-outcome differs from release 1.1. When a time-base load reaches the
-accumulator three to eight cycles after a boundary marker during a run,
-release 1.1 gave the slots of the cut-short block in the pipeline the
-frequency of the pending set that the load had cleared, while the grade
-gives them their block's own frequency, which is the rule of Sample slots,
-time base and blocks.
+window stage, six cycles earlier than at E8, and from the same slot. Inside
+the NCO this changes one case: a time-base load that reaches the accumulator
+three to eight cycles after a boundary marker during a run now leaves the
+cut-short block's slots their block's frequency, where release 1.1 took the
+pending set that the load had cleared. At the port the grade gives exactly
+release 1.1's output for every load up to 24 cycles after a marker, because
+the gain stage takes the cleared set in both for a load up to 15 cycles
+after the marker, so those slots leave as valid zeros. That disagrees with
+the rule of Sample slots, time base and blocks, under which every slot of a
+block carries its block's parameters. It is open in both release 1.1 and the
+grade (runs/probe-timebase-load.rst), and no bench run loads the time base
+that close to a boundary.
 
 The evaluator forms its 48 x 24 product from four 48 x 6 partial products,
 one 6-bit slice of ``x`` each, with the operand selects registered. Its
