@@ -146,3 +146,23 @@ used six more cores:
    9 passed, 0 failed
 
 An earlier clone of ``6d20a62`` at the same settings passed in 903 s.
+
+Release 1.3 added the step ``ci-f150``: the grade's sources through
+placement with the flow gates and the layout check, the equivalence of its
+placed netlist, early sign-off, and lock, design, bench and mutants of its
+configuration. A fresh clone of commit ``928f3eb`` with an empty ``HOME``, at
+four threads and four sign-off jobs, passed all ten steps in 1,081 s while a
+whole sign-off of the grade (``f150_third``) used eight more cores:
+
+.. code-block:: text
+
+   ci: ci-signoff passed in 203 s
+   ci: ci-eco passed in 246 s
+   ci: ci-taps2 passed in 295 s
+   ci: ci-f150 passed in 250 s
+   ci: 1081 s
+   10 passed, 0 failed
+
+That is 18 minutes, near the 20 that CI aims at, so nothing moved out. The
+grade's coverage, its own checks and their broken cases run in
+``make signoff`` and ``make own-check-faults-f150``, not in CI.

@@ -24,3 +24,11 @@ groute-taps2,derivative global route after routability-driven placement (placeme
 equiv_retry,ECO level's equiv check alone with sign-off 1.6d (OPEN: the same 23 next states undecided),,,,,,
 views-taps2,derivative hand-off views rebuilt and read back alone against flat timing (PASS),,,,,,
 release-1.2,all three levels from a clean checkout under make release (1.0 PASS; ECO OPEN on its tool: row; derivative PASS; figures of the derivative),0.445,0.00,0.056,6,0,1009264
+f150-base,grade's flow with release 1.1's RTL renamed at 6.66 ns on release 1.0's die (route 0 markers; 3 gcell edges one track over),0.324,0.00,0.071,3,0,866824
+f150_first,first whole sign-off of the grade on f150-base (FAIL: bench on release 1.1's ID; record; every layout check PASS with extra DRC rules),0.259,0.00,0.059,,0,866824
+f150-s2,grade's frozen RTL placed and routed (route 0 markers; no overflow),0.371,0.00,0.074,0,,880971
+f150_second,whole sign-off of f150-s2 (FAIL: bench runs without +port_latency; layout checks PASS),0.289,0.00,0.079,,0,880971
+f150-s4,grade's RTL with the reset fix placed and routed (route 0 markers; no overflow; hashes of record),0.344,0.00,0.082,0,,877852
+f150_bench1,design bench coverage and mutants of the grade alone (PARTIAL: all four PASS),,,,,,
+f150_third,closing whole sign-off of the grade with --record (PASS),0.241,0.00,0.069,0,0,877852
+ci15,.ci/run on a clean clone of 928f3eb (10 of 10 passed in 1081 s),,,,,,
