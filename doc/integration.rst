@@ -12,13 +12,13 @@ There are four levels of the block:
 =====================  =======  =====================  ======================  =====  ===============  ===============
 Level                  Release  Cell in the views      Die (um)                SRAMs  Sign-off run     Own checks
 =====================  =======  =====================  ======================  =====  ===============  ===============
-``padstow_ifr``        1.0      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.2``  ``release-1.2``
+``padstow_ifr``        1.0      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.3``  ``release-1.3``
                                                                                       (PASS)
-``padstow_ifr_eco1``   1.1      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.2``  ``release-1.2``
+``padstow_ifr_eco1``   1.1      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.3``  ``release-1.3``
                                                                                       (OPEN)
-``padstow_ifr_taps2``  1.2      ``padstow_ifr_taps2``  2,028.68 x 1,449.055    6      ``release-1.2``  ``release-1.2``
+``padstow_ifr_taps2``  1.2      ``padstow_ifr_taps2``  2,028.68 x 1,449.055    6      ``release-1.3``  ``release-1.3``
                                                                                       (PASS)
-``padstow_ifr_f150``   1.3      ``padstow_ifr_f150``   1,790.54 x 1,278.955    4      ``f150_third``   ``f150_third``
+``padstow_ifr_f150``   1.3      ``padstow_ifr_f150``   1,790.54 x 1,278.955    4      ``release-1.3``  ``release-1.3``
                                                                                       (PASS)
 =====================  =======  =====================  ======================  =====  ===============  ===============
 
@@ -105,7 +105,7 @@ Level                  Views made by           Read-back run     Outputs, views 
 ``padstow_ifr``        ``make final``          ``release-1.2a``  -0.004 to +0.033 ns     +0.014 to +0.091 ns
 ``padstow_ifr_eco1``   ``make eco-views``      ``release-1.2a``  -0.004 to +0.033 ns     +0.013 to +0.086 ns
 ``padstow_ifr_taps2``  ``make taps2-final``    ``views-taps2``   -0.027 to +0.039 ns     +0.015 to +0.096 ns
-``padstow_ifr_f150``   ``make f150-final``     ``f150_third``    -0.007 to +0.046 ns     +0.015 to +0.083 ns
+``padstow_ifr_f150``   ``make f150-final``     ``release-1.3``   -0.007 to +0.046 ns     +0.015 to +0.083 ns
 =====================  ======================  ================  ======================  ======================
 
 The figures cover setup and hold at both corners. The derivative's views and
