@@ -1,9 +1,9 @@
 Releases
 ========
 
-The repository holds three levels of Padstow-IFR. Each has its own sign-off
+The repository holds four levels of Padstow-IFR. Each has its own sign-off
 configuration in ``signoff/`` and its own build folder, and ``make signoff``
-rebuilds all three from a clean checkout.
+rebuilds all four from a clean checkout.
 
 =======================  =======  ===================================================  ====================
 Level                    Release  What it is                                           Tag
@@ -12,6 +12,8 @@ Level                    Release  What it is                                    
 ``padstow_ifr_eco1``     1.1      memory test of the playout SRAM, a functional ECO    ``v1.1`` (cb80999)
                                   on release 1.0's layout
 ``padstow_ifr_taps2``    1.2      the two-tap derivative, six SRAMs, its own layout    ``v1.2`` (4f38dbb)
+``padstow_ifr_f150``     1.3      release 1.1's function at 150 MHz, release 1.0's     ``v1.3`` (e1aa089)
+                                  outline and release 1.1's pins
 =======================  =======  ===================================================  ====================
 
 Sources
@@ -20,9 +22,10 @@ Sources
 ``rtl/``, ``model/``, ``tb/`` and ``design.json`` are release 1.0 and match
 the locked copies of the specification. The later levels are patches that
 make applies to a copy under ``build/``: ``eco/*.patch`` for release 1.1,
-then ``taps2/*.patch`` for the derivative. Every patch applies with
-``--fuzz=0``, so a hunk that no longer fits stops the build. The derivative's
-RTL freeze is commit ``5afe404``.
+then ``taps2/*.patch`` for the derivative, or ``f150/*.patch`` for the
+150 MHz grade. Every patch applies with ``--fuzz=0``, so a hunk that no longer
+fits stops the build. The derivative's RTL freeze is commit ``5afe404`` and
+the grade's ``730922a``.
 
 Release 1.0
 -----------
@@ -107,6 +110,30 @@ derivative added the bench checks of review rows D5 to D10, the worst-path and
 global-route records (runs/taps2-second.rst, runs/groute-taps2.rst) and the
 read-back of its views (runs/views-readback-taps2.rst).
 
+Release 1.3: the 150 MHz grade
+------------------------------
+
+``padstow_ifr_f150`` is release 1.1's function closed at 6.66 ns, built
+from its own synthesis on release 1.0's die, core, SRAM placement and pins
+(``flow/config_f150.mk``), so that its abstract matches release 1.1's pin for
+pin. Its RTL patch adds ``PORT_LATENCY`` (25) to the top, computes the CORDIC
+directions in the NCO and splits the evaluator's product. The latency, the
+throughput and the arithmetic are release 1.1's. The specification and the
+interface have sections of their own for it, and review rows S1 to S4 cover
+it. The first placed run and the first whole sign-off are in
+runs/f150-first.rst, and the closing run in runs/f150-closing.rst.
+
+Release 1.3 is commit ``e1aa089`` (tag ``v1.3``). ``make release`` on a clean
+checkout of it (run ``release-1.3``, runs/release-1.3.rst) gave SIGNOFF PASS
+under the release bars for release 1.0, the derivative and the grade, with
+the grade's outline goal, and SIGNOFF OPEN on the one pending ``tool:`` row
+for the ECO level with its equivalence proof passing. All eight layout hashes
+matched. A ``make signoff`` run of the same commit beside it ran the kit's
+extra DRC rules, which the release bars leave out, on every level. A probe
+after the release found that a time-base load just after a boundary leaves
+the cut-short block's slots as valid zeros in release 1.1 and the grade alike
+(runs/probe-timebase-load.rst, review row S5). It is open.
+
 Rebuild records
 ---------------
 
@@ -117,6 +144,8 @@ Run                    What it rebuilt                             Record
 ``release-1.1``        releases 1.0 and 1.1                        runs/eco-1.1.rst
 ``release-1.2a``       releases 1.0 and 1.1, timestamp-free GDS    runs/rebuild-1.2a.rst
 ``release-1.2``        all three levels, ``make release``          runs/release-1.2.rst
+``release-1.3``        all four levels, ``make release``           runs/release-1.3.rst
+``signoff-1.3``        all four levels, ``make signoff``           runs/release-1.3.rst
 =====================  ==========================================  =====================================
 
 The final DEF and GDS hashes of every level are in runs/layouts.sha256, which
