@@ -53,19 +53,19 @@ grade's runs left none. No cell was upsized ahead of these routes.
 
 Worst setup slack by unit on the placed layouts (``make f150-unit-slack``):
 
-=================  ==========  ==========
-Unit               First run   ``f150-s4``
-=================  ==========  ==========
-``u_lms``          +0.163      +0.191
-``u_predistorter`` +0.309      +0.269
-``u_farrow``       +0.292      +0.359
-``u_segment_store`` +0.304     +0.314
-``u_cordic``       +0.321      +0.309
-``u_evaluator``    +0.365      +0.311
-``u_gain``         +0.374      +0.404
-``u_timing_acc``   +0.442      +0.469
-``u_nco``          +0.597      +0.598
-=================  ==========  ==========
+=====================  ==========  ===========
+Unit                   First run   ``f150-s4``
+=====================  ==========  ===========
+``u_lms``              +0.163      +0.191
+``u_predistorter``     +0.309      +0.269
+``u_farrow``           +0.292      +0.359
+``u_segment_store``    +0.304      +0.314
+``u_cordic``           +0.321      +0.309
+``u_evaluator``        +0.365      +0.311
+``u_gain``             +0.374      +0.404
+``u_timing_acc``       +0.442      +0.469
+``u_nco``              +0.597      +0.598
+=====================  ==========  ===========
 
 The CORDIC closed at placement with release 1.1's rotator, against the
 review's estimate of about -0.09 ns, because placement's repair sized its
