@@ -94,11 +94,11 @@ Open, or known weak:
   assertion and `make check-latency` tie the two.
 * The derivative's global route leaves six gcell edges one track over the
   derated capacity (runs/groute-taps2.rst).
-* The cell counts are 50k to 59k against the plan's 33k and 39k, and the
-  grade's 51,660 against 52,000. There are no Metal5 straps over the logic, and
-  metal density is unchecked. The SRAMs are black boxes to DRC and LVS. The
-  SPEF corners are one nominal extraction, scaled. There is no capture-mode
-  timing and no ATPG.
+* The cell counts are 50k to 59k against the plan's 33k and 39k (the grade's
+  51,660 is inside its own plan of 52,000). There are no Metal5 straps over
+  the logic, and metal density is unchecked. The SRAMs are black boxes to DRC
+  and LVS. The SPEF corners are one nominal extraction, scaled. There is no
+  capture-mode timing and no ATPG.
 * The locked benches of releases 1.0 and 1.1 keep a 280 ns ring reset in
   four-state simulation (D9), and mutant 104 stays a listed miss there.
   Release 1.1's RTL can start with a random pending set when its synchronized
