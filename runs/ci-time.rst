@@ -166,3 +166,7 @@ whole sign-off of the grade (``f150_third``) used eight more cores:
 That is 18 minutes, near the 20 that CI aims at, so nothing moved out. The
 grade's coverage, its own checks and their broken cases run in
 ``make signoff`` and ``make own-check-faults-f150``, not in CI.
+
+On commit ``6d82c73``, after the release, with the script's own settings (six
+threads, twelve sign-off jobs) and nothing else running, a fresh clone with an
+empty ``HOME`` passed all ten steps in 719 s (``ci-f150`` 184 s of it).

@@ -34,3 +34,4 @@ f150_third,closing whole sign-off of the grade with --record (PASS),0.241,0.00,0
 ci15,.ci/run on a clean clone of 928f3eb (10 of 10 passed in 1081 s),,,,,,
 release-1.3,all four levels from a clean checkout of e1aa089 under make release (1.0 PASS; ECO OPEN on its tool: row; derivative PASS; grade PASS; figures of the grade),0.241,0.00,0.069,0,0,877852
 signoff-1.3,all four levels from a clean checkout of e1aa089 under make signoff beside release-1.3 (the kit's extra DRC rules at every level: 0 violations; 1.0 PASS; ECO OPEN; derivative PASS; grade PASS),0.241,0.00,0.069,0,0,877852
+ci16,.ci/run on a clean clone of 6d82c73 at the script's settings alone (10 of 10 passed in 719 s),,,,,,
