@@ -569,5 +569,92 @@ load and slew, and the SRAM clock lead does not reach the accumulator loop.
      - low
      - None in this release. The grade keeps release 1.1's port behaviour,
        and the specification's grade section states the case.
-     - Not covered: no bench run loads the time base within eight cycles of
-       a boundary. The probe is recorded in runs/probe-timebase-load.rst.
+     - Closed in release 1.4 by rows F1 and F3 (``loads``). The released
+       parts keep it, as the integration notes' errata state. The probe is
+       recorded in runs/probe-timebase-load.rst.
+
+Findings on release 1.4
+-----------------------
+
+The plan of release 1.4, the time-base load and table-swap fixes as ECOs on
+release 1.1 and on the grade, was reviewed before its RTL was written. Rows F1
+to F5 give its five findings. The review also corrected three statements of
+the plan: one load sends at most 16 valid zeros, not a whole block; at the
+grade the block marker into the ratio ramp (+0.284 ns) and the LMS read data
+into the table write data (+0.281 ns) sit just behind the worst path; and a
+flat resynthesis can leave undecided equivalence points at the grade as it
+did at release 1.1. Row S5 is closed by F1 and F3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The cut-short block's marker is at the accumulator in cycle ``m`` and
+       the load's marker follows at ``m + 5``. The evaluator already drops
+       the pending set at the load, so the gain stage takes zero gain at
+       ``m + 16`` and five valid zeros leave. A marker bit for the load's own
+       block buys nothing, because that block is muted anyway.
+     - high
+     - A load clears only the pending valid flag and segment number. The
+       values and slopes change only at a block counter marker and hold
+       through their D input. Marker chain, NCO, gain stage and ratio path
+       stay.
+     - ``loads`` in both new benches: a load at every ``k`` from -4 to 25,
+       bit-exact through the next run, with the counters read. It fails on
+       the released RTL of both parts (runs/errata-probe.rst). The loop
+       check and sign-off setup on both ECO layouts.
+   * - F2
+     - Two markers reach E19 in consecutive cycles while ``swap_armed`` is
+       still high, so the predistorter flips twice and the updater once.
+       The copy, the updates and the ring's table writes then go to the
+       table that port A reads until a core reset, and ``TABLE_SWAPS``
+       counts two.
+     - high
+     - A swap takes effect at the first marker only: the flip is gated by
+       ``swap_taken``.
+     - ``loads``: a swap armed with loads at ``k`` = 1 and 2, ``STATUS.BANK``
+       and ``TABLE_SWAPS`` read, tables read back, 22 swaps after it. The
+       top's ``bank_agreement`` assertion in every run. Both fail on the
+       released RTL.
+   * - F3
+     - The RTL gives ``V`` to the slot whose E0 follows the write's edge by
+       two. The model applies the load at the write's response and decides
+       a stop from the port only away from a boundary, so a load on a
+       boundary slot or up to three before it makes the model expect one
+       more valid slot.
+     - medium
+     - The load edge stays, and the specification states it from that edge.
+       The new levels' model decides a stop or start at a boundary slot from
+       the port while a load is in its round trip, and takes no sample in a
+       muted slot.
+     - ``loads`` at ``k`` from -4 to 0, judged through the first samples of
+       the next run (runs/timebase-load-analysis.rst).
+   * - F4
+     - With a swap pending the updater stops captures and flushes waiting
+       references, so a run with a swap pending never captures in the
+       cut-short block, and the planned runs never reach the updater.
+     - medium
+     - The runs cover the updater in its normal state with references
+       waiting (``CAPTURE_SHIFT`` 8, ``LOOP_DELAY`` 1,000), with a swap
+       armed, and with the copy running, and read the tables back after each
+       swap.
+     - ``loads`` in both new benches. On the released RTL the table
+       read-back differs in 4 to 6 entries (runs/errata-probe.rst).
+   * - F5
+     - The scan chain check fails on any cell with a scan-data pin that is
+       on no chain, so spare scan flops fail sign-off. Spares placed wherever
+       logic sits would put tie nets into the keep-out west of the playout
+       SRAM, at 96% of its vertical tracks.
+     - medium
+     - Spare flops are plain reset flops. Spares stay out of that keep-out
+       and the pass-through corridor. Their tie nets count toward the goal
+       on rerouted nets.
+     - The scan chain check and the frozen and goal items at both ECO
+       levels, and the spare count per tile (``make spare-tiles``, which
+       fails on a layout without spares).

@@ -49,6 +49,16 @@ so on. A load also stops the resampler (see Resampler run control), without
 setting the underrun bit. The first block after a reset or a load has no
 valid parameters, because no evaluation was started for it, so it is muted.
 
+The load takes effect at the core edge at which the write executes. That is
+the edge ``E`` of Read timing of the status registers, counted for the
+``TIMEBASE_HI`` write, and it moves by one edge with the request
+synchronizer. The slot whose accumulator edge (E0, see Pipeline and latency)
+is ``E + 2`` gets port time ``V``. A load that comes while a block is under
+way cuts it short there. The slots that the cut-short block keeps carry its
+own parameters at every stage, however soon after its boundary the load
+comes, and a load on a boundary slot leaves the block that would have
+started there with no slot at all.
+
 Each block has one parameter set: value and per-slot slope of the ratio,
 carrier frequency and gain ramps, a valid flag and the number of the segment
 slot they came from. Every parameter changes at its own pipeline stage when
@@ -371,7 +381,10 @@ Swap pending
    table index stage (E19) after that: from the boundary slot on, the bank
    bit is inverted and ``TABLE_SWAPS`` counts. A ``SWAP`` write that
    completes at least 64 cycles before a boundary slot reaches E19 takes
-   effect at that boundary.
+   effect at that boundary. A swap takes effect once. When a load makes a
+   boundary one slot after the swap's boundary, that second marker reaches
+   E19 in the next cycle and inverts nothing, and ``TABLE_SWAPS`` counts one.
+   The predistorter and the updater then use the same bank.
 Copy
    Right after the swap, every entry of each new active table is copied into
    the new shadow table over port B, and the per-entry update marks are
@@ -803,3 +816,29 @@ every 166.5 ring periods, and falls within 40 ps of a core edge once in each
 such drift cycle. A host that reads ``TIMEBASE_SNAP_LO`` learns the port time
 of a slot that left the block 10 to 12 core cycles after its request's data
 word reached the ring port.
+
+Release 1.4
+-----------
+
+Release 1.4 corrects two rules in the parts that carry release 1.1's
+function, as functional ECOs on their released layouts: ``padstow_ifr_eco2``
+on release 1.1 (7.27 ns) and ``padstow_ifr_f150_eco2`` on the 150 MHz grade
+(6.66 ns). Each is a drop-in for the layout that it starts from, with the
+same pins, outline, SRAM placement, grid and clock tree.
+
+* A load during a run no longer clears the parameters of the block that it
+  cuts short (Sample slots, time base and blocks). In releases 1.1 and 1.3 a
+  load whose marker followed a boundary marker by 1 to 16 cycles sent that
+  block's slots out as valid zeros.
+* A swap takes effect at the first marker only (Table swaps and the LMS
+  updater). In releases 1.1 and 1.3 a load one cycle after the swap's
+  boundary inverted the predistorter's bank twice and the updater's once,
+  so that the copy, the updates and the ring's table writes went to the table
+  that port A reads until a core reset.
+
+``ID`` reads revision 3: ``0x1F5A0003`` for ``padstow_ifr_eco2`` and
+``0x1F5C0003`` for ``padstow_ifr_f150_eco2``. Nothing else changes at the
+ports or in the register map. The integration notes give, for every release,
+the load positions that each defect affects. The two-tap derivative keeps
+both defects.
+
