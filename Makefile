@@ -21,7 +21,7 @@ export CORRIDOR_PITCH CORRIDOR_EAST_FRACTION PASS_BAND_HEIGHT SCAN_FLOPS
 export RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
 export PLACE_DENSITY PLACE_DONT_USE SCAN_CHAINS RING_CHAIN SCAN_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-.PHONY: all synth floorplan place cts route final signoff release ci ci-flow ci-signoff ci-eco check-final flow-gates early check check-fails equivalence picture clean FORCE
+.PHONY: all synth floorplan place cts route final signoff release ci ci-flow ci-signoff ci-eco ci-eco2 ci-f150-eco2 check-final flow-gates early check check-fails equivalence picture clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -159,7 +159,7 @@ ci-eco: eco-synth
 	  EQUIV_DIR=$(realpath $(ECO_BUILD))/equiv_synth
 	signoff run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_eco1
 
-ci: ci-flow ci-signoff ci-eco ci-taps2 ci-f150
+ci: ci-flow ci-signoff ci-eco ci-taps2 ci-f150 ci-eco2 ci-f150-eco2
 
 clean:
 	rm -rf $(BUILD)
@@ -173,12 +173,14 @@ ifndef GIVEN_LAYOUT
 include flow/eco.mk
 include flow/taps2.mk
 include flow/f150.mk
+include flow/eco2.mk
 endif
 
 # SIGN-OFF
-# Release 1.0 rebuilt from the RTL to the GDS, the release 1.1 ECO on it, and the two-tap derivative. The sign-off
-# command judges each layout in turn; the project's own checks of the targets that the command does not measure,
-# and the worst-path and congestion reports, run on each. Every part always runs; the target fails if any fails,
+# Release 1.0 rebuilt from the RTL to the GDS, the release 1.1 ECO on it, the two-tap derivative, the 150 MHz grade,
+# and the release 1.4 ECOs on release 1.1 and on the grade. The sign-off command judges each layout in turn; the
+# project's own checks of the targets that the command does not measure, and the worst-path and congestion
+# reports, run on each. Every part always runs; the target fails if any fails,
 # or if a final DEF or GDS differs from its recorded hash.
 OWN_CHECKS := check checks clock-arrival check-xprop check-xprop-netlist check-latency check-passthrough check-loop \
 	check-scan-shift check-views readback
@@ -206,7 +208,8 @@ own-checks-eco:
 
 # The frozen exceptions of the ECO's sign-off configuration.
 eco-except:
-	python3 flow/scripts/eco_except.py --release-def $(FINAL)/$(DESIGN).def --eco-def $(ECO_BUILD)/final/$(DESIGN).def
+	python3 flow/scripts/eco_except.py --release-def $(FINAL)/$(DESIGN).def --eco-def $(ECO_BUILD)/final/$(DESIGN).def \
+	  --new-registers "u_regs.cfg_mem_test*" "u_regs.play_req*" "u_playout.window_*" "u_playout.staging*"
 
 # RELEASE 1.2 DERIVATIVE
 # The own checks and their fault cases on the two-tap block, with its variables. Every part always runs.
@@ -266,15 +269,28 @@ own-check-faults-f150:
 ci-f150: f150-flow-gates f150-check f150-equivalence f150-early
 	signoff run signoff/$(F150_DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_f150
 
+# RELEASE 1.4 ECOS
+# CI of each: the synthesis of its patched RTL proved against that RTL, then lock, design, bench, mutants and
+# coverage of its configuration.
+ci-eco2: eco2-synth-equivalence
+	signoff run signoff/$(eco2_NAME).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_eco2
+
+ci-f150-eco2: f150-eco2-synth-equivalence
+	signoff run signoff/$(f150_eco2_NAME).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) \
+	  --out build/signoff/ci_f150_eco2
+
 SIGNOFF_FLAGS :=
 TAPS2_SIGNOFF_OUT := build/signoff/$(TAPS2_DESIGN)
 F150_SIGNOFF_OUT := build/signoff/$(F150_DESIGN)
+ECO2_SIGNOFF_OUT := build/signoff/$(eco2_NAME)
+F150_ECO2_SIGNOFF_OUT := build/signoff/$(f150_eco2_NAME)
 LAYOUT_HASHES := runs/layouts.sha256
 
-# Release 1.0 and the derivative are judged under SIGNOFF_FLAGS. The ECO level always runs whole without them: its
-# state is SIGNOFF PASS, or SIGNOFF OPEN on pending rows whose reasons start with 'tool:', with its own equivalence
-# proof passing. Each level's own checks run beside the next level's sign-off, so that one sign-off runs at a time.
-signoff: final eco-views taps2-final f150-final
+# Release 1.0, the derivative, the grade and the grade's ECO are judged under SIGNOFF_FLAGS. The ECO levels on
+# release 1.0's cells always run whole without them: the state of each is SIGNOFF PASS, or SIGNOFF OPEN on pending
+# rows whose reasons start with 'tool:', with its own equivalence proof passing. Each level's own checks run beside the next level's sign-off, so that one
+# sign-off runs at a time.
+signoff: final eco-views taps2-final f150-final eco2-views f150-eco2-views eco2-picture f150-eco2-picture
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	{ result=0; \
@@ -295,23 +311,45 @@ signoff: final eco-views taps2-final f150-final
 	  > $(TAPS2_BUILD)/own_checks.log 2>&1 & taps2_checks=$$!; \
 	signoff run signoff/$(F150_DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(F150_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks-f150 THREADS=$(THREADS) F150_SIGNOFF_RUN=$(F150_SIGNOFF_OUT) \
-	  > $(F150_BUILD)/own_checks.log 2>&1 || status=1; \
+	  > $(F150_BUILD)/own_checks.log 2>&1 & f150_checks=$$!; \
+	signoff run signoff/$(eco2_NAME).toml -j $(THREADS) --out $(ECO2_SIGNOFF_OUT); \
+	python3 flow/scripts/release_state.py $(ECO2_SIGNOFF_OUT)/report.json --name $(eco2_NAME) || status=1; \
 	wait $$eco_checks || status=1; \
+	{ result=0; \
+	  $(MAKE) --no-print-directory eco2-own-checks eco2-spare-tiles-fault THREADS=$(THREADS) || result=1; \
+	  $(MAKE) --no-print-directory eco2-equivalence THREADS=$(THREADS) || result=1; \
+	  $(MAKE) --no-print-directory eco2-worst-paths THREADS=$(THREADS) ECO2_SIGNOFF_RUN=$(ECO2_SIGNOFF_OUT) \
+	    || result=1; \
+	  $(MAKE) --no-print-directory eco2-figures THREADS=$(THREADS) || result=1; \
+	  exit $$result; } > $(eco2_BUILD)/own_checks.log 2>&1 & eco2_checks=$$!; \
+	signoff run signoff/$(f150_eco2_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(F150_ECO2_SIGNOFF_OUT) || status=1; \
 	wait $$taps2_checks || status=1; \
+	wait $$f150_checks || status=1; \
+	{ result=0; \
+	  $(MAKE) --no-print-directory f150-eco2-own-checks f150-eco2-spare-tiles-fault THREADS=$(THREADS) || result=1; \
+	  $(MAKE) --no-print-directory f150-eco2-equivalence THREADS=$(THREADS) || result=1; \
+	  $(MAKE) --no-print-directory f150-eco2-worst-paths THREADS=$(THREADS) ECO2_SIGNOFF_RUN=$(F150_ECO2_SIGNOFF_OUT) \
+	    || result=1; \
+	  $(MAKE) --no-print-directory f150-eco2-figures THREADS=$(THREADS) || result=1; \
+	  exit $$result; } > $(f150_eco2_BUILD)/own_checks.log 2>&1 || status=1; \
+	wait $$eco2_checks || status=1; \
 	for log in $(BUILD)/own_checks.log $(ECO_BUILD)/own_checks.log $(TAPS2_BUILD)/own_checks.log \
-	  $(F150_BUILD)/own_checks.log; do \
+	  $(F150_BUILD)/own_checks.log $(eco2_BUILD)/own_checks.log $(f150_eco2_BUILD)/own_checks.log; do \
 	  echo "signoff: own checks ($$log)"; cat $$log; \
 	done; \
 	sha256sum -c $(LAYOUT_HASHES) || status=1; \
 	exit $$status
 
 # RELEASE
-# The same rebuild and checks under the sign-off command's release bars for release 1.0 and the derivative.
+# The same rebuild and checks under the sign-off command's release bars for release 1.0, the derivative, the grade
+# and the grade's ECO.
 release: SIGNOFF_FLAGS := --release
 release: SIGNOFF_OUT := build/signoff/release
 release: ECO_SIGNOFF_OUT := build/signoff/release_eco1
 release: TAPS2_SIGNOFF_OUT := build/signoff/release_taps2
 release: F150_SIGNOFF_OUT := build/signoff/release_f150
+release: ECO2_SIGNOFF_OUT := build/signoff/release_eco2
+release: F150_ECO2_SIGNOFF_OUT := build/signoff/release_f150_eco2
 release: signoff
 
 # The ECO level's release state refuses a run with another item open, a pending row without a 'tool:' reason, and

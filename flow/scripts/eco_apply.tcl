@@ -2,6 +2,10 @@ source flow/scripts/open_layout.tcl
 source $env(PATCH)
 set db [ord::get_db]
 
+# Names of the cells and nets that the apply makes itself start as the patch's do, so that a later ECO on this
+# layout names its own apart.
+set prefix [expr {[info exists env(ECO_PREFIX)] ? $env(ECO_PREFIX) : "eco1_"}]
+
 proc escaped {name} {
     string map {[ \\[ ] \\]} $name
 }
@@ -92,7 +96,7 @@ proc root_net {reference} {
             set iterm [$inst findITerm $second]
             set net [$iterm getNet]
             if {$net eq "NULL"} {
-                set net [odb::dbNet_create $::block [escaped "eco1_${first}_$second"]]
+                set net [odb::dbNet_create $::block [escaped "${::prefix}${first}_$second"]]
                 $iterm connect $net
             }
             return $net
@@ -302,11 +306,11 @@ proc connect_reference {iterm reference place} {
         set master [expr {[lindex $reference 1] ? "sg13g2_tiehi" : "sg13g2_tielo"}]
         set output [expr {[lindex $reference 1] ? "L_HI" : "L_LO"}]
         incr ::tie_count
-        set tie [odb::dbInst_create $::block [$::db findMaster $master] "eco1_tie_$::tie_count"]
+        set tie [odb::dbInst_create $::block [$::db findMaster $master] "${::prefix}tie_$::tie_count"]
         $tie setLocation {*}$place
         $tie setPlacementStatus PLACED
         dict set ::new_insts [$tie getName] $tie
-        set net [odb::dbNet_create $::block "eco1_tie_net_$::tie_count"]
+        set net [odb::dbNet_create $::block "${::prefix}tie_net_$::tie_count"]
         [$tie findITerm $output] connect $net
     } elseif {[lindex $reference 0] eq "net"} {
         set net [root_net $reference]
@@ -674,5 +678,6 @@ puts "eco_apply: $removed_count registers, $swept dead gates and $diodes diodes 
 puts "eco_apply: [dict size $touched] nets touched"
 write_db $env(OUT)/$env(DESIGN).odb
 
-# The patched netlist: release 1.0's final netlist with the copied cones, as it enters routing and repair.
+# The patched netlist: the starting layout's final netlist with the copied cones, as it enters routing and
+# repair.
 write_verilog $env(OUT)/$env(DESIGN).v

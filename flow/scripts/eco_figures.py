@@ -1,4 +1,5 @@
-"""Figures of the ECO against release 1.0: cells, nets, timing and the keep-out west of the playout SRAM."""
+"""Figures of an ECO against the layout that it starts from: cells, nets, timing and the keep-out west of the playout
+SRAM."""
 
 import argparse
 import os

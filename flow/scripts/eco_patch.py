@@ -15,7 +15,6 @@ from collections import defaultdict
 REGISTER_SUFFIX = re.compile(r"\$_[A-Za-z0-9_]+_$")
 DRIVE = re.compile(r"_\d+$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
-PREFIX = "eco1_"
 PATTERNS = 2048  # random patterns per net for the functional match
 MAX_ROUNDS = 60  # solver rounds before the match gives up
 GROUPS = 12  # miters in each round, whatever the thread count
@@ -726,7 +725,9 @@ def main():
                         help="time after which a run of the solver fails the stage")
     parser.add_argument("--out", required=True, help="patch as Tcl data")
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--prefix", default="eco1_", help="start of the names of the patch's cells and nets")
     arguments = parser.parse_args()
+    prefix = arguments.prefix
 
     began = time.time()
 
@@ -837,7 +838,7 @@ def main():
                 if key in old_sequential:
                     references[current] = ("pin", old_sequential[key], leaf.split()[2])
                 else:
-                    references[current] = ("net", PREFIX + resolved)
+                    references[current] = ("net", prefix + resolved)
             elif leaf is not None:
                 fail(f"net {current} of the new netlist has no driver")
             else:
@@ -849,7 +850,7 @@ def main():
                     stack.extend(waiting)
                     continue
                 new_cells[name] = (master, pins)
-                references[current] = ("net", PREFIX + resolved)
+                references[current] = ("net", prefix + resolved)
             stack.pop()
         return references[net]
 
@@ -885,7 +886,7 @@ def main():
     for name, (master, pins) in new_cells.items():
         for pin, net in pins.items():
             if cells[master].directions.get(pin.split("[")[0]) == "output":
-                cell_of[PREFIX + net] = (name, pin)
+                cell_of[prefix + net] = (name, pin)
 
     def patched(entry):
         kind = entry[0]
@@ -924,10 +925,10 @@ def main():
         connections = []
         for pin, net in sorted(pins.items()):
             if cells[master].directions.get(pin.split("[")[0]) == "output":
-                connections.append(f"{tcl_word(pin)} {word(('net', PREFIX + net))}")
+                connections.append(f"{tcl_word(pin)} {word(('net', prefix + net))}")
             else:
                 connections.append(f"{tcl_word(pin)} {word(references[net])}")
-        cell_name = name if name in registers_added else PREFIX + name
+        cell_name = name if name in registers_added else prefix + name
         lines.append(f"    {{{tcl_word(cell_name)} {master} {{{' '.join(connections)}}}}}")
     lines.append("}")
     lines.append("set eco_endpoints {")
