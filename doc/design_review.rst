@@ -656,5 +656,6 @@ did at release 1.1. Row S5 is closed by F1 and F3.
        and the pass-through corridor. Their tie nets count toward the goal
        on rerouted nets.
      - The scan chain check and the frozen and goal items at both ECO
-       levels, and the spare count per tile (``make spare-tiles``, which
-       fails on a layout without spares).
+       levels, and the spare count per tile (``make eco2-spare-tiles`` and
+       ``make f150-eco2-spare-tiles``; the ``-fault`` targets show it failing
+       on the layouts without spares).

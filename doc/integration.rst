@@ -43,6 +43,15 @@ Level                  Release  Cell in the views      Die (um)                S
   (0x1F5C0002) and the read timing of the status registers at 6.66 ns (the
   10th to 12th core edge after ``R``). Its latency stays 25 cycles
   (Padstow-IFR specification, section 150 MHz speed grade).
+* Release 1.4 fixes the time-base load and the table swap in the two parts
+  that carry release 1.1's function, each as a functional ECO on its
+  released layout: ``padstow_ifr_eco2`` on release 1.1 and
+  ``padstow_ifr_f150_eco2`` on the grade. Each keeps the pins, pin order,
+  outline, SRAM placement, grid and clock tree of the layout that it starts
+  from, and its views carry the same cell name, so it drops into that
+  layout's place. ``ID`` reads revision 3. Each also holds a set of spare
+  cells for a later metal-only fix (see Spare cells). The derivative keeps
+  both defects. The errata below give what every release does.
 
 Tables that say they are generated come from ``make doc-tables``, which
 builds each level's tables with ``make doc-tables-LEVEL`` into
@@ -150,6 +159,16 @@ Two-tap derivative
 
 .. include:: integration/padstow_ifr_f150/ports.rst
 
+Release 1.4 on release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: integration/padstow_ifr_eco2/ports.rst
+
+Release 1.4 on the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: integration/padstow_ifr_f150_eco2/ports.rst
+
 A bus row lists its bits in pin order, so ``adc_in[0:127]`` has bit 0 at the
 first position. Bit ``i`` of ``adc_in`` and of ``adc_out`` share one x at
 every level, and the monitor bus runs straight across the block through
@@ -211,6 +230,16 @@ pins keep the 0.45 ns lead, which leaves the SRAM read paths with at least
 +0.5 ns at 6.66 ns (runs/f150-first.rst).
 
 .. include:: integration/padstow_ifr_f150/clocks.rst
+
+Release 1.4 on release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: integration/padstow_ifr_eco2/clocks.rst
+
+Release 1.4 on the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: integration/padstow_ifr_f150_eco2/clocks.rst
 
 Resets
 ------
@@ -284,6 +313,20 @@ Two-tap derivative
 .. include:: integration/padstow_ifr_f150/supply.rst
 
 .. include:: integration/padstow_ifr_f150/power.rst
+
+Release 1.4 on release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: integration/padstow_ifr_eco2/supply.rst
+
+.. include:: integration/padstow_ifr_eco2/power.rst
+
+Release 1.4 on the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: integration/padstow_ifr_f150_eco2/supply.rst
+
+.. include:: integration/padstow_ifr_f150_eco2/power.rst
 
 Over the block
 --------------
@@ -391,6 +434,18 @@ Two-tap derivative
 
 .. include:: integration/padstow_ifr_f150/scan.rst
 
+Release 1.4 on release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. include:: integration/padstow_ifr_eco2/scan.rst
+
+Release 1.4 on the grade
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. include:: integration/padstow_ifr_f150_eco2/scan.rst
+
+The spare flops of release 1.4 are plain reset flops on no chain.
+
 In the shift mode ``scan_mode`` and ``scan_en`` are high and both clocks run
 at 25 MHz. ``scan_mode`` holds every clock gate open and takes the reset
 synchronizers out of the reset path. The scan data ports have 40% of their
@@ -402,3 +457,57 @@ times a capture cycle with ``scan_mode`` high and ``scan_en`` low. No ATPG
 patterns were made for any level and no capture was simulated. A chip that
 runs stuck-at tests through these chains must add capture constraints and
 time them first.
+
+Spare cells
+-----------
+
+Both release 1.4 levels hold clusters of spare cells on a grid of 140 um
+tiles over the core, one cluster in each tile that holds at least 100 logic
+cells outside the keep-out west of the playout SRAM (widened by 150 um) and
+the pass-through corridor. A cluster has two inverters, a NAND2, a NOR2, an
+``a21oi``, an ``o21ai``, an XOR2, a MUX2 and a plain reset flop
+(``sg13g2_dfrbp_1``), with their inputs on tie cells of the cluster: the
+flop's reset high, every other input low, so the flop's clock is held low.
+Their instance names start with ``spare_``, and the outputs are open. A
+later fix can use them by a change of the metal layers alone. ``make
+eco2-spare-tiles`` (and ``f150-eco2-spare-tiles``) counts them per tile on
+the final DEF.
+
+Errata of the time-base load and the table swap
+-----------------------------------------------
+
+A ``TIMEBASE_HI`` load during a run cuts the running block short (Padstow-IFR
+specification, section Sample slots, time base and blocks). ``k`` counts the
+slots that the cut-short block keeps, from its boundary to the slot that gets
+``V``. Releases 1.0 to 1.3 have two defects there, which release 1.4 fixes at
+``padstow_ifr_eco2`` and ``padstow_ifr_f150_eco2``. The figures come from the
+errata probe, which ran release 1.4's directed runs against each released RTL
+(runs/errata-probe.rst). Loads at ``k`` from -4 to 0 and from 17 to 25 met
+the specification in every release.
+
+=====================  ==============================  ======================================================
+Release                Load after a boundary,          A swap armed and a load at ``k`` = 1
+                       ``k`` = 1 to 16
+=====================  ==============================  ======================================================
+1.0 ``padstow_ifr``    ``k`` valid zeros at the port   ``TABLE_SWAPS`` counts two and ``STATUS.BANK`` keeps
+                                                       its old value. The copy, every LMS update and every
+                                                       ring table write go to the table that port A reads,
+                                                       until a core reset.
+1.1 ``padstow_ifr_     ``k`` valid zeros               as release 1.0
+eco1``
+1.2 ``padstow_ifr_     the boundary slot carries only  as release 1.0, at tap 0 (tap 1 was not probed)
+taps2``                tap 1's term, then ``k`` - 1
+                       valid zeros
+1.3 ``padstow_ifr_     ``k`` valid zeros               as release 1.0
+f150``
+1.4 both levels        none                            none
+=====================  ==============================  ======================================================
+
+With the LMS updater on, the first defect also reaches the tables, because
+the updater takes the boundary slot of the cut-short block as its reference:
+4 to 6 of 64 entries read back after the next swap differed from the
+specification's values, by 1 to 18 LSB. By reading the RTL, a host on an
+earlier release avoids both defects when it loads the time base only with
+``CONTROL.RUN`` clear and the resampler stopped, or at least 17 slots after a
+boundary, and never with a swap pending. That rule was not probed.
+
