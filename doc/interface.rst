@@ -348,3 +348,23 @@ happen. This is the rule of Read timing, ``R + 40 ns + 3`` to ``+ 5`` core
 periods, worked out at 6.66 ns in the Padstow-IFR specification, section
 150 MHz speed grade. The 9th edge is never the one. Latency, arithmetic and
 throughput are release 1.1's.
+
+Release 1.4
+-----------
+
+``padstow_ifr_eco2`` is release 1.1's block and ``padstow_ifr_f150_eco2`` the
+150 MHz grade, each with the fixes of the Padstow-IFR specification, section
+Release 1.4. Ports, pin positions, packets, read timing and registers are
+those of the block that each starts from, except ``ID``:
+
+==========================  =======  ==========  ==========================================
+Level                       Address  Reset       Bits
+==========================  =======  ==========  ==========================================
+``padstow_ifr_eco2``        0x000    0x1F5A0003  block field 0x1F5A, revision 3
+``padstow_ifr_f150_eco2``   0x000    0x1F5C0003  block field 0x1F5C (150 MHz grade),
+                                                 revision 3
+==========================  =======  ==========  ==========================================
+
+A ``TIMEBASE_HI`` write takes effect at the core edge at which it executes,
+which is the edge at which a read of the same request would take its value.
+The slot whose accumulator edge is two later gets the loaded port time.

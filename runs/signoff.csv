@@ -33,6 +33,23 @@ padstow_ifr_eco1,setup_slack_ns,0.252339
 padstow_ifr_eco1,synth_cells,50346
 padstow_ifr_eco1,timed_endpoints,29328
 padstow_ifr_eco1,wire_length_um,2.76471e+06
+padstow_ifr_eco2,bench_cycles,63320
+padstow_ifr_eco2,bench_samples_per_kilocycle,1000
+padstow_ifr_eco2,bench_segment_swaps,1
+padstow_ifr_eco2,bench_table_swaps,6
+padstow_ifr_eco2,cell_area_um2,870861
+padstow_ifr_eco2,core_area_um2,2.19929e+06
+padstow_ifr_eco2,die_area_um2,2.29002e+06
+padstow_ifr_eco2,excepted_endpoints,5548
+padstow_ifr_eco2,exceptions,10
+padstow_ifr_eco2,hold_slack_ns,0.066239
+padstow_ifr_eco2,max_delays_ns,72.27
+padstow_ifr_eco2,period_ns,7.27
+padstow_ifr_eco2,power_mw,42.6127
+padstow_ifr_eco2,setup_slack_ns,0.203452
+padstow_ifr_eco2,synth_cells,50881
+padstow_ifr_eco2,timed_endpoints,29328
+padstow_ifr_eco2,wire_length_um,3.01866e+06
 padstow_ifr_f150,bench_cycles,63342
 padstow_ifr_f150,bench_samples_per_kilocycle,1000
 padstow_ifr_f150,bench_segment_swaps,1
