@@ -170,3 +170,25 @@ grade's coverage, its own checks and their broken cases run in
 On commit ``6d82c73``, after the release, with the script's own settings (six
 threads, twelve sign-off jobs) and nothing else running, a fresh clone with an
 empty ``HOME`` passed all ten steps in 719 s (``ci-f150`` 184 s of it).
+
+Release 1.4 added the steps ``ci-eco2`` and ``ci-f150-eco2``: each level's
+patched synthesis proved against its patched RTL, then lock, design, bench,
+mutants and coverage of its configuration. A fresh clone of commit
+``3701674`` with an empty ``HOME``, at four threads and six sign-off jobs,
+passed all twelve steps in 1,237 s while a whole sign-off of
+``padstow_ifr_eco2`` (run ``eco2_record``) used eight more cores:
+
+.. code-block:: text
+
+   ci: ci-signoff passed in 149 s
+   ci: ci-eco passed in 185 s
+   ci: ci-taps2 passed in 245 s
+   ci: ci-f150 passed in 212 s
+   ci: ci-eco2 passed in 169 s
+   ci: ci-f150-eco2 passed in 190 s
+   ci: 1237 s
+   12 passed, 0 failed
+
+That is 21 minutes beside a sign-off run, a minute over the aim. CI at the
+script's own settings with nothing else running was not timed again for
+release 1.4.
