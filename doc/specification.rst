@@ -842,3 +842,9 @@ ports or in the register map. The integration notes give, for every release,
 the load positions that each defect affects. The two-tap derivative keeps
 both defects.
 
+The RTL of release 1.4 was frozen at commit ``e93f8aa``, once both levels'
+benches passed. At release 1.1's level the patch also opens the evaluator's
+clock gates in front of reset registers while the core is in reset, as the
+grade's RTL does, so that a simulation from a random start resets them. It
+changes no behaviour at any reachable state.
+
