@@ -16,6 +16,9 @@ set MODE $env(MODE)
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 
+# Gates whose inputs carry one signal are timed input by input, as sign-off times them.
+source $env(TIMER_LIKE_SIGNOFF)
+
 # WORST PATHS
 # Five paths in each path group, one to an endpoint. The table takes the five worst of all groups.
 set name $env(OUT)/paths.$MODE.$corner
