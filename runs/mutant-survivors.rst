@@ -409,3 +409,24 @@ assertions stripped as the check does, and all twelve runs passed with each:
 Both remaining survivors rest on simulation of the twelve runs, not on a
 proof. The two uncovered lines are the LMS tap loop's exit at one tap and
 the ring node waiting in ``ARM`` for the acknowledge to fall.
+
+At release 1.4
+--------------
+
+The mutant check of both new levels drew the same mutants as their
+predecessors, because release 1.4 changes no line that a survivor sits on
+(runs ``eco2_record`` and ``f150_eco2_record``):
+
+=========================  ==============  ==============  ===============
+Level                      All             Control         Survivors
+=========================  ==============  ==============  ===============
+``padstow_ifr_eco2``       29 of 30        18 of 20        20, 90, 96
+``padstow_ifr_f150_eco2``  30 of 30        18 of 20        90, 96
+=========================  ==============  ==============  ===============
+
+Mutant 104 is caught at ``padstow_ifr_eco2``, where it was a listed miss at
+release 1.1: its bench took over the held-access bound of the derivative's
+``segments`` run. Survivors 20, 90 and 96 are the ones analysed above for
+release 1.1 and the grade, on the same lines with the same change. The
+analysis was not repeated on release 1.4's RTL, and the new ``loads`` run was
+not examined for whether it reaches them.
