@@ -64,7 +64,7 @@ cells resized, moved                    0, 0                0, 0
 nets routed again, flow                 1,682               1,646
 setup, slow corner, flow (before)       +0.361 (+0.444) ns  +0.237 (+0.344) ns
 hold, fast corner, flow (before)        +0.075 (+0.075) ns  +0.082 (+0.082) ns
-accumulator loop (``make check-loop``)  +1.459 ns           +1.439 ns
+accumulator loop (``make check-loop``)  +1.441 ns           +1.439 ns
 ======================================  ==================  ==================
 
 The flow's figures are the ECO figures stage on both extracted layouts, in

@@ -1,5 +1,5 @@
 Errata probe: time-base loads and table swaps in releases 1.0 to 1.3
-===================================================================
+====================================================================
 
 Release 1.4 fixes two defects at a ``TIMEBASE_HI`` load during a run, F1 and
 F2 of the design review. We ran release 1.4's directed runs against the
