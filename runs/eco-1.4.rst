@@ -103,7 +103,10 @@ most used window west of the playout SRAM  96% / 96%               97% / 95%
 The detailed routes are clean, but the fresh global route of ``eco2`` shows
 eight Metal2 gcells over capacity, the worst 49 um west of the mouth of the
 channel between the playout and segment SRAMs, against one at release 1.1.
-The grade's level shows three Metal4 gcells. This was not traced further.
+The grade's level shows three Metal4 gcells. In the level's picture
+(doc/layout_eco2.png) a trail of the patch's cells runs from the evaluator
+towards that channel mouth, and Metal4 and Metal5 there are also the most
+used of their layers. Which nets fill those gcells was not traced.
 
 Sign-off
 --------
