@@ -7,20 +7,24 @@ straps that run the full height of the core, signals are routed on Metal2 to
 Metal5, and TopMetal2 is left to the chip. These notes give what a chip team
 needs to place, connect, time and test the block with its own tools.
 
-There are four levels of the block:
+There are six levels of the block:
 
-=====================  =======  =====================  ======================  =====  ===============  ===============
-Level                  Release  Cell in the views      Die (um)                SRAMs  Sign-off run     Own checks
-=====================  =======  =====================  ======================  =====  ===============  ===============
-``padstow_ifr``        1.0      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.3``  ``release-1.3``
-                                                                                      (PASS)
-``padstow_ifr_eco1``   1.1      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.3``  ``release-1.3``
-                                                                                      (OPEN)
-``padstow_ifr_taps2``  1.2      ``padstow_ifr_taps2``  2,028.68 x 1,449.055    6      ``release-1.3``  ``release-1.3``
-                                                                                      (PASS)
-``padstow_ifr_f150``   1.3      ``padstow_ifr_f150``   1,790.54 x 1,278.955    4      ``release-1.3``  ``release-1.3``
-                                                                                      (PASS)
-=====================  =======  =====================  ======================  =====  ===============  ===============
+=========================  =======  =====================  ======================  =====  ===============  ===============
+Level                      Release  Cell in the views      Die (um)                SRAMs  Sign-off run     Own checks
+=========================  =======  =====================  ======================  =====  ===============  ===============
+``padstow_ifr``            1.0      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.4``  ``release-1.4``
+                                                                                          (PASS)
+``padstow_ifr_eco1``       1.1      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.4``  ``release-1.4``
+                                                                                          (OPEN)
+``padstow_ifr_taps2``      1.2      ``padstow_ifr_taps2``  2,028.68 x 1,449.055    6      ``release-1.4``  ``release-1.4``
+                                                                                          (PASS)
+``padstow_ifr_f150``       1.3      ``padstow_ifr_f150``   1,790.54 x 1,278.955    4      ``release-1.4``  ``release-1.4``
+                                                                                          (PASS)
+``padstow_ifr_eco2``       1.4      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.4``  ``release-1.4``
+                                                                                          (OPEN)
+``padstow_ifr_f150_eco2``  1.4      ``padstow_ifr_f150``   1,790.54 x 1,278.955    4      ``release-1.4``  ``release-1.4``
+                                                                                          (PASS)
+=========================  =======  =====================  ======================  =====  ===============  ===============
 
 * Release 1.1 is release 1.0's routed layout with a functional ECO that adds
   the memory test of the playout SRAM. It keeps the pins, pin order, outline,
@@ -108,14 +112,16 @@ from the final layout and its SPEF, and from the abstract, the Liberty model
 and the hand-off constraints alone. It fails where a port group reads more
 than 0.10 ns better from the views than flat.
 
-=====================  ======================  ================  ======================  ======================
-Level                  Views made by           Read-back run     Outputs, views - flat   Inputs, views - flat
-=====================  ======================  ================  ======================  ======================
-``padstow_ifr``        ``make final``          ``release-1.2a``  -0.004 to +0.033 ns     +0.014 to +0.091 ns
-``padstow_ifr_eco1``   ``make eco-views``      ``release-1.2a``  -0.004 to +0.033 ns     +0.013 to +0.086 ns
-``padstow_ifr_taps2``  ``make taps2-final``    ``views-taps2``   -0.027 to +0.039 ns     +0.015 to +0.096 ns
-``padstow_ifr_f150``   ``make f150-final``     ``release-1.3``   -0.007 to +0.046 ns     +0.015 to +0.083 ns
-=====================  ======================  ================  ======================  ======================
+=========================  ======================  ================  ======================  ======================
+Level                      Views made by           Read-back run     Outputs, views - flat   Inputs, views - flat
+=========================  ======================  ================  ======================  ======================
+``padstow_ifr``            ``make final``          ``release-1.2a``  -0.004 to +0.033 ns     +0.014 to +0.091 ns
+``padstow_ifr_eco1``       ``make eco-views``      ``release-1.2a``  -0.004 to +0.033 ns     +0.013 to +0.086 ns
+``padstow_ifr_taps2``      ``make taps2-final``    ``views-taps2``   -0.027 to +0.039 ns     +0.015 to +0.096 ns
+``padstow_ifr_f150``       ``make f150-final``     ``release-1.3``   -0.007 to +0.046 ns     +0.015 to +0.083 ns
+``padstow_ifr_eco2``       ``make eco2``           ``release-1.4``   -0.013 to +0.034 ns     +0.013 to +0.087 ns
+``padstow_ifr_f150_eco2``  ``make f150-eco2``      ``release-1.4``   -0.006 to +0.046 ns     +0.015 to +0.086 ns
+=========================  ======================  ================  ======================  ======================
 
 The figures cover setup and hold at both corners. The derivative's views and
 read-back are recorded in "Hand-off views of the two-tap derivative". Inputs read better
@@ -485,23 +491,21 @@ errata probe, which ran release 1.4's directed runs against each released RTL
 (runs/errata-probe.rst). Loads at ``k`` from -4 to 0 and from 17 to 25 met
 the specification in every release.
 
-=====================  ==============================  ======================================================
-Release                Load after a boundary,          A swap armed and a load at ``k`` = 1
-                       ``k`` = 1 to 16
-=====================  ==============================  ======================================================
-1.0 ``padstow_ifr``    ``k`` valid zeros at the port   ``TABLE_SWAPS`` counts two and ``STATUS.BANK`` keeps
-                                                       its old value. The copy, every LMS update and every
-                                                       ring table write go to the table that port A reads,
-                                                       until a core reset.
-1.1 ``padstow_ifr_     ``k`` valid zeros               as release 1.0
-eco1``
-1.2 ``padstow_ifr_     the boundary slot carries only  as release 1.0, at tap 0 (tap 1 was not probed)
-taps2``                tap 1's term, then ``k`` - 1
-                       valid zeros
-1.3 ``padstow_ifr_     ``k`` valid zeros               as release 1.0
-f150``
-1.4 both levels        none                            none
-=====================  ==============================  ======================================================
+============================  ==============================  ======================================================
+Release                       Load after a boundary,          A swap armed and a load at ``k`` = 1
+                              ``k`` = 1 to 16
+============================  ==============================  ======================================================
+1.0 ``padstow_ifr``           ``k`` valid zeros at the port   ``TABLE_SWAPS`` counts two and ``STATUS.BANK`` keeps
+                                                              its old value. The copy, every LMS update and every
+                                                              ring table write go to the table that port A reads,
+                                                              until a core reset.
+1.1 ``padstow_ifr_eco1``      ``k`` valid zeros               as release 1.0
+1.2 ``padstow_ifr_taps2``     the boundary slot carries only  as release 1.0, at tap 0 (tap 1 was not probed)
+                              tap 1's term, then ``k`` - 1
+                              valid zeros
+1.3 ``padstow_ifr_f150``      ``k`` valid zeros               as release 1.0
+1.4 both levels               none                            none
+============================  ==============================  ======================================================
 
 With the LMS updater on, the first defect also reaches the tables, because
 the updater takes the boundary slot of the cut-short block as its reference:

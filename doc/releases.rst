@@ -1,20 +1,24 @@
 Releases
 ========
 
-The repository holds four levels of Padstow-IFR. Each has its own sign-off
+The repository holds six levels of Padstow-IFR. Each has its own sign-off
 configuration in ``signoff/`` and its own build folder, and ``make signoff``
-rebuilds all four from a clean checkout.
+rebuilds all six from a clean checkout.
 
-=======================  =======  ===================================================  ====================
-Level                    Release  What it is                                           Tag
-=======================  =======  ===================================================  ====================
-``padstow_ifr``          1.0      the block at one memory tap, four SRAMs              ``v1.0`` (53c2713)
-``padstow_ifr_eco1``     1.1      memory test of the playout SRAM, a functional ECO    ``v1.1`` (cb80999)
-                                  on release 1.0's layout
-``padstow_ifr_taps2``    1.2      the two-tap derivative, six SRAMs, its own layout    ``v1.2`` (4f38dbb)
-``padstow_ifr_f150``     1.3      release 1.1's function at 150 MHz, release 1.0's     ``v1.3`` (e1aa089)
-                                  outline and release 1.1's pins
-=======================  =======  ===================================================  ====================
+=========================  =======  ===================================================  ====================
+Level                      Release  What it is                                           Tag
+=========================  =======  ===================================================  ====================
+``padstow_ifr``            1.0      the block at one memory tap, four SRAMs              ``v1.0`` (53c2713)
+``padstow_ifr_eco1``       1.1      memory test of the playout SRAM, a functional ECO    ``v1.1`` (cb80999)
+                                    on release 1.0's layout
+``padstow_ifr_taps2``      1.2      the two-tap derivative, six SRAMs, its own layout    ``v1.2`` (4f38dbb)
+``padstow_ifr_f150``       1.3      release 1.1's function at 150 MHz, release 1.0's     ``v1.3`` (e1aa089)
+                                    outline and release 1.1's pins
+``padstow_ifr_eco2``       1.4      release 1.1 with the time-base load and table-swap   ``v1.4`` (7f44b1a)
+                                    fixes, a functional ECO on release 1.1's layout
+``padstow_ifr_f150_eco2``  1.4      the grade with the same fixes, a functional ECO on   ``v1.4`` (7f44b1a)
+                                    the grade's layout
+=========================  =======  ===================================================  ====================
 
 Sources
 -------
@@ -23,9 +27,11 @@ Sources
 the locked copies of the specification. The later levels are patches that
 make applies to a copy under ``build/``: ``eco/*.patch`` for release 1.1,
 then ``taps2/*.patch`` for the derivative, or ``f150/*.patch`` for the
-150 MHz grade. Every patch applies with ``--fuzz=0``, so a hunk that no longer
-fits stops the build. The derivative's RTL freeze is commit ``5afe404`` and
-the grade's ``730922a``.
+150 MHz grade. Release 1.4 adds ``eco2/*.patch`` after release 1.1's and
+``f150_eco2/*.patch`` after the grade's. Every patch applies with
+``--fuzz=0``, so a hunk that no longer fits stops the build. The derivative's
+RTL freeze is commit ``5afe404``, the grade's ``730922a`` and release 1.4's
+``e93f8aa``.
 
 Release 1.0
 -----------
@@ -134,6 +140,54 @@ after the release found that a time-base load just after a boundary leaves
 the cut-short block's slots as valid zeros in release 1.1 and the grade alike
 (runs/probe-timebase-load.rst, review row S5). It is open.
 
+Release 1.4: the time-base load and table-swap fixes
+----------------------------------------------------
+
+A probe after release 1.3 found that a ``TIMEBASE_HI`` load 1 to 16 slots
+after a boundary sends the cut-short block's slots out as valid zeros, and
+reading the RTL for it found that a load one slot after a swap's boundary
+splits the predistorter's and the updater's banks (review rows F1 to F5,
+runs/timebase-load-analysis.rst). Release 1.4 fixes both in the two parts
+that carry release 1.1's function, each as a functional ECO on its released
+layout with a set of spare cells: ``padstow_ifr_eco2`` on release 1.1 and
+``padstow_ifr_f150_eco2`` on the grade. Each keeps its predecessor's pins, pin
+order, outline, placement and clock tree, which its sign-off configuration
+holds in a ``[frozen]`` table, and reads ``ID`` revision 3. The model now
+decides a stop at a boundary from the port while a load is in flight, and
+the new ``loads`` run reaches every load position from four slots before a
+boundary to 25 after, with the updater working. The errata probe ran the same
+runs on every earlier release (runs/errata-probe.rst), and the integration
+notes state what each release does. The two-tap derivative keeps both
+defects. The ECOs, their sign-off and their worst paths are in
+runs/eco-1.4.rst.
+
+Release 1.4 is commit ``7f44b1a`` (tag ``v1.4``). ``make release`` on a
+clean checkout of it (run ``release-1.4``, runs/release-1.4.rst) gave SIGNOFF
+PASS under the release bars for release 1.0, the derivative, the grade and the
+grade's ECO, and SIGNOFF OPEN on the pending ``tool:`` rows for both ECO
+levels on release 1.0's cells, with their equivalence proofs passing. All
+twelve layout hashes matched. The figures of every level in that run:
+
+====================================  ===============  ===============  =============  =============  ===============  ==============
+Figure                                ``padstow_ifr``  ``_eco1``        ``_taps2``     ``_f150``      ``_eco2``        ``_f150_eco2``
+====================================  ===============  ===============  =============  =============  ===============  ==============
+Core period                           7.27 ns          7.27 ns          7.27 ns        6.66 ns        7.27 ns          6.66 ns
+Verdict                               PASS, release    OPEN, ``tool:``  PASS, release  PASS, release  OPEN, ``tool:``  PASS, release
+Setup slack, func, slow               +0.520 ns        +0.252 ns        +0.445 ns      +0.241 ns      +0.203 ns        +0.187 ns
+Hold slack, fast                      +0.068 ns        +0.066 ns        +0.056 ns      +0.069 ns      +0.066 ns        +0.072 ns
+Shift setup, slow                     +14.93 ns        +14.91 ns        +14.21 ns      +15.18 ns      +14.91 ns        +15.18 ns
+Die area (um2)                        2,290,020        2,290,020        2,939,669      2,290,020      2,290,020        2,290,020
+Cells after synthesis                 50,120           50,346           59,007         51,660         50,881           52,051
+Power, workload                       42.0 mW          42.5 mW          44.8 mW        47.4 mW        42.6 mW          47.5 mW
+Static IR drop                        0.060%           0.061%           0.058%         0.071%         0.061%           0.071%
+Port registers from the mean arrival  0.103 ns         0.109 ns         0.064 ns       0.144 ns       0.104 ns         0.140 ns
+Coverage, lines and branches          98.9%, 98.2%     99.2%, 98.5%     100%, 99.4%    99.8%, 99.6%   99.2%, 98.5%     99.8%, 99.6%
+Mutants, all and control              29/30, 17/20     29/30, 17/20     29/30, 18/20   30/30, 18/20   29/30, 18/20     30/30, 18/20
+Accumulator loop slack                +1.561 ns        +1.582 ns        +2.012 ns      +1.435 ns      +1.441 ns        +1.439 ns
+====================================  ===============  ===============  =============  =============  ===============  ==============
+
+Every figure of releases 1.0 to 1.3 equals that of run ``release-1.3``.
+
 Rebuild records
 ---------------
 
@@ -146,6 +200,8 @@ Run                    What it rebuilt                             Record
 ``release-1.2``        all three levels, ``make release``          runs/release-1.2.rst
 ``release-1.3``        all four levels, ``make release``           runs/release-1.3.rst
 ``signoff-1.3``        all four levels, ``make signoff``           runs/release-1.3.rst
+``release-1.4``        all six levels, ``make release``            runs/release-1.4.rst
+``signoff-1.4``        all six levels, ``make signoff``            runs/release-1.4.rst
 =====================  ==========================================  =====================================
 
 The final DEF and GDS hashes of every level are in runs/layouts.sha256, which

@@ -7,103 +7,117 @@ predistorts them with tables that an LMS updater learns from the monitor
 receiver, and sends one complex 16-bit sample to the converter every clock.
 Ephemeris cubics, written over a register ring, drive the ramps. A 128-bit
 monitor bus passes through in two register stages. The block is signed off
-flat in IHP SG13G2 at four levels: `padstow_ifr` (release 1.0, one memory tap,
-four SRAMs, 137.5 MHz), `padstow_ifr_eco1` (release 1.1, a memory test of the
-playout SRAM as a functional ECO on release 1.0's layout),
-`padstow_ifr_taps2` (release 1.2, the two-tap derivative with six SRAMs and a
-layout of its own) and `padstow_ifr_f150` (release 1.3, release 1.1's function
-at 150 MHz on release 1.0's outline, with release 1.1's pins).
+flat in IHP SG13G2 at six levels. `padstow_ifr` is release 1.0 (one memory
+tap, four SRAMs, 137.5 MHz). `padstow_ifr_eco1` (release 1.1) adds a memory
+test of the playout SRAM as a functional ECO on release 1.0's layout.
+`padstow_ifr_taps2` (release 1.2) is the two-tap derivative with six SRAMs and
+a layout of its own, and `padstow_ifr_f150` (release 1.3) is release 1.1's
+function at 150 MHz on release 1.0's outline with release 1.1's pins. Release
+1.4 fixes a time-base load just after a block boundary and a table swap that
+such a load could split, as functional ECOs with spare cells:
+`padstow_ifr_eco2` on release 1.1's layout and `padstow_ifr_f150_eco2` on the
+grade's.
 
-![Routed layout of release 1.1](doc/layout.png)
+![Release 1.4 on release 1.1](doc/layout_eco2.png)
 
-Release 1.1's routed layout (1,790.5 x 1,279.0 um), drawn from its GDS by
-`make picture`: SRAMs in gray, standard cells as merged outlines (flip-flops
-dark green, other logic light green), and in blue the Metal2 and Metal4 wires
-over 50 um long of the pass-through corridor. Supply straps are left out.
-The derivative's picture is doc/layout_taps2.png and the grade's
-doc/layout_f150.png.
+`padstow_ifr_eco2`'s routed layout (1,790.5 x 1,279.0 um), drawn from its GDS
+by `make eco2-picture`: red squares mark the cells that the ECO added (its
+patch and the repair buffers for it), blue squares the spare cells, each
+square 15 um wide at a cell's centre. The standing layout is pale: logic
+light green, flip-flops darker, the pass-through corridor's Metal2 and Metal4
+wires grey-blue, and the four SRAMs as grey boxes. The grade's ECO is
+doc/layout_f150_eco2.png, and release 1.1's full picture doc/layout.png.
 
 ## Targets and results
 
-Every figure comes from run `release-1.3`: `make release` on a clean clone of
-commit `e1aa089` (tag `v1.3`) with an empty build folder and an empty
-`HOME` (runs/release-1.3.rst). Rows judged by sign-off come from the sign-off
+Every figure comes from run `release-1.4`: `make release` on a clean clone of
+commit `7f44b1a` (tag `v1.4`) with an empty build folder and an empty
+`HOME` (runs/release-1.4.rst). Rows judged by sign-off come from the sign-off
 command in that run, and the others from the project's own checks in the same
-run. The grade's core clock is 6.66 ns; the other levels' is 7.27 ns.
+run. The same run's figures of the four earlier levels are in
+[releases](doc/releases.rst). Each new level's target is its predecessor's,
+which the bracket gives.
 
-| Target | Specification | `padstow_ifr` | `padstow_ifr_eco1` | `padstow_ifr_taps2` | `padstow_ifr_f150` | Judged by |
-|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, release bars | OPEN on one `tool:` row | PASS, release bars | PASS, release bars | sign-off |
-| Core clock, slow corner, 5% OCV | setup slack at least 0 | +0.520 ns | +0.252 ns | +0.445 ns | +0.241 ns | sign-off `slack` |
-| Hold, fast corner | at least 0 | +0.068 ns | +0.066 ns | +0.056 ns | +0.069 ns | sign-off `slack` |
-| Scan shift, 25 MHz, slow corner | setup at least 0 | +14.93 ns | +14.91 ns | +14.21 ns | +15.18 ns | sign-off `slack` |
-| Outline | goal | 2,290,020 um2, at most 2,291,000 | unchanged | 2,939,669 um2, at most 2,940,000 | 2,290,020 um2, release 1.0's | sign-off `goals` |
-| Pins | grade: release 1.1's | | | | 478 of 478 | `make f150-same-pins` |
-| Starting utilization | 53%; grade at most 56% | 53% | unchanged | 53% | 54.27% | layout check |
-| Cells after synthesis | plan 33,000 (1 tap), 39,000 (2 taps); grade plan 52,000, limit 66,000 | 50,120 | 50,346 | 59,007 | 51,660 | sign-off `size` |
-| Throughput | 1,000 samples per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 | sign-off `bench` |
-| Latency, playout read to port | fixed, at most 27 cycles | 25 | 25 | 25 | 25 | `make check-latency` |
-| Accumulator loop | one cycle, no exception | +1.56 ns | +1.58 ns | +2.01 ns | +1.44 ns | `make check-loop` |
-| Pass-through | exactly two scanned stages | 128 of 128 bits | 128 of 128 | 128 of 128 | 128 of 128 | `make check-passthrough` |
-| Scan chains, flushed | eight | 7 x 804, 136 | 804, 804, 817, 818, 817, 804, 804, 136 | 978, 6 x 977, 136 | 7 x 838, 136 | `make check-scan-shift` |
-| Port registers from the mean clock arrival | plan 3% of the period; bar 0.5 ns | 0.103 ns | 0.109 ns | 0.064 ns | 0.144 ns | sign-off `clocks` |
-| Static IR drop | 3% per rail | 0.060% | 0.061% | 0.058% | 0.071% | sign-off `ir` |
-| Power, workload | none | 42.0 mW | 42.5 mW | 44.8 mW | 47.4 mW | sign-off `power` |
-| Coverage, lines and branches | 90% | 98.9%, 98.2% | 99.2%, 98.5% | 100%, 99.4% | 99.8%, 99.6% | sign-off `coverage` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29, 17 | 29, 17 | 29, 18 | 30, 18 | sign-off `mutants` |
-| Layout equivalence | proved | proved | 23 points undecided; full proof by `make eco-equivalence` | proved | proved | sign-off `equiv` |
-| DRC, LVS, antennas | clean | clean | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
-| Global route | no overflow | none | none | 6 gcell edges one track over | none | the flow's global route |
+| Target | Specification | `padstow_ifr_eco2` (release 1.1, 7.27 ns) | `padstow_ifr_f150_eco2` (grade, 6.66 ns) | Judged by |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | OPEN on one `tool:` row | PASS, release bars | sign-off |
+| Core clock, slow corner, 5% OCV | setup slack at least 0 | +0.203 ns (+0.252) | +0.187 ns (+0.241) | sign-off `slack` |
+| Hold, fast corner | at least 0 | +0.066 ns (+0.066) | +0.072 ns (+0.069) | sign-off `slack` |
+| Scan shift, 25 MHz, slow corner | setup at least 0 | +14.91 ns | +15.18 ns | sign-off `slack` |
+| Drop-in | pins, pin order, outline, placement, clock tree of the predecessor | kept; 478 of 478 pins | kept; 478 of 478 pins | sign-off `frozen`, `make eco2-same-pins` |
+| ECO size | goals set before the first run | 1,639 cells added, 355 removed, 0 moved, 2,493 nets rerouted | 1,619, 353, 0, 2,418 | sign-off `goals` |
+| Spare cells | about 1% of the cells, each tile with logic | 621 spares and 276 ties, 65 tiles | 621 and 276, 68 tiles | `make eco2-spare-tiles` |
+| Throughput | 1,000 samples per 1,000 cycles | 1,000 | 1,000 | sign-off `bench` |
+| Latency, playout read to port | fixed, at most 27 cycles | 25 | 25 | `make check-latency` |
+| Accumulator loop | one cycle, no exception | +1.44 ns | +1.44 ns | `make check-loop` |
+| Pass-through | exactly two scanned stages | 128 of 128 bits | 128 of 128 | `make check-passthrough` |
+| Scan chains, flushed | eight | 804, 804, 817, 818, 817, 804, 804, 136 | 7 x 838, 136 | `make check-scan-shift` |
+| Port registers from the mean clock arrival | bar 0.5 ns | 0.104 ns | 0.140 ns | sign-off `clocks` |
+| Static IR drop | 3% per rail | 0.061% | 0.071% | sign-off `ir` |
+| Power, workload | none | 42.6 mW | 47.5 mW | sign-off `power` |
+| Coverage, lines and branches | 90% | 99.15%, 98.47% | 99.83%, 99.61% | sign-off `coverage` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29, 18 | 30, 18 | sign-off `mutants` |
+| Layout equivalence | proved | 68 points undecided; full proof by `make eco2-equivalence` | proved | sign-off `equiv` |
+| DRC, LVS, antennas | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| Fresh global route of the final layout | no overflow | 15 gcell edges over (release 1.1: 2) | 3 (grade: 0) | the ECO's figures stage |
 
 ## Closed and open
 
-Closed at commit `e1aa089`, tag `v1.3`:
+Closed at commit `7f44b1a`, tag `v1.4`:
 
-* The 150 MHz grade `padstow_ifr_f150` gives SIGNOFF PASS under the release
-  bars, with its outline goal, in `make release` from a clean clone, beside
-  releases 1.0 and 1.2 (PASS) and the ECO level in its release state. The
-  final DEF and GDS of all four levels match runs/layouts.sha256. Every
-  level's layout is also clean under the kit's extra DRC rules in a
-  `make signoff` run of the same commit (runs/release-1.3.rst).
-* The grade has release 1.0's outline, every pin of release 1.1's abstract
-  (`make f150-same-pins`, which fails on a moved pin), a starting utilization
-  of 54.27% against the 56% bound, and no global-route overflow. Its latency
-  stays 25: the first placed run at 6.66 ns needed no spare cycle
-  (runs/f150-first.rst). Its RTL computes the CORDIC directions in the NCO,
-  takes the latency from `PORT_LATENCY` and the LMS offset from the stage map,
-  and splits the evaluator's product (review rows S1 to S4).
-* The grade's bench runs release 1.1's cases at 6.66 ns with minimum-length
-  resets, sweeps the status read timing over the ring phase (S2) and reads the
-  tables back against the model after every swap (S3). Its closing run and
-  worst paths are in runs/f150-closing.rst. Its views read back alone within
-  0.10 ns, and the integration notes cover it.
+* Both release 1.4 levels are built by scripted ECO stages on their
+  predecessors' final databases: the changed cones brought in by register
+  name, dead gates swept, standing cells locked, new cells placed beside
+  their logic, spare cells, incremental route with hold repair, fill, GDS and
+  views (runs/eco-1.4.rst). `padstow_ifr_f150_eco2` gives SIGNOFF PASS under
+  the release bars. `padstow_ifr_eco2` gives SIGNOFF OPEN on one pending
+  `tool:` row, with `make eco2-equivalence` passing, which is its release
+  state as it is release 1.1's.
+* The fixes (review rows F1, F2): a load keeps the cut-short block's values
+  and slopes, and a swap takes effect at the first marker only. The model
+  decides a stop at a boundary from the port while a load is in flight (F3).
+  The `loads` run at both levels places a load at every position from four
+  cycles before a boundary to 25 after a marker, with the updater working,
+  swaps armed and the copy running, and fails on the released RTL
+  (runs/timebase-load-analysis.rst, runs/errata-probe.rst).
+* The integration notes give the errata of releases 1.0 to 1.3 for both
+  defects. The two-tap derivative keeps both defects in this release.
+* `make release` rebuilt all six levels from a clean clone in 137 minutes,
+  exited 0 and matched all twelve DEF and GDS hashes in runs/layouts.sha256
+  (runs/release-1.4.rst).
 
 Open, or known weak:
 
-* `padstow_ifr_eco1:equiv:registers` stays pending with its `tool:` reason
-  (23 next states of one Farrow product undecided); `make eco-equivalence`,
-  a full proof, stands in (runs/eco-equivalence.rst).
-* A time-base load within 16 cycles after a boundary marker during a run
-  makes the cut-short block's slots leave as valid zeros, in release 1.1 and
-  the grade alike, where the specification and the model give them their
-  block's parameters. A probe found it, and no bench run reaches it
-  (runs/probe-timebase-load.rst, review row S5).
-* The grade's bench never simulates a late synchronizer, so reads at the 11th
-  edge outside the 40 ps window and at the 12th are allowed but not seen. Its
-  latency comes from `+port_latency` beside `PORT_LATENCY`, and only the RTL's
-  assertion and `make check-latency` tie the two.
-* The derivative's global route leaves six gcell edges one track over the
-  derated capacity (runs/groute-taps2.rst).
-* The cell counts are 50k to 59k against the plan's 33k and 39k (the grade's
-  51,660 is inside its own plan of 52,000). There are no Metal5 straps over
-  the logic, and metal density is unchecked. The SRAMs are black boxes to DRC
-  and LVS. The SPEF corners are one nominal extraction, scaled. There is no
-  capture-mode timing and no ATPG.
-* The locked benches of releases 1.0 and 1.1 keep a 280 ns ring reset in
-  four-state simulation (D9), and mutant 104 stays a listed miss there.
-  Release 1.1's RTL can start with a random pending set when its synchronized
-  reset starts low, which its locked bench does not draw. Mutant survivors
-  90 and 96 at the grade are judged unreachable by simulation, not by proof.
+* `padstow_ifr_eco2:equiv:registers` and `padstow_ifr_eco1:equiv:registers`
+  stay pending with their `tool:` reasons (68 and 23 multiplier next states
+  undecided); `make eco2-equivalence` and `make eco-equivalence`, full
+  proofs, stand in.
+* The fresh global route of `padstow_ifr_eco2`'s final layout shows 15 gcell
+  edges over capacity against 2 at release 1.1, and the grade's ECO 3 against
+  0. The detailed routes are clean. The cause was not traced.
+* The time-base load and swap defects stay in releases 1.0 to 1.3 and in the
+  two-tap derivative. The host rule that avoids them was derived from the RTL
+  and not probed.
+* Mutant survivors 20, 90 and 96 at `padstow_ifr_eco2` (90 and 96 at the
+  grade's ECO) are judged unreachable by simulation on release 1.1's and the
+  grade's RTL, not by proof, and were not analysed again.
+* The `make signoff` run of the release commit beside it, which runs the
+  kit's extra DRC rules at every level, was stopped after two levels to land
+  the release in time. It had rebuilt all twelve layouts to their hashes. The
+  extra rules ran clean on every level's layout in other runs with the same
+  hashes, but not in one run of this commit. The release log also lacks the
+  lines printed after the last sign-off, for a reason not found
+  (runs/release-1.4.rst).
+* The bench's 12-run limit made the new levels merge two released runs each
+  into one (`ratio_ramps`, `underrun_memflush`). CI took 21 minutes beside a
+  sign-off run.
+* From before: the derivative's six gcell edges over capacity; 50k to 59k
+  cells against the plan's 33k and 39k; no Metal5 straps over the logic;
+  metal density unchecked; SRAMs as black boxes to DRC and LVS; SPEF corners
+  scaled from one nominal extraction; no capture-mode timing and no ATPG;
+  the locked benches' 280 ns ring reset (D9) and mutant 104 a listed miss at
+  releases 1.0 and 1.1; the grade's bench never simulates a late
+  synchronizer.
 
 ## Using the repository
 
@@ -114,19 +128,23 @@ The test command, which CI runs through `.ci/run`, is:
 It builds release 1.0, the derivative and the grade through placement with
 their gates and layout checks, the equivalence of each placed netlist and
 early sign-off, then the sign-off command's lock, design, bench and mutant
-checks at each level, with coverage at releases 1.0 and 1.1.
+checks at each level, with coverage at releases 1.0, 1.1 and 1.4. For each
+release 1.4 level it proves the patched synthesis against the patched RTL.
 
-`make signoff` rebuilds all four levels from the RTL to the GDS and the
+`make signoff` rebuilds all six levels from the RTL to the GDS and the
 hand-off views, runs the sign-off command on each in turn, and runs the
 project's own checks, worst-path and congestion reports on each layout.
-`make release` runs the release bars on `padstow_ifr`, `padstow_ifr_taps2`
-and `padstow_ifr_f150` and the whole run on `padstow_ifr_eco1`, whose release state is SIGNOFF OPEN
-on its one pending `tool:` row with `make eco-equivalence` passing; anything
-else open or failed there fails the target. `make final`, `make eco1`,
-`make taps2-final` and `make f150-final` stop at a level's GDS and views.
-`make own-check-faults`, `make own-check-faults-taps2` and
-`make own-check-faults-f150` run each own check on its broken input, where it
-must fail. `build/` should be a link to a folder outside the checkout.
+`make release` runs the release bars on `padstow_ifr`, `padstow_ifr_taps2`,
+`padstow_ifr_f150` and `padstow_ifr_f150_eco2`, and the whole run on
+`padstow_ifr_eco1` and `padstow_ifr_eco2`, whose release state is SIGNOFF OPEN
+on their pending `tool:` rows with `make eco-equivalence` and
+`make eco2-equivalence` passing; anything else open or failed there fails the
+target. `make final`, `make eco1`, `make taps2-final`, `make f150-final`,
+`make eco2` and `make f150-eco2` stop at a level's GDS and views.
+`make own-check-faults`, `make own-check-faults-taps2`,
+`make own-check-faults-f150` and the `-spare-tiles-fault` targets run each own
+check on its broken input, where it must fail. `build/` should be a link to a
+folder outside the checkout.
 
 The project needs the machine's `signoff` command, which is its sign-off; only
 SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
