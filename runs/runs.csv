@@ -35,3 +35,8 @@ ci15,.ci/run on a clean clone of 928f3eb (10 of 10 passed in 1081 s),,,,,,
 release-1.3,all four levels from a clean checkout of e1aa089 under make release (1.0 PASS; ECO OPEN on its tool: row; derivative PASS; grade PASS; figures of the grade),0.241,0.00,0.069,0,0,877852
 signoff-1.3,all four levels from a clean checkout of e1aa089 under make signoff beside release-1.3 (the kit's extra DRC rules at every level: 0 violations; 1.0 PASS; ECO OPEN; derivative PASS; grade PASS),0.241,0.00,0.069,0,0,877852
 ci16,.ci/run on a clean clone of 6d82c73 at the script's settings alone (10 of 10 passed in 719 s),,,,,,
+ci17,.ci/run on a clean clone of 3701674 at four threads beside eco2_record (12 of 12 passed in 1237 s),,,,,,
+eco2_record,whole sign-off of padstow_ifr_eco2 with --record (OPEN on the pending equiv tool: row only),0.203,0.00,0.066,15,0,870861
+f150_eco2_record,whole sign-off of padstow_ifr_f150_eco2 with --record (SIGNOFF PASS),0.187,0.00,0.072,3,0,891616
+release-1.4,all six levels from a clean checkout of 7f44b1a under make release (1.0 PASS; ECOs on release 1.0's cells OPEN on their tool: rows; derivative PASS; grade PASS; grade's ECO PASS; figures of the grade's ECO),0.187,0.00,0.072,3,0,891616
+signoff-1.4,make signoff on a clean checkout of 7f44b1a beside release-1.4 (all six layouts rebuilt to their hashes; 1.0 PASS and release 1.1 OPEN with the kit's extra DRC rules; stopped in the derivative's DRC),,,,,,
