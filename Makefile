@@ -21,7 +21,7 @@ export CORRIDOR_PITCH CORRIDOR_EAST_FRACTION PASS_BAND_HEIGHT SCAN_FLOPS
 export RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
 export PLACE_DENSITY PLACE_DONT_USE SCAN_CHAINS RING_CHAIN SCAN_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-.PHONY: all synth floorplan place cts route final signoff release ci ci-flow ci-signoff ci-eco ci-eco2 ci-f150-eco2 check-final flow-gates early check check-fails equivalence picture clean FORCE
+.PHONY: all synth floorplan place cts route final signoff release ci ci-flow ci-signoff ci-eco ci-eco2 ci-f150-eco2 ci-taps2-eco2 check-final flow-gates early check check-fails equivalence picture clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -159,7 +159,7 @@ ci-eco: eco-synth
 	  EQUIV_DIR=$(realpath $(ECO_BUILD))/equiv_synth
 	signoff run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_eco1
 
-ci: ci-flow ci-signoff ci-eco ci-taps2 ci-f150 ci-eco2 ci-f150-eco2
+ci: ci-flow ci-signoff ci-eco ci-taps2 ci-f150 ci-eco2 ci-f150-eco2 ci-taps2-eco2
 
 clean:
 	rm -rf $(BUILD)
@@ -178,7 +178,7 @@ endif
 
 # SIGN-OFF
 # Release 1.0 rebuilt from the RTL to the GDS, the release 1.1 ECO on it, the two-tap derivative, the 150 MHz grade,
-# and the release 1.4 ECOs on release 1.1 and on the grade. The sign-off command judges each layout in turn; the
+# the release 1.4 ECOs on release 1.1 and on the grade, and the release 1.5 ECO on the derivative. The sign-off command judges each layout in turn; the
 # project's own checks of the targets that the command does not measure, and the worst-path and congestion
 # reports, run on each. Every part always runs; the target fails if any fails,
 # or if a final DEF or GDS differs from its recorded hash.
@@ -279,33 +279,48 @@ ci-f150-eco2: f150-eco2-synth-equivalence
 	signoff run signoff/$(f150_eco2_NAME).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) \
 	  --out build/signoff/ci_f150_eco2
 
+# RELEASE 1.5 ECO
+# CI of the derivative's ECO as of release 1.4's.
+ci-taps2-eco2: taps2-eco2-synth-equivalence
+	signoff run signoff/$(taps2_eco2_NAME).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) \
+	  --out build/signoff/ci_taps2_eco2
+
 SIGNOFF_FLAGS :=
 TAPS2_SIGNOFF_OUT := build/signoff/$(TAPS2_DESIGN)
 F150_SIGNOFF_OUT := build/signoff/$(F150_DESIGN)
 ECO2_SIGNOFF_OUT := build/signoff/$(eco2_NAME)
 F150_ECO2_SIGNOFF_OUT := build/signoff/$(f150_eco2_NAME)
+TAPS2_ECO2_SIGNOFF_OUT := build/signoff/$(taps2_eco2_NAME)
 LAYOUT_HASHES := runs/layouts.sha256
 
+# Each level's own checks, and for the ECO levels their equivalence proof, worst paths and figures.
+eco2_own_checks = $(MAKE) --no-print-directory $(1)-own-checks $(1)-spare-tiles-fault THREADS=$(THREADS) || result=1; \
+	$(MAKE) --no-print-directory $(1)-equivalence THREADS=$(THREADS) || result=1; \
+	$(MAKE) --no-print-directory $(1)-worst-paths THREADS=$(THREADS) ECO2_SIGNOFF_RUN=$(2) || result=1; \
+	$(MAKE) --no-print-directory $(1)-figures THREADS=$(THREADS) || result=1
+
 # Release 1.0, the derivative, the grade and the grade's ECO are judged under SIGNOFF_FLAGS. The ECO levels on
-# release 1.0's cells always run whole without them: the state of each is SIGNOFF PASS, or SIGNOFF OPEN on pending
-# rows whose reasons start with 'tool:', with its own equivalence proof passing. Each level's own checks run beside the next level's sign-off, so that one
-# sign-off runs at a time.
-signoff: final eco-views taps2-final f150-final eco2-views f150-eco2-views eco2-picture f150-eco2-picture
+# release 1.0's cells and on the derivative's always run whole without them: the state of each is SIGNOFF PASS, or
+# SIGNOFF OPEN on pending rows whose reasons start with 'tool:', with its own equivalence proof passing. Each level's
+# own checks run in a subshell beside the next level's sign-off, so that one sign-off runs at a time, and the recipe
+# goes on to print every own-check log and compare the layout hashes whatever their result.
+signoff: final eco-views taps2-final f150-final eco2-views f150-eco2-views taps2-eco2-views eco2-picture \
+	  f150-eco2-picture taps2-eco2-picture
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	{ result=0; \
+	( result=0; \
 	  $(MAKE) --no-print-directory -k $(OWN_CHECKS) || result=1; \
 	  $(MAKE) --no-print-directory worst-paths congestion SIGNOFF_RUN=$(SIGNOFF_OUT) || result=1; \
-	  exit $$result; } > $(BUILD)/own_checks.log 2>&1 & release_checks=$$!; \
+	  exit $$result ) > $(BUILD)/own_checks.log 2>&1 & release_checks=$$!; \
 	signoff run signoff/$(ECO_DESIGN).toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT); \
 	python3 flow/scripts/release_state.py $(ECO_SIGNOFF_OUT)/report.json --name $(ECO_DESIGN) || status=1; \
 	wait $$release_checks || status=1; \
-	{ result=0; \
+	( result=0; \
 	  $(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS) $(ECO_VARS) || result=1; \
 	  $(MAKE) --no-print-directory eco-equivalence THREADS=$(THREADS) || result=1; \
 	  $(MAKE) --no-print-directory worst-paths $(ECO_VARS) SIGNOFF_RUN=$(ECO_SIGNOFF_OUT) || result=1; \
 	  $(MAKE) --no-print-directory eco-figures || result=1; \
-	  exit $$result; } > $(ECO_BUILD)/own_checks.log 2>&1 & eco_checks=$$!; \
+	  exit $$result ) > $(ECO_BUILD)/own_checks.log 2>&1 & eco_checks=$$!; \
 	signoff run signoff/$(TAPS2_DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(TAPS2_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks-taps2 THREADS=$(THREADS) TAPS2_SIGNOFF_RUN=$(TAPS2_SIGNOFF_OUT) \
 	  > $(TAPS2_BUILD)/own_checks.log 2>&1 & taps2_checks=$$!; \
@@ -315,29 +330,29 @@ signoff: final eco-views taps2-final f150-final eco2-views f150-eco2-views eco2-
 	signoff run signoff/$(eco2_NAME).toml -j $(THREADS) --out $(ECO2_SIGNOFF_OUT); \
 	python3 flow/scripts/release_state.py $(ECO2_SIGNOFF_OUT)/report.json --name $(eco2_NAME) || status=1; \
 	wait $$eco_checks || status=1; \
-	{ result=0; \
-	  $(MAKE) --no-print-directory eco2-own-checks eco2-spare-tiles-fault THREADS=$(THREADS) || result=1; \
-	  $(MAKE) --no-print-directory eco2-equivalence THREADS=$(THREADS) || result=1; \
-	  $(MAKE) --no-print-directory eco2-worst-paths THREADS=$(THREADS) ECO2_SIGNOFF_RUN=$(ECO2_SIGNOFF_OUT) \
-	    || result=1; \
-	  $(MAKE) --no-print-directory eco2-figures THREADS=$(THREADS) || result=1; \
-	  exit $$result; } > $(eco2_BUILD)/own_checks.log 2>&1 & eco2_checks=$$!; \
+	( result=0; \
+	  $(call eco2_own_checks,eco2,$(ECO2_SIGNOFF_OUT)); \
+	  exit $$result ) > $(eco2_BUILD)/own_checks.log 2>&1 & eco2_checks=$$!; \
 	signoff run signoff/$(f150_eco2_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(F150_ECO2_SIGNOFF_OUT) || status=1; \
 	wait $$taps2_checks || status=1; \
 	wait $$f150_checks || status=1; \
-	{ result=0; \
-	  $(MAKE) --no-print-directory f150-eco2-own-checks f150-eco2-spare-tiles-fault THREADS=$(THREADS) || result=1; \
-	  $(MAKE) --no-print-directory f150-eco2-equivalence THREADS=$(THREADS) || result=1; \
-	  $(MAKE) --no-print-directory f150-eco2-worst-paths THREADS=$(THREADS) ECO2_SIGNOFF_RUN=$(F150_ECO2_SIGNOFF_OUT) \
-	    || result=1; \
-	  $(MAKE) --no-print-directory f150-eco2-figures THREADS=$(THREADS) || result=1; \
-	  exit $$result; } > $(f150_eco2_BUILD)/own_checks.log 2>&1 || status=1; \
+	( result=0; \
+	  $(call eco2_own_checks,f150-eco2,$(F150_ECO2_SIGNOFF_OUT)); \
+	  exit $$result ) > $(f150_eco2_BUILD)/own_checks.log 2>&1 & f150_eco2_checks=$$!; \
+	signoff run signoff/$(taps2_eco2_NAME).toml -j $(THREADS) --out $(TAPS2_ECO2_SIGNOFF_OUT); \
+	python3 flow/scripts/release_state.py $(TAPS2_ECO2_SIGNOFF_OUT)/report.json --name $(taps2_eco2_NAME) || status=1; \
 	wait $$eco2_checks || status=1; \
+	wait $$f150_eco2_checks || status=1; \
+	( result=0; \
+	  $(call eco2_own_checks,taps2-eco2,$(TAPS2_ECO2_SIGNOFF_OUT)); \
+	  exit $$result ) > $(taps2_eco2_BUILD)/own_checks.log 2>&1 || status=1; \
 	for log in $(BUILD)/own_checks.log $(ECO_BUILD)/own_checks.log $(TAPS2_BUILD)/own_checks.log \
-	  $(F150_BUILD)/own_checks.log $(eco2_BUILD)/own_checks.log $(f150_eco2_BUILD)/own_checks.log; do \
+	  $(F150_BUILD)/own_checks.log $(eco2_BUILD)/own_checks.log $(f150_eco2_BUILD)/own_checks.log \
+	  $(taps2_eco2_BUILD)/own_checks.log; do \
 	  echo "signoff: own checks ($$log)"; cat $$log; \
 	done; \
 	sha256sum -c $(LAYOUT_HASHES) || status=1; \
+	echo "signoff: exit status $$status"; \
 	exit $$status
 
 # RELEASE
@@ -350,6 +365,7 @@ release: TAPS2_SIGNOFF_OUT := build/signoff/release_taps2
 release: F150_SIGNOFF_OUT := build/signoff/release_f150
 release: ECO2_SIGNOFF_OUT := build/signoff/release_eco2
 release: F150_ECO2_SIGNOFF_OUT := build/signoff/release_f150_eco2
+release: TAPS2_ECO2_SIGNOFF_OUT := build/signoff/release_taps2_eco2
 release: signoff
 
 # The ECO level's release state refuses a run with another item open, a pending row without a 'tool:' reason, and

@@ -18,8 +18,17 @@ f150_eco2_VARS = DESIGN=padstow_ifr_f150 SDC=flow/constraints/padstow_ifr_f150.s
 	FIXED_OUTLINE="$(F150_FIXED_OUTLINE)" CHANNEL_A_HEIGHT=$(F150_CHANNEL_A_HEIGHT) \
 	START_UTILIZATION_MAX=$(F150_START_UTILIZATION_MAX)
 
+# RELEASE 1.5 LEVEL
+# The two-tap derivative with the fixes, on release 1.2's layout. Its stages take the derivative's settings, which
+# make reads whenever DESIGN names the derivative.
+taps2_eco2_DESIGN := padstow_ifr_taps2
+taps2_eco2_START := build/padstow_ifr_taps2/final
+taps2_eco2_BEFORE := eco/rtl.patch eco/model.patch eco/tb.patch taps2/rtl.patch taps2/model.patch taps2/tb.patch
+taps2_eco2_VARS = DESIGN=padstow_ifr_taps2 SDC=flow/constraints/padstow_ifr.sdc PIN_ORDER=flow/pins/padstow_ifr.pins \
+	TABLE_RAMS=4 REGISTER_REGIONS="tap_sum output_register"
+
 # Each level's own patches lie in the folder of its name, beside its design file.
-ECO2_LEVELS := eco2 f150_eco2
+ECO2_LEVELS := eco2 f150_eco2 taps2_eco2
 $(foreach level,$(ECO2_LEVELS),$(eval $(level)_BUILD := build/$($(level)_DESIGN)_eco2))
 $(foreach level,$(ECO2_LEVELS),$(eval $(level)_NAME := $($(level)_DESIGN)_eco2))
 
@@ -37,6 +46,7 @@ $(2):
 endef
 $(eval $(call eco2_level,eco2,eco2))
 $(eval $(call eco2_level,f150_eco2,f150-eco2))
+$(eval $(call eco2_level,taps2_eco2,taps2-eco2))
 
 ifdef ECO2_LEVEL
 ECO2_BUILD := $($(ECO2_LEVEL)_BUILD)
@@ -67,6 +77,14 @@ SPARE_PITCH := 140
 SPARE_MIN_CELLS := 100
 SPARE_MIN_SPARES := 9
 SPARE_KEEPOUT_MARGIN := 150
+
+# A level that names its zones gives them to both the spare stage and the count per tile; the others draw the
+# playout SRAM's keep-out and the corridor from their layout.
+ifneq ($($(ECO2_LEVEL)_SPARE_ZONES),)
+SPARE_ZONES := $($(ECO2_LEVEL)_SPARE_ZONES)
+endif
+SPARE_TILES_ARGS = --pitch $(SPARE_PITCH) $(SPARE_PITCH) --min-cells $(SPARE_MIN_CELLS) \
+	--min-spares $(SPARE_MIN_SPARES) --keepout-margin $(SPARE_KEEPOUT_MARGIN) $(addprefix --zone ,$(SPARE_ZONES))
 
 ECO2_SETTINGS = $(FLOW_SETTINGS) flow/eco2.mk flow/scripts/read_libraries.tcl flow/scripts/open_layout.tcl \
 	flow/scripts/free_scan_enable.tcl flow/scripts/report.tcl
@@ -186,6 +204,7 @@ $(ECO2_SPARES)/$(DESIGN).odb $(ECO2_SPARES)/spares.txt $(ECO2_SPARES)/new_cells.
 	@mkdir -p $(ECO2_SPARES)
 	DB=$(ECO2_APPLY)/$(DESIGN).odb APPLY=$(ECO2_APPLY) OUT=$(ECO2_SPARES) SPARE_PITCH_X=$(SPARE_PITCH) \
 	  SPARE_PITCH_Y=$(SPARE_PITCH) SPARE_MIN_CELLS=$(SPARE_MIN_CELLS) SPARE_KEEPOUT_MARGIN=$(SPARE_KEEPOUT_MARGIN) \
+	  SPARE_ZONES="$(SPARE_ZONES)" \
 	  $(call layout,$(SPARES_SCRIPT),$(ECO2_SPARES)/spares.log) > /dev/null \
 	  || { tail -30 $(ECO2_SPARES)/spares.log; exit 1; }
 	@grep -h "^spares:" $(ECO2_SPARES)/spares.log
@@ -295,22 +314,33 @@ eco2-level-same-pins:
 # Spares in every tile that holds logic outside the keep-outs, read from the final DEF.
 eco2-level-spare-tiles:
 	@mkdir -p $(ECO2_REPORTS)
-	python3 flow/scripts/spare_tiles.py --def $(ECO2_FINAL)/$(DESIGN).def --pitch $(SPARE_PITCH) $(SPARE_PITCH) \
-	  --min-cells $(SPARE_MIN_CELLS) --min-spares $(SPARE_MIN_SPARES) --keepout-margin $(SPARE_KEEPOUT_MARGIN) \
+	python3 flow/scripts/spare_tiles.py --def $(ECO2_FINAL)/$(DESIGN).def $(SPARE_TILES_ARGS) \
 	  > $(ECO2_REPORTS)/spare_tiles.txt || { grep FAIL $(ECO2_REPORTS)/spare_tiles.txt; exit 1; }
 	@tail -1 $(ECO2_REPORTS)/spare_tiles.txt
 
-# A layout without spares, the starting level's, must fail the count, and fail it on a tile.
+# A layout without spares, the starting level's, must fail the count, and fail it on a tile. Where the level names
+# a channel mouth among its zones, the final layout with one cluster moved into the first mouth must fail too.
+SPARE_MOUTH := $(firstword $(filter %mouth=%,$(SPARE_ZONES)))
 eco2-level-spare-tiles-fault:
 	@mkdir -p $(ECO2_BUILD)/cases
-	@if python3 flow/scripts/spare_tiles.py --def $(ECO2_START)/$(DESIGN).def --pitch $(SPARE_PITCH) $(SPARE_PITCH) \
-	    --min-cells $(SPARE_MIN_CELLS) --min-spares $(SPARE_MIN_SPARES) --keepout-margin $(SPARE_KEEPOUT_MARGIN) \
+	@if python3 flow/scripts/spare_tiles.py --def $(ECO2_START)/$(DESIGN).def $(SPARE_TILES_ARGS) \
 	    > $(ECO2_BUILD)/cases/spare_tiles.txt; then \
 	  echo "$(ECO2_LEVEL)-spare-tiles-fault: the starting layout passed the spare count"; exit 1; \
 	fi
 	@grep -q "^FAIL tile" $(ECO2_BUILD)/cases/spare_tiles.txt \
 	  || { tail -3 $(ECO2_BUILD)/cases/spare_tiles.txt; echo "$(ECO2_LEVEL)-spare-tiles-fault: failed for another reason"; exit 1; }
 	@echo "$(ECO2_LEVEL)-spare-tiles-fault: the starting layout fails as it should"; tail -1 $(ECO2_BUILD)/cases/spare_tiles.txt
+ifneq ($(SPARE_MOUTH),)
+	python3 tests/cases/spare_tiles/move_cluster.py --def $(ECO2_FINAL)/$(DESIGN).def --zone $(SPARE_MOUTH) \
+	  --out $(ECO2_BUILD)/cases/spare_in_mouth.def
+	@if python3 flow/scripts/spare_tiles.py --def $(ECO2_BUILD)/cases/spare_in_mouth.def $(SPARE_TILES_ARGS) \
+	    > $(ECO2_BUILD)/cases/spare_in_mouth.txt; then \
+	  echo "$(ECO2_LEVEL)-spare-tiles-fault: a cluster in $(firstword $(subst =, ,$(SPARE_MOUTH))) passed"; exit 1; \
+	fi
+	@grep -q "lies in the $(subst -, ,$(firstword $(subst =, ,$(SPARE_MOUTH))))" $(ECO2_BUILD)/cases/spare_in_mouth.txt \
+	  || { tail -3 $(ECO2_BUILD)/cases/spare_in_mouth.txt; echo "$(ECO2_LEVEL)-spare-tiles-fault: the mouth case failed for another reason"; exit 1; }
+	@echo "$(ECO2_LEVEL)-spare-tiles-fault: a cluster in the mouth fails as it should"; tail -1 $(ECO2_BUILD)/cases/spare_in_mouth.txt
+endif
 
 # PICTURE
 # The added cells and the spare cells drawn over the pale standing layout, at the released picture's width.

@@ -77,7 +77,8 @@ for key in WIRE_LAYERS:
             canvas.shapes(layers[WIRES]).insert(box)
 
 # DRAWING
-# The first layer in the list is drawn on top.
+# Layers are drawn in the order inserted, each over the one before, so the corridor wires lie under the logic and
+# the outline on top.
 view = klay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")

@@ -127,6 +127,8 @@ def main():
     parser.add_argument("--min-cells", type=int, required=True, help="logic cells that make a tile need spares")
     parser.add_argument("--min-spares", type=int, required=True, help="spares that such a tile must hold")
     parser.add_argument("--keepout-margin", type=float, required=True, help="um round the playout SRAM's keep-out")
+    parser.add_argument("--zone", action="append", default=[], metavar="NAME=X0,Y0,X1,Y1",
+                        help="a zone in um that takes no spares, in place of the drawn ones")
     arguments = parser.parse_args()
 
     try:
@@ -145,6 +147,16 @@ def main():
          (max(x0, blockage[0] - margin), max(y0, blockage[1] - margin), macro_x, min(y1, blockage[3] + margin))),
         ("pass-through corridor", (bus_x[0] - half_pitch, y0, bus_x[-1] + half_pitch, y1)),
     ]
+
+    # A level's own zones, as the placement of the spares reads them, replace the drawn ones.
+    if arguments.zone:
+        zones = []
+        for entry in arguments.zone:
+            match = re.fullmatch(r"([^=]+)=([-0-9.]+),([-0-9.]+),([-0-9.]+),([-0-9.]+)", entry)
+            if not match:
+                fail(f"cannot read zone {entry}")
+            zones.append((match.group(1).replace("-", " "),
+                          tuple(round(float(value) * units) for value in match.groups()[1:])))
 
     def zone_of(x, y):
         for name, (zx0, zy0, zx1, zy1) in zones:

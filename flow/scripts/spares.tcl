@@ -60,39 +60,51 @@ set columns [expr {int(ceil(double($core_x1 - $core_x0) / $pitch_x))}]
 set rows [expr {int(ceil(double($core_y1 - $core_y0) / $pitch_y))}]
 
 # KEEP-OUTS
-# The part of the playout SRAM's keep-out west of the macro takes no cell anyway. A margin round it keeps spare
-# tie nets off the logic beside it, whose vertical tracks are the most used of the layout. A fresh global route
-# of release 1.1 overflows two gcells, up to 121 um west and 122 um north of that keep-out, so the margin is
-# 150 um.
+# A level may give its zones in SPARE_ZONES, each NAME=X0,Y0,X1,Y1 in um, which the count per tile reads as well.
+# Without them the zones are drawn from the layout as below.
 set zones {}
-foreach blockage [$block getBlockages] {
-    set owner [$blockage getInstance]
-    if {$owner eq "NULL" || ![string match *u_playout_ram* [$owner getName]]} continue
-    set box [$blockage getBBox]
-    lappend zones [list "keep-out west of the playout SRAM" \
-        [expr {max($core_x0, [$box xMin] - $keepout_margin)}] [expr {max($core_y0, [$box yMin] - $keepout_margin)}] \
-        [[$owner getBBox] xMin] [expr {min($core_y1, [$box yMax] + $keepout_margin)}]]
-}
-if {[llength $zones] != 1} {
-    error "spares: expected one keep-out of the playout SRAM, found [llength $zones]"
-}
-
-# The corridor spans the monitor bus pins, half a pitch beyond the outer ones.
-set bus_x {}
-foreach bterm [$block getBTerms] {
-    if {![string match {adc_in\[*} [$bterm getName]] && ![string match {adc_out\[*} [$bterm getName]]} continue
-    foreach pin [$bterm getBPins] {
-        set box [$pin getBBox]
-        lappend bus_x [expr {([$box xMin] + [$box xMax]) / 2}]
+foreach entry [setting SPARE_ZONES {}] {
+    if {![regexp {^([^=]+)=([-0-9.]+),([-0-9.]+),([-0-9.]+),([-0-9.]+)$} $entry -> name x0 y0 x1 y1]} {
+        error "spares: cannot read zone $entry"
     }
+    lappend zones [list [string map {- " "} $name] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
 }
-set bus_x [lsort -integer -unique $bus_x]
-if {[llength $bus_x] < 2} {
-    error "spares: the monitor bus pins are missing"
+if {[llength $zones] == 0} {
+    # The part of the playout SRAM's keep-out west of the macro takes no cell anyway. A margin round it keeps spare
+    # tie nets off the logic beside it, whose vertical tracks are the most used of the layout. A fresh global route
+    # of release 1.1 overflows two gcells, up to 121 um west and 122 um north of that keep-out, so the margin is
+    # 150 um.
+    set zones {}
+    foreach blockage [$block getBlockages] {
+        set owner [$blockage getInstance]
+        if {$owner eq "NULL" || ![string match *u_playout_ram* [$owner getName]]} continue
+        set box [$blockage getBBox]
+        lappend zones [list "keep-out west of the playout SRAM" \
+            [expr {max($core_x0, [$box xMin] - $keepout_margin)}] [expr {max($core_y0, [$box yMin] - $keepout_margin)}] \
+            [[$owner getBBox] xMin] [expr {min($core_y1, [$box yMax] + $keepout_margin)}]]
+    }
+    if {[llength $zones] != 1} {
+        error "spares: expected one keep-out of the playout SRAM, found [llength $zones]"
+    }
+
+    # The corridor spans the monitor bus pins, half a pitch beyond the outer ones.
+    set bus_x {}
+    foreach bterm [$block getBTerms] {
+        if {![string match {adc_in\[*} [$bterm getName]] && ![string match {adc_out\[*} [$bterm getName]]} continue
+        foreach pin [$bterm getBPins] {
+            set box [$pin getBBox]
+            lappend bus_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    set bus_x [lsort -integer -unique $bus_x]
+    if {[llength $bus_x] < 2} {
+        error "spares: the monitor bus pins are missing"
+    }
+    set half_pitch [expr {([lindex $bus_x end] - [lindex $bus_x 0]) / ([llength $bus_x] - 1) / 2}]
+    lappend zones [list "pass-through corridor" [expr {[lindex $bus_x 0] - $half_pitch}] $core_y0 \
+        [expr {[lindex $bus_x end] + $half_pitch}] $core_y1]
 }
-set half_pitch [expr {([lindex $bus_x end] - [lindex $bus_x 0]) / ([llength $bus_x] - 1) / 2}]
-lappend zones [list "pass-through corridor" [expr {[lindex $bus_x 0] - $half_pitch}] $core_y0 \
-    [expr {[lindex $bus_x end] + $half_pitch}] $core_y1]
 
 proc zone_of {x0 y0 x1 y1} {
     foreach zone $::zones {
