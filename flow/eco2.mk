@@ -24,6 +24,17 @@ f150_eco2_VARS = DESIGN=padstow_ifr_f150 SDC=flow/constraints/padstow_ifr_f150.s
 taps2_eco2_DESIGN := padstow_ifr_taps2
 taps2_eco2_START := build/padstow_ifr_taps2/final
 taps2_eco2_BEFORE := eco/rtl.patch eco/model.patch eco/tb.patch taps2/rtl.patch taps2/model.patch taps2/tb.patch
+taps2_eco2_COUNT_PATCH_LOADS := 1
+taps2_eco2_SPARE_CLIP_WINDOWS := 1
+
+# Zones that take no spare cluster, in um: the part of the playout SRAM's keep-out west of the macro with a margin
+# of 150 um and the corridor half a pin pitch beyond the outer monitor bus pins, as the release 1.4 levels draw
+# them, and the west mouths of channels A, B and C, each the run of 4 x 4 gcell windows over 90% used in a fresh
+# global route of release 1.2's layout that touches the mouth, grown by one gcell (run groute-eco2). A place in
+# two zones counts in the first.
+taps2_eco2_SPARE_ZONES := channel-A-mouth=1137.6,777.6,1260.0,979.2 channel-B-mouth=1281.6,511.2,1404.0,626.4 \
+	channel-C-mouth=1231.2,223.2,1324.8,352.8 keep-out-west-of-the-playout-SRAM=1052.24,602.8,1226.24,1041.14 \
+	pass-through-corridor=240.0,11.34,608.64,1436.4
 taps2_eco2_VARS = DESIGN=padstow_ifr_taps2 SDC=flow/constraints/padstow_ifr.sdc PIN_ORDER=flow/pins/padstow_ifr.pins \
 	TABLE_RAMS=4 REGISTER_REGIONS="tap_sum output_register"
 
@@ -70,6 +81,10 @@ ECO2_PATCHES := $(ECO2_LEVEL)/rtl.patch $(ECO2_LEVEL)/model.patch $(ECO2_LEVEL)/
 # layout holds.
 ECO2_PREFIX := eco2_
 
+# Whether the places of new cells count the patch's own loads on a standing net (see the apply script). Release
+# 1.4's levels were built without, and keep that so that they rebuild to their recorded layouts.
+ECO2_COUNT_PATCH_LOADS := $(if $($(ECO2_LEVEL)_COUNT_PATCH_LOADS),1,0)
+
 # SPARE CELLS
 # Tile pitch in um, the logic cells that make a tile need spares, the spares of one cluster, and the margin in um
 # round the keep-out west of the playout SRAM. The placement and the count per tile both read them.
@@ -80,9 +95,14 @@ SPARE_KEEPOUT_MARGIN := 150
 
 # A level that names its zones gives them to both the spare stage and the count per tile; the others draw the
 # playout SRAM's keep-out and the corridor from their layout.
+# A level may also let a cluster take the free corner of a window that touches a zone (see the spare script).
+SPARE_CLIP_WINDOWS := $(if $($(ECO2_LEVEL)_SPARE_CLIP_WINDOWS),1,0)
+
 ifneq ($($(ECO2_LEVEL)_SPARE_ZONES),)
 SPARE_ZONES := $($(ECO2_LEVEL)_SPARE_ZONES)
 endif
+# New cells of the patch keep out of the channel mouths among the zones.
+ECO2_KEEP_OUT = $(strip $(foreach zone,$(SPARE_ZONES),$(if $(findstring mouth=,$(zone)),$(zone))))
 SPARE_TILES_ARGS = --pitch $(SPARE_PITCH) $(SPARE_PITCH) --min-cells $(SPARE_MIN_CELLS) \
 	--min-spares $(SPARE_MIN_SPARES) --keepout-margin $(SPARE_KEEPOUT_MARGIN) $(addprefix --zone ,$(SPARE_ZONES))
 
@@ -114,7 +134,7 @@ $(ECO2_STAMPS)/patch: $(ECO2_SYNTH)/$(DESIGN).v FORCE
 
 $(ECO2_STAMPS)/apply: $(ECO2_PATCH)/patch.tcl FORCE
 	$(call level_stamp,apply,$< $(ECO2_SYNTH)/synchronizers.txt $(ECO2_START)/$(DESIGN).odb \
-	  flow/scripts/eco_apply.tcl $(ECO2_SETTINGS),"$(THREADS) $(ECO2_PREFIX)")
+	  flow/scripts/eco_apply.tcl $(ECO2_SETTINGS),"$(THREADS) $(ECO2_PREFIX) $(ECO2_COUNT_PATCH_LOADS) $(ECO2_KEEP_OUT)")
 
 # The spare-cell script reads its settings from the environment, and every SPARE_ variable is hashed in.
 SPARES_SCRIPT := flow/scripts/spares.tcl
@@ -187,7 +207,8 @@ $(ECO2_APPLY)/$(DESIGN).odb $(ECO2_APPLY)/$(DESIGN).v $(ECO2_APPLY)/new_cells.tx
 	  $(ECO2_STAMPS)/apply
 	@mkdir -p $(ECO2_APPLY)
 	DB=$(ECO2_START)/$(DESIGN).odb PATCH=$(ECO2_PATCH)/patch.tcl SYNCHRONIZERS=$(ECO2_SYNTH)/synchronizers.txt \
-	  ECO_PREFIX=$(ECO2_PREFIX) OUT=$(ECO2_APPLY) \
+	  ECO_PREFIX=$(ECO2_PREFIX) ECO_COUNT_PATCH_LOADS=$(ECO2_COUNT_PATCH_LOADS) ECO_KEEP_OUT="$(ECO2_KEEP_OUT)" \
+	  OUT=$(ECO2_APPLY) \
 	  $(call layout,flow/scripts/eco_apply.tcl,$(ECO2_APPLY)/apply.log) > /dev/null \
 	  || { tail -30 $(ECO2_APPLY)/apply.log; exit 1; }
 	@grep -h "^eco_apply:" $(ECO2_APPLY)/apply.log
@@ -204,7 +225,7 @@ $(ECO2_SPARES)/$(DESIGN).odb $(ECO2_SPARES)/spares.txt $(ECO2_SPARES)/new_cells.
 	@mkdir -p $(ECO2_SPARES)
 	DB=$(ECO2_APPLY)/$(DESIGN).odb APPLY=$(ECO2_APPLY) OUT=$(ECO2_SPARES) SPARE_PITCH_X=$(SPARE_PITCH) \
 	  SPARE_PITCH_Y=$(SPARE_PITCH) SPARE_MIN_CELLS=$(SPARE_MIN_CELLS) SPARE_KEEPOUT_MARGIN=$(SPARE_KEEPOUT_MARGIN) \
-	  SPARE_ZONES="$(SPARE_ZONES)" \
+	  SPARE_ZONES="$(SPARE_ZONES)" SPARE_CLIP_WINDOWS=$(SPARE_CLIP_WINDOWS) \
 	  $(call layout,$(SPARES_SCRIPT),$(ECO2_SPARES)/spares.log) > /dev/null \
 	  || { tail -30 $(ECO2_SPARES)/spares.log; exit 1; }
 	@grep -h "^spares:" $(ECO2_SPARES)/spares.log
@@ -319,8 +340,7 @@ eco2-level-spare-tiles:
 	@tail -1 $(ECO2_REPORTS)/spare_tiles.txt
 
 # A layout without spares, the starting level's, must fail the count, and fail it on a tile. Where the level names
-# a channel mouth among its zones, the final layout with one cluster moved into the first mouth must fail too.
-SPARE_MOUTH := $(firstword $(filter %mouth=%,$(SPARE_ZONES)))
+# channel mouths among its zones, the final layout with one cluster moved into each mouth in turn must fail too.
 eco2-level-spare-tiles-fault:
 	@mkdir -p $(ECO2_BUILD)/cases
 	@if python3 flow/scripts/spare_tiles.py --def $(ECO2_START)/$(DESIGN).def $(SPARE_TILES_ARGS) \
@@ -330,16 +350,20 @@ eco2-level-spare-tiles-fault:
 	@grep -q "^FAIL tile" $(ECO2_BUILD)/cases/spare_tiles.txt \
 	  || { tail -3 $(ECO2_BUILD)/cases/spare_tiles.txt; echo "$(ECO2_LEVEL)-spare-tiles-fault: failed for another reason"; exit 1; }
 	@echo "$(ECO2_LEVEL)-spare-tiles-fault: the starting layout fails as it should"; tail -1 $(ECO2_BUILD)/cases/spare_tiles.txt
-ifneq ($(SPARE_MOUTH),)
-	python3 tests/cases/spare_tiles/move_cluster.py --def $(ECO2_FINAL)/$(DESIGN).def --zone $(SPARE_MOUTH) \
-	  --out $(ECO2_BUILD)/cases/spare_in_mouth.def
-	@if python3 flow/scripts/spare_tiles.py --def $(ECO2_BUILD)/cases/spare_in_mouth.def $(SPARE_TILES_ARGS) \
-	    > $(ECO2_BUILD)/cases/spare_in_mouth.txt; then \
-	  echo "$(ECO2_LEVEL)-spare-tiles-fault: a cluster in $(firstword $(subst =, ,$(SPARE_MOUTH))) passed"; exit 1; \
-	fi
-	@grep -q "lies in the $(subst -, ,$(firstword $(subst =, ,$(SPARE_MOUTH))))" $(ECO2_BUILD)/cases/spare_in_mouth.txt \
-	  || { tail -3 $(ECO2_BUILD)/cases/spare_in_mouth.txt; echo "$(ECO2_LEVEL)-spare-tiles-fault: the mouth case failed for another reason"; exit 1; }
-	@echo "$(ECO2_LEVEL)-spare-tiles-fault: a cluster in the mouth fails as it should"; tail -1 $(ECO2_BUILD)/cases/spare_in_mouth.txt
+ifneq ($(ECO2_KEEP_OUT),)
+	@for zone in $(ECO2_KEEP_OUT); do \
+	  name=$${zone%%=*}; \
+	  python3 tests/cases/spare_tiles/move_cluster.py --def $(ECO2_FINAL)/$(DESIGN).def --zone $$zone \
+	    --out $(ECO2_BUILD)/cases/spare_in_$$name.def || exit 1; \
+	  if python3 flow/scripts/spare_tiles.py --def $(ECO2_BUILD)/cases/spare_in_$$name.def $(SPARE_TILES_ARGS) \
+	      > $(ECO2_BUILD)/cases/spare_in_$$name.txt; then \
+	    echo "$(ECO2_LEVEL)-spare-tiles-fault: a cluster in the $$name passed"; exit 1; \
+	  fi; \
+	  grep -q "lies in the $$(echo $$name | tr - ' ')" $(ECO2_BUILD)/cases/spare_in_$$name.txt \
+	    || { tail -3 $(ECO2_BUILD)/cases/spare_in_$$name.txt; \
+	         echo "$(ECO2_LEVEL)-spare-tiles-fault: the case of the $$name failed for another reason"; exit 1; }; \
+	  echo "$(ECO2_LEVEL)-spare-tiles-fault: a cluster in the $$name fails as it should"; \
+	done
 endif
 
 # PICTURE

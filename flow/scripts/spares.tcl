@@ -23,6 +23,7 @@ set cluster [setting SPARE_CLUSTER {sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg1
 set min_cells [setting SPARE_MIN_CELLS 100] ;# logic cells for which the check asks for spares
 set keepout_margin [expr {round([setting SPARE_KEEPOUT_MARGIN 150] * $dbu)}] ;# um
 set tie_fanout [setting SPARE_TIE_FANOUT 8] ;# the kit's fanout limit
+set clip [setting SPARE_CLIP_WINDOWS 0] ;# whether a window that touches a zone may take a cluster beside it
 set row_width [expr {round(15 * $dbu)}]
 
 foreach name $cluster {
@@ -260,6 +261,40 @@ incr cluster_width [expr {int(ceil(double($low_count) / $tie_fanout)) * [[$db fi
 incr cluster_width [expr {int(ceil(double($high_count) / $tie_fanout)) * [[$db findMaster sg13g2_tiehi] getWidth]}]
 set row_height [[$db findMaster sg13g2_tielo] getHeight]
 set cluster_area [expr {double($cluster_width) * $row_height}]
+set stack [expr {int(ceil(double($cluster_width) / $row_width))}]
+
+# A cluster starts at the centre of its window. With SPARE_CLIP_WINDOWS set, a window that touches a zone or a
+# hard keep-out may still take it at one of its corners, where the cluster's rows, with 2 um round them, touch
+# neither.
+proc clear_box {x0 y0 x1 y1} {
+    set margin [expr {2 * $::dbu}]
+    foreach box $::hard {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 - $margin < $bx1 && $bx0 < $x1 + $margin && $y0 - $margin < $by1 && $by0 < $y1 + $margin} {
+            return 0
+        }
+    }
+    return 1
+}
+proc window_target {window} {
+    lassign [window_box $window] x0 y0 x1 y1
+    set width $::row_width
+    set height [expr {$::stack * $::row_height}]
+    set centre [list [expr {($x0 + $x1 - $width) / 2}] [expr {($y0 + $y1 - $height) / 2}]]
+    if {[open_window $window]} {
+        return $centre
+    }
+    if {!$::clip} {
+        return ""
+    }
+    foreach {x y} [list {*}$centre $x0 $y0 [expr {$x1 - $width}] $y0 $x0 [expr {$y1 - $height}] \
+            [expr {$x1 - $width}] [expr {$y1 - $height}]] {
+        if {[clear_box $x $y [expr {$x + $width}] [expr {$y + $height}]]} {
+            return [list $x $y]
+        }
+    }
+    return ""
+}
 
 # CLUSTERS
 # A tile holds a cluster if it has logic outside the keep-outs. The check of the final layout asks for spares
@@ -268,6 +303,7 @@ set cluster_area [expr {double($cluster_width) * $row_height}]
 # mean place of that logic whose free area is half again the cluster's own and whose widest gap takes its
 # widest cell, away from the patch where the tile allows.
 set skipped [dict create]
+set targets [dict create]
 set clusters [dict create]
 set choices [dict create]
 set starts [dict create]
@@ -296,7 +332,10 @@ for {set row 0} {$row < $rows} {incr row} {
             for {set j 0} {$j < $split} {incr j} {
                 set window [list $column $row $i $j]
                 if {![dict exists $free $window] || [dict get $free $window] < 1.5 * $cluster_area ||
-                    [dict get $widest $window] < $widest_cell || ![open_window $window]} continue
+                    [dict get $widest $window] < $widest_cell} continue
+                set target [window_target $window]
+                if {$target eq ""} continue
+                dict set targets $window $target
                 lassign [window_box $window] x0 y0 x1 y1
                 lappend ranked [list [dict exists $patch $window] \
                     [expr {abs(($x0 + $x1) / 2 - $mean_x) + abs(($y0 + $y1) / 2 - $mean_y)}] $window]
@@ -312,10 +351,7 @@ for {set row 0} {$row < $rows} {incr row} {
         if {[lindex $ranked 0 0]} {
             incr beside_patch
         }
-        lassign [window_box $best] x0 y0 x1 y1
-        set stack [expr {int(ceil(double($cluster_width) / $row_width))}]
-        set target_x [expr {($x0 + $x1 - $row_width) / 2}]
-        set target_y [expr {($y0 + $y1 - $stack * $row_height) / 2}]
+        lassign [dict get $targets $best] target_x target_y
 
         set prefix "spare_${column}_$row"
         set members {}
@@ -422,11 +458,8 @@ for {set attempt 1} {$attempt < 4} {incr attempt} {
     foreach tile $strays {
         set windows [dict get $choices $tile]
         if {[llength $windows] <= $attempt} continue
-        lassign [window_box [lindex $windows $attempt]] x0 y0 x1 y1
-        set stack [expr {int(ceil(double($cluster_width) / $row_width))}]
-        set target_x [expr {($x0 + $x1 - $row_width) / 2}]
+        lassign [dict get $targets [lindex $windows $attempt]] target_x y
         set x $target_x
-        set y [expr {($y0 + $y1 - $stack * $row_height) / 2}]
         foreach inst [dict get $clusters $tile] {
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
