@@ -174,6 +174,7 @@ include flow/eco.mk
 include flow/taps2.mk
 include flow/f150.mk
 include flow/eco2.mk
+include tests/bench_faults.mk
 endif
 
 # SIGN-OFF

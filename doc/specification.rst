@@ -848,3 +848,82 @@ clock gates in front of reset registers while the core is in reset, as the
 grade's RTL does, so that a simulation from a random start resets them. It
 changes no behaviour at any reachable state.
 
+Bench runs of the two-tap derivative
+------------------------------------
+
+Release 1.5 (``padstow_ifr_taps2_eco2``) brings release 1.4's fixes into the
+two-tap derivative, and its bench keeps the limit of twelve runs. The new
+``loads`` run takes the place that joining ``underrun`` and ``memflush``
+frees. Both are short, both work on the playout buffer's fill, underrun and
+discard, and each starts from its own reset, so the joined run executes the
+two in turn with every check that each made and each with its own watchdog
+budget. The 150 MHz grade's release 1.4 level joins the same two. Every run
+compares every slot bit for bit with the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Sustained workload at 1,025-slot blocks with bursts at full scale and
+       six table swaps with the updater on; gives ``samples_per_kilocycle``
+       and the activity for power.
+   * - ``swaps``
+     - At least 24 segment and 24 table swaps with the updater on, then
+       259-slot blocks; tap 1 of a boundary slot on the last slot of the
+       block before, across table swaps too.
+   * - ``ratio_ramps``
+     - Ratio limits of 1/16 and 1/2, saturating ramps and ``RATIO_SAT``, then
+       cubics far from their tags and gain ramps that cross a step inside
+       long blocks.
+   * - ``underrun_memflush``
+     - Joined run. ``underrun`` part: fill levels, underruns at 1/2 and
+       1/16, trickling and paused streams, a core reset with the stream
+       offered. ``memflush`` part: buffer discard on ``MEM_TEST``, a stop
+       with the input registers full, and ``MEM_TEST`` writes from 14 cycles
+       before a boundary to 12 after it, accepted and refused.
+   * - ``ring_tables``
+     - Register classes, refusals, unmapped addresses, passing packets, the
+       table and segment windows; host table writes of both taps around
+       swaps and refused writes during the copy.
+   * - ``resets``
+     - Each reset alone and both together, swept over ring transfers, at
+       their minimum length in mid-traffic, and with their falls 130 and
+       260 ns apart in either order.
+   * - ``lms``
+     - Pairing at loop delays of 1, 100 and 1,023, feedback gaps and loss,
+       a core reset in mid-stream, ring writes that meet an update at each
+       tap.
+   * - ``segments``
+     - Segment validity and commits, accesses held during an evaluation,
+       ``ACTIVE_SEGMENT`` and the time-base snapshots, a load in mid-run and
+       the 48-bit wrap.
+   * - ``memtest``
+     - From a random start: the playout window, the ``RUN`` and
+       ``MEM_TEST`` rules, ``mod_ready`` at the edges that set and clear
+       ``MEM_TEST``, and each reset in a window access.
+   * - ``closedloop``
+     - The loop gain of both taps from one error at the largest advised
+       step, then the LMS case file with updates that saturate at both ends.
+   * - ``swapsweep``
+     - ``SWAP`` writes in every cycle from 32 before a swap's E19 edge to the
+       end of the copy, table writes at 258 and 259, and both taps' whole
+       tables through a swap.
+   * - ``loads``
+     - A ``TIMEBASE_HI`` load at every position from 4 slots before a
+       boundary to 25 after it, during a run with 256-slot blocks, each on a
+       segment of its own, and the updater on both taps (``CAPTURE_SHIFT`` 8,
+       ``LOOP_DELAY`` 1,000). Then four swaps armed with a load 1 or 2 slots
+       after their boundary, three with loads during the copy, and 22 further
+       swaps. Before each of the seven armed swaps both taps' whole shadow
+       tables are written to differ from the active tables in every entry,
+       and tap 0's from tap 1's. ``ACTIVE_SEGMENT``, ``STATUS`` and the
+       counters are read after every load, and after every swap 32 entries
+       of both taps' shadow tables are read back in turn, every entry at
+       least three times.
+
+The ``loads`` run fails on release 1.2's RTL and on each half of the fix
+undone, the pending hold and the gate on the bank flip (``make
+taps2-eco2-bench-faults``).
