@@ -101,8 +101,8 @@ SPARE_CLIP_WINDOWS := $(if $($(ECO2_LEVEL)_SPARE_CLIP_WINDOWS),1,0)
 ifneq ($($(ECO2_LEVEL)_SPARE_ZONES),)
 SPARE_ZONES := $($(ECO2_LEVEL)_SPARE_ZONES)
 endif
-# New cells of the patch keep out of the channel mouths among the zones.
-ECO2_KEEP_OUT = $(strip $(foreach zone,$(SPARE_ZONES),$(if $(findstring mouth=,$(zone)),$(zone))))
+# The channel mouths among the zones, which the count per tile's fault case fills in turn.
+SPARE_MOUTHS = $(strip $(foreach zone,$(SPARE_ZONES),$(if $(findstring mouth=,$(zone)),$(zone))))
 SPARE_TILES_ARGS = --pitch $(SPARE_PITCH) $(SPARE_PITCH) --min-cells $(SPARE_MIN_CELLS) \
 	--min-spares $(SPARE_MIN_SPARES) --keepout-margin $(SPARE_KEEPOUT_MARGIN) $(addprefix --zone ,$(SPARE_ZONES))
 
@@ -134,7 +134,7 @@ $(ECO2_STAMPS)/patch: $(ECO2_SYNTH)/$(DESIGN).v FORCE
 
 $(ECO2_STAMPS)/apply: $(ECO2_PATCH)/patch.tcl FORCE
 	$(call level_stamp,apply,$< $(ECO2_SYNTH)/synchronizers.txt $(ECO2_START)/$(DESIGN).odb \
-	  flow/scripts/eco_apply.tcl $(ECO2_SETTINGS),"$(THREADS) $(ECO2_PREFIX) $(ECO2_COUNT_PATCH_LOADS) $(ECO2_KEEP_OUT)")
+	  flow/scripts/eco_apply.tcl $(ECO2_SETTINGS),"$(THREADS) $(ECO2_PREFIX) $(ECO2_COUNT_PATCH_LOADS)")
 
 # The spare-cell script reads its settings from the environment, and every SPARE_ variable is hashed in.
 SPARES_SCRIPT := flow/scripts/spares.tcl
@@ -207,7 +207,7 @@ $(ECO2_APPLY)/$(DESIGN).odb $(ECO2_APPLY)/$(DESIGN).v $(ECO2_APPLY)/new_cells.tx
 	  $(ECO2_STAMPS)/apply
 	@mkdir -p $(ECO2_APPLY)
 	DB=$(ECO2_START)/$(DESIGN).odb PATCH=$(ECO2_PATCH)/patch.tcl SYNCHRONIZERS=$(ECO2_SYNTH)/synchronizers.txt \
-	  ECO_PREFIX=$(ECO2_PREFIX) ECO_COUNT_PATCH_LOADS=$(ECO2_COUNT_PATCH_LOADS) ECO_KEEP_OUT="$(ECO2_KEEP_OUT)" \
+	  ECO_PREFIX=$(ECO2_PREFIX) ECO_COUNT_PATCH_LOADS=$(ECO2_COUNT_PATCH_LOADS) \
 	  OUT=$(ECO2_APPLY) \
 	  $(call layout,flow/scripts/eco_apply.tcl,$(ECO2_APPLY)/apply.log) > /dev/null \
 	  || { tail -30 $(ECO2_APPLY)/apply.log; exit 1; }
@@ -350,8 +350,8 @@ eco2-level-spare-tiles-fault:
 	@grep -q "^FAIL tile" $(ECO2_BUILD)/cases/spare_tiles.txt \
 	  || { tail -3 $(ECO2_BUILD)/cases/spare_tiles.txt; echo "$(ECO2_LEVEL)-spare-tiles-fault: failed for another reason"; exit 1; }
 	@echo "$(ECO2_LEVEL)-spare-tiles-fault: the starting layout fails as it should"; tail -1 $(ECO2_BUILD)/cases/spare_tiles.txt
-ifneq ($(ECO2_KEEP_OUT),)
-	@for zone in $(ECO2_KEEP_OUT); do \
+ifneq ($(SPARE_MOUTHS),)
+	@for zone in $(SPARE_MOUTHS); do \
 	  name=$${zone%%=*}; \
 	  python3 tests/cases/spare_tiles/move_cluster.py --def $(ECO2_FINAL)/$(DESIGN).def --zone $$zone \
 	    --out $(ECO2_BUILD)/cases/spare_in_$$name.def || exit 1; \

@@ -224,60 +224,6 @@ for {set round 0} {$round < 40} {incr round} {
         dict set places $name [list [expr {round($x / [llength $all])}] [expr {round($y / [llength $all])}]]
     }
 }
-# A level may name zones, each NAME=X0,Y0,X1,Y1 in um, at channel mouths whose global route is full. A new cell
-# whose place falls inside one goes 5 um beyond the nearest of its west, south and north edges that is clear of
-# the SRAMs and their keep-outs, since the east side of a mouth is the channel between them.
-set dbu [$block getDbUnitsPerMicron]
-set keep_out {}
-foreach entry [expr {[info exists env(ECO_KEEP_OUT)] ? $env(ECO_KEEP_OUT) : {}}] {
-    if {![regexp {^([^=]+)=([-0-9.]+),([-0-9.]+),([-0-9.]+),([-0-9.]+)$} $entry -> zone x0 y0 x1 y1]} {
-        error "eco_apply: cannot read zone $entry"
-    }
-    lappend keep_out [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
-}
-set hard {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-proc clear_of {x y boxes} {
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-            return 0
-        }
-    }
-    return 1
-}
-set step [expr {5 * $dbu}]
-set moved_out 0
-dict for {name place} $places {
-    lassign $place x y
-    foreach box $keep_out {
-        lassign $box x0 y0 x1 y1
-        if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
-        set candidates {}
-        foreach {distance target} [list [expr {$x - $x0}] [list [expr {$x0 - $step}] $y] \
-            [expr {$y - $y0}] [list $x [expr {$y0 - $step}]] [expr {$y1 - $y}] [list $x [expr {$y1 + $step}]]] {
-            if {[clear_of {*}$target [concat $hard $keep_out]]} {
-                lappend candidates [list $distance $target]
-            }
-        }
-        if {[llength $candidates] == 0} {
-            set candidates [list [list 0 [list [expr {$x0 - $step}] $y]]]
-        }
-        dict set places $name [lindex [lsort -integer -index 0 $candidates] 0 1]
-        incr moved_out
-        break
-    }
-}
-
 dict for {name inst} $new_insts {
     lassign [dict get $places $name] x y
     set master [$inst getMaster]
@@ -750,9 +696,6 @@ puts "eco_apply: [llength $new_flops] flops, [expr {$new_count - [llength $new_f
 puts "eco_apply: $reconnected endpoints reconnected, $stitched flops stitched into scan chains of $lengths flops"
 puts "eco_apply: $removed_count registers, $swept dead gates and $diodes diodes removed"
 puts "eco_apply: [dict size $touched] nets touched"
-if {[llength $keep_out] > 0} {
-    puts "eco_apply: $moved_out new cells moved out of [llength $keep_out] zones"
-}
 write_db $env(OUT)/$env(DESIGN).odb
 
 # The patched netlist: the starting layout's final netlist with the copied cones, as it enters routing and
