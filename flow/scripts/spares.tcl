@@ -265,7 +265,7 @@ set stack [expr {int(ceil(double($cluster_width) / $row_width))}]
 
 # A cluster starts at the centre of its window. With SPARE_CLIP_WINDOWS set, a window that touches a zone or a
 # hard keep-out may still take it at one of its corners, where the cluster's rows, with 2 um round them, touch
-# neither.
+# neither, and of those at the one farthest from the zones, so that its tie nets stay off a mouth's gcells.
 proc clear_box {x0 y0 x1 y1} {
     set margin [expr {2 * $::dbu}]
     foreach box $::hard {
@@ -287,13 +287,24 @@ proc window_target {window} {
     if {!$::clip} {
         return ""
     }
+    set best ""
+    set best_gap -1
     foreach {x y} [list {*}$centre $x0 $y0 [expr {$x1 - $width}] $y0 $x0 [expr {$y1 - $height}] \
             [expr {$x1 - $width}] [expr {$y1 - $height}]] {
-        if {[clear_box $x $y [expr {$x + $width}] [expr {$y + $height}]]} {
-            return [list $x $y]
+        if {![clear_box $x $y [expr {$x + $width}] [expr {$y + $height}]]} continue
+        set gap Inf
+        foreach zone $::zones {
+            lassign $zone name zx0 zy0 zx1 zy1
+            set dx [expr {max(0, $zx0 - ($x + $width), $x - $zx1)}]
+            set dy [expr {max(0, $zy0 - ($y + $height), $y - $zy1)}]
+            set gap [expr {min($gap, hypot($dx, $dy))}]
+        }
+        if {$gap > $best_gap} {
+            set best [list $x $y]
+            set best_gap $gap
         }
     }
-    return ""
+    return $best
 }
 
 # CLUSTERS
