@@ -333,6 +333,7 @@ signoff: final eco-views taps2-final f150-final eco2-views f150-eco2-views taps2
 	wait $$eco_checks || status=1; \
 	( result=0; \
 	  $(call eco2_own_checks,eco2,$(ECO2_SIGNOFF_OUT)); \
+	  $(MAKE) --no-print-directory eco2-bench-faults THREADS=$(THREADS) || result=1; \
 	  exit $$result ) > $(eco2_BUILD)/own_checks.log 2>&1 & eco2_checks=$$!; \
 	signoff run signoff/$(f150_eco2_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(F150_ECO2_SIGNOFF_OUT) || status=1; \
 	wait $$taps2_checks || status=1; \
@@ -346,6 +347,7 @@ signoff: final eco-views taps2-final f150-final eco2-views f150-eco2-views taps2
 	wait $$f150_eco2_checks || status=1; \
 	( result=0; \
 	  $(call eco2_own_checks,taps2-eco2,$(TAPS2_ECO2_SIGNOFF_OUT)); \
+	  $(MAKE) --no-print-directory taps2-eco2-bench-faults THREADS=$(THREADS) || result=1; \
 	  exit $$result ) > $(taps2_eco2_BUILD)/own_checks.log 2>&1 || status=1; \
 	for log in $(BUILD)/own_checks.log $(ECO_BUILD)/own_checks.log $(TAPS2_BUILD)/own_checks.log \
 	  $(F150_BUILD)/own_checks.log $(eco2_BUILD)/own_checks.log $(f150_eco2_BUILD)/own_checks.log \

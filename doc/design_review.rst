@@ -659,3 +659,76 @@ did at release 1.1. Row S5 is closed by F1 and F3.
        levels, and the spare count per tile (``make eco2-spare-tiles`` and
        ``make f150-eco2-spare-tiles``; the ``-fault`` targets show it failing
        on the layouts without spares).
+
+Release 1.5 review
+------------------
+
+The plan for release 1.5, the same fixes in the two-tap derivative as a
+functional ECO on release 1.2's layout, was reviewed before its RTL was
+written. Rows G1 to G4 give its four findings. The review also worked the F1
+hold and the load at ``k`` = 1 with a swap armed at two taps, loads from
+``k`` = -4 to 0, the counters after a load, the updater's waiting references
+after a cut-short block, the copy, patch stacking and the ``ID`` value, and
+found no fault there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The derivative's evaluator is release 1.1's, whose pending, value and
+       slope clock gates stay closed in reset. With the F1 hold a load no
+       longer zeroes the pending set, so a run from a random start reads
+       ``RATIO_SAT`` set from random pending values.
+     - medium
+     - The patch carries every hunk of release 1.4's at release 1.1, the
+       clock gates' opening in reset among them, and the frozen clock-tree
+       reason counts it.
+     - ``memtest +verilator+rand+reset+2`` and the mutant check's baseline
+       at ``padstow_ifr_taps2_eco2``, and sign-off's random-start netlist
+       runs. The memtest run over seeds 1 to 24 fails at seeds 15 and 16
+       without the opening, on release 1.2's RTL too, and passes with it.
+   * - G2
+     - The spare stage and the per-tile check each drew the playout
+       keep-out and the corridor themselves. A stage that skipped a tile at
+       channel B's west mouth would fail the check there, and spares placed
+       at the mouths would put tie nets on edges already over capacity.
+     - medium
+     - The level gives its zones once (the mouths of channels A, B and C,
+       the playout SRAM's keep-out and the corridor), and both the spare
+       stage and the check read them.
+     - ``make taps2-eco2-spare-tiles``, and its ``-fault`` target, which
+       fails on release 1.2's layout and on the final layout with a cluster
+       moved into each mouth in turn. The fresh global route of the final
+       layout against release 1.2's (runs/eco-1.5.rst).
+   * - G3
+     - At a load with ``k`` = 5 tap 1 of the boundary slot works on the last
+       slot of the block before, with that block's parameters, while the
+       plan said every kept slot carries the cut-short block's parameters at
+       both taps.
+     - low
+     - Tap 0 of every kept slot and tap 1 of every kept slot after the
+       boundary carry the cut-short block's parameters; tap 1 of the
+       boundary slot keeps the slot before.
+     - The bit-exact comparison with the model in ``loads`` at two taps.
+   * - G4
+     - After a copy the active and shadow tables differ only in the entries
+       updated since, and release 1.4's run read back entries 0 to 63. A tap
+       that read the old bank at a swap armed with a load at ``k`` = 1 would
+       show at the port in about one swap in twenty, and the bank bits and
+       counters never show which table a tap read.
+     - medium
+     - Before each swap armed with a load near its boundary both taps' whole
+       shadow tables are written to differ from the active ones in every
+       entry, and tap 0's from tap 1's. Both taps' tables are read back after
+       every swap, every entry at least once over the run.
+     - ``loads`` at two taps, which fails on release 1.2's RTL and on each
+       half of the fix undone (``make taps2-eco2-bench-faults``). A copy in
+       which tap 1 keeps the old bank at a swap's boundary slot fails at the
+       first swap armed at ``k`` = 1, and without the table writes only five
+       swaps later.

@@ -7,24 +7,26 @@ straps that run the full height of the core, signals are routed on Metal2 to
 Metal5, and TopMetal2 is left to the chip. These notes give what a chip team
 needs to place, connect, time and test the block with its own tools.
 
-There are six levels of the block:
+There are seven levels of the block:
 
-=========================  =======  =====================  ======================  =====  ===============  ===============
-Level                      Release  Cell in the views      Die (um)                SRAMs  Sign-off run     Own checks
-=========================  =======  =====================  ======================  =====  ===============  ===============
-``padstow_ifr``            1.0      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.4``  ``release-1.4``
-                                                                                          (PASS)
-``padstow_ifr_eco1``       1.1      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.4``  ``release-1.4``
-                                                                                          (OPEN)
-``padstow_ifr_taps2``      1.2      ``padstow_ifr_taps2``  2,028.68 x 1,449.055    6      ``release-1.4``  ``release-1.4``
-                                                                                          (PASS)
-``padstow_ifr_f150``       1.3      ``padstow_ifr_f150``   1,790.54 x 1,278.955    4      ``release-1.4``  ``release-1.4``
-                                                                                          (PASS)
-``padstow_ifr_eco2``       1.4      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.4``  ``release-1.4``
-                                                                                          (OPEN)
-``padstow_ifr_f150_eco2``  1.4      ``padstow_ifr_f150``   1,790.54 x 1,278.955    4      ``release-1.4``  ``release-1.4``
-                                                                                          (PASS)
-=========================  =======  =====================  ======================  =====  ===============  ===============
+==========================  =======  =====================  ======================  =====  ===============  ===============
+Level                       Release  Cell in the views      Die (um)                SRAMs  Sign-off run     Own checks
+==========================  =======  =====================  ======================  =====  ===============  ===============
+``padstow_ifr``             1.0      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.4``  ``release-1.4``
+                                                                                           (PASS)
+``padstow_ifr_eco1``        1.1      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.4``  ``release-1.4``
+                                                                                           (OPEN)
+``padstow_ifr_taps2``       1.2      ``padstow_ifr_taps2``  2,028.68 x 1,449.055    6      ``release-1.4``  ``release-1.4``
+                                                                                           (PASS)
+``padstow_ifr_f150``        1.3      ``padstow_ifr_f150``   1,790.54 x 1,278.955    4      ``release-1.4``  ``release-1.4``
+                                                                                           (PASS)
+``padstow_ifr_eco2``        1.4      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.4``  ``release-1.4``
+                                                                                           (OPEN)
+``padstow_ifr_f150_eco2``   1.4      ``padstow_ifr_f150``   1,790.54 x 1,278.955    4      ``release-1.4``  ``release-1.4``
+                                                                                           (PASS)
+``padstow_ifr_taps2_eco2``  1.5      ``padstow_ifr_taps2``  2,028.68 x 1,449.055    6      ``release-1.5``  ``release-1.5``
+                                                                                           (PASS)
+==========================  =======  =====================  ======================  =====  ===============  ===============
 
 * Release 1.1 is release 1.0's routed layout with a functional ECO that adds
   the memory test of the playout SRAM. It keeps the pins, pin order, outline,
@@ -54,8 +56,13 @@ Level                      Release  Cell in the views      Die (um)             
   outline, SRAM placement, grid and clock tree of the layout that it starts
   from, and its views carry the same cell name, so it drops into that
   layout's place. ``ID`` reads revision 3. Each also holds a set of spare
-  cells for a later metal-only fix (see Spare cells). The derivative keeps
-  both defects. The errata below give what every release does.
+  cells for a later metal-only fix (see Spare cells). The errata below give
+  what every release does.
+* Release 1.5 brings the same fixes into the derivative, as
+  ``padstow_ifr_taps2_eco2``, a functional ECO with spare cells on release
+  1.2's layout. It keeps release 1.2's pins, pin order, outline, SRAM
+  placement, grid and clock tree, its views carry the cell name
+  ``padstow_ifr_taps2``, and ``ID`` reads 0x1F5B0003.
 
 Tables that say they are generated come from ``make doc-tables``, which
 builds each level's tables with ``make doc-tables-LEVEL`` into
@@ -175,6 +182,11 @@ Release 1.4 on the grade
 
 .. include:: integration/padstow_ifr_f150_eco2/ports.rst
 
+Release 1.5 on the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: integration/padstow_ifr_taps2_eco2/ports.rst
+
 A bus row lists its bits in pin order, so ``adc_in[0:127]`` has bit 0 at the
 first position. Bit ``i`` of ``adc_in`` and of ``adc_out`` share one x at
 every level, and the monitor bus runs straight across the block through
@@ -246,6 +258,11 @@ Release 1.4 on the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: integration/padstow_ifr_f150_eco2/clocks.rst
+
+Release 1.5 on the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: integration/padstow_ifr_taps2_eco2/clocks.rst
 
 Resets
 ------
@@ -333,6 +350,13 @@ Release 1.4 on the grade
 .. include:: integration/padstow_ifr_f150_eco2/supply.rst
 
 .. include:: integration/padstow_ifr_f150_eco2/power.rst
+
+Release 1.5 on the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: integration/padstow_ifr_taps2_eco2/supply.rst
+
+.. include:: integration/padstow_ifr_taps2_eco2/power.rst
 
 Over the block
 --------------
@@ -450,7 +474,12 @@ Release 1.4 on the grade
 
 .. include:: integration/padstow_ifr_f150_eco2/scan.rst
 
-The spare flops of release 1.4 are plain reset flops on no chain.
+Release 1.5 on the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. include:: integration/padstow_ifr_taps2_eco2/scan.rst
+
+The spare flops of releases 1.4 and 1.5 are plain reset flops on no chain.
 
 In the shift mode ``scan_mode`` and ``scan_en`` are high and both clocks run
 at 25 MHz. ``scan_mode`` holds every clock gate open and takes the reset
@@ -467,7 +496,7 @@ time them first.
 Spare cells
 -----------
 
-Both release 1.4 levels hold clusters of spare cells on a grid of 140 um
+The release 1.4 levels hold clusters of spare cells on a grid of 140 um
 tiles over the core, one cluster in each tile that holds at least 100 logic
 cells outside the keep-out west of the playout SRAM (widened by 150 um) and
 the pass-through corridor. A cluster has two inverters, a NAND2, a NOR2, an
@@ -479,6 +508,13 @@ later fix can use them by a change of the metal layers alone. ``make
 eco2-spare-tiles`` (and ``f150-eco2-spare-tiles``) counts them per tile on
 the final DEF.
 
+Release 1.5 holds the same clusters on the same grid. Its zones are given
+once in the level's settings, and the spare stage and the count per tile read
+the same list: the west mouths of channels A, B and C, where the derivative's
+global route is at capacity, the playout SRAM's keep-out widened by 150 um,
+and the corridor. A cluster may stand in the free corner of a window beside
+a zone. ``make taps2-eco2-spare-tiles`` counts them.
+
 Errata of the time-base load and the table swap
 -----------------------------------------------
 
@@ -486,32 +522,44 @@ A ``TIMEBASE_HI`` load during a run cuts the running block short (Padstow-IFR
 specification, section Sample slots, time base and blocks). ``k`` counts the
 slots that the cut-short block keeps, from its boundary to the slot that gets
 ``V``. Releases 1.0 to 1.3 have two defects there, which release 1.4 fixes at
-``padstow_ifr_eco2`` and ``padstow_ifr_f150_eco2``. The figures come from the
-errata probe, which ran release 1.4's directed runs against each released RTL
-(runs/errata-probe.rst). Loads at ``k`` from -4 to 0 and from 17 to 25 met
-the specification in every release.
+``padstow_ifr_eco2`` and ``padstow_ifr_f150_eco2`` and release 1.5 at
+``padstow_ifr_taps2_eco2``. The figures come from the errata probe, which ran
+release 1.4's directed runs, and at two taps a copy that reads both taps'
+tables, against each released RTL (runs/errata-probe.rst). Loads at ``k``
+from -4 to 0 and from 17 to 25 met the specification in every release.
 
-============================  ==============================  ======================================================
-Release                       Load after a boundary,          A swap armed and a load at ``k`` = 1
-                              ``k`` = 1 to 16
-============================  ==============================  ======================================================
-1.0 ``padstow_ifr``           ``k`` valid zeros at the port   ``TABLE_SWAPS`` counts two and ``STATUS.BANK`` keeps
-                                                              its old value. The copy, every LMS update and every
-                                                              ring table write go to the table that port A reads,
-                                                              until a core reset.
-1.1 ``padstow_ifr_eco1``      ``k`` valid zeros               as release 1.0
-1.2 ``padstow_ifr_taps2``     the boundary slot carries only  as release 1.0, at tap 0 (tap 1 was not probed)
-                              tap 1's term, then ``k`` - 1
-                              valid zeros
-1.3 ``padstow_ifr_f150``      ``k`` valid zeros               as release 1.0
-1.4 both levels               none                            none
-============================  ==============================  ======================================================
+================================  ==============================  ======================================================
+Release                           Load after a boundary,          A swap armed and a load at ``k`` = 1
+                                  ``k`` = 1 to 16
+================================  ==============================  ======================================================
+1.0 ``padstow_ifr``               ``k`` valid zeros at the port   ``TABLE_SWAPS`` counts two and ``STATUS.BANK`` keeps
+                                                                  its old value. The copy, every LMS update and every
+                                                                  ring table write go to the table that port A reads,
+                                                                  until a core reset.
+1.1 ``padstow_ifr_eco1``          ``k`` valid zeros               as release 1.0
+1.2 ``padstow_ifr_taps2``         the boundary slot carries only  as release 1.0, at both taps: from the swap on, both
+                                  tap 1's term, then ``k`` - 1    taps read the tables that the specification makes
+                                  valid zeros                     their shadow tables
+1.3 ``padstow_ifr_f150``          ``k`` valid zeros               as release 1.0
+1.4 both levels                   none                            none
+1.5 ``padstow_ifr_taps2_eco2``    none                            none
+================================  ==============================  ======================================================
 
 With the LMS updater on, the first defect also reaches the tables, because
-the updater takes the boundary slot of the cut-short block as its reference:
-4 to 6 of 64 entries read back after the next swap differed from the
-specification's values, by 1 to 18 LSB. By reading the RTL, a host on an
-earlier release avoids both defects when it loads the time base only with
-``CONTROL.RUN`` clear and the resampler stopped, or at least 17 slots after a
-boundary, and never with a swap pending. That rule was not probed.
+the updater takes the boundary slot of the cut-short block as its reference.
+After the next swap 4 to 6 of 64 entries read back at one tap differed from
+the specification's values, by 1 to 18 LSB, and at two taps 4 of 256 entries
+of each tap, by 1 to 6 LSB. Which entries drift depends on the order of the
+loads.
 
+A host on an earlier release avoids both defects when it loads the time base
+only with ``CONTROL.RUN`` clear and the resampler stopped, or during a run at
+least 17 slots after a boundary, and in either case never with a swap
+pending. The probe ran this rule at releases 1.0 to 1.3, with 37 loads of
+both kinds and 82 swaps with the updater on, and every slot and every table
+entry read back met the specification. The same run with one load that
+breaks the rule (at ``k`` = 5, or at ``k`` = 1 with a swap armed, with or
+without ``CONTROL.RUN`` set) failed at every one of these releases. The
+swap clause is needed with ``CONTROL.RUN`` clear too. During a run it is
+stricter than needed: loads at ``k`` = 17, 21 and 22 of a swap's own block,
+with the swap still pending, met the specification at releases 1.1 to 1.3.

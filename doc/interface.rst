@@ -368,3 +368,19 @@ Level                       Address  Reset       Bits
 A ``TIMEBASE_HI`` write takes effect at the core edge at which it executes,
 which is the edge at which a read of the same request would take its value.
 The slot whose accumulator edge is two later gets the loaded port time.
+
+Release 1.5
+-----------
+
+``padstow_ifr_taps2_eco2`` is the two-tap block with the fixes of the
+Padstow-IFR specification, section Release 1.5. Ports, pin positions,
+packets, read timing and registers are those of ``padstow_ifr_taps2``
+(Two-tap block), except ``ID``:
+
+==========================  =======  ==========  ==========================================
+Level                       Address  Reset       Bits
+==========================  =======  ==========  ==========================================
+``padstow_ifr_taps2_eco2``  0x000    0x1F5B0003  block field 0x1F5B (two taps), revision 3
+==========================  =======  ==========  ==========================================
+
+A ``TIMEBASE_HI`` write takes effect as in Release 1.4.

@@ -848,6 +848,36 @@ clock gates in front of reset registers while the core is in reset, as the
 grade's RTL does, so that a simulation from a random start resets them. It
 changes no behaviour at any reachable state.
 
+Release 1.5
+-----------
+
+Release 1.5 brings release 1.4's two corrections into the two-tap
+derivative, as ``padstow_ifr_taps2_eco2``, a functional ECO on release 1.2's
+layout. It is a drop-in for release 1.2, with the same pins, outline, SRAM
+placement, grid and clock tree, and only ``ID`` changes for the host: it
+reads ``0x1F5B0003``.
+
+* A load during a run no longer clears the parameters of the block that it
+  cuts short. At the boundary slot tap 0 works on the slot's own sample and
+  tap 1 on the slot before it, the last slot of the block before with that
+  block's parameters, both with the table that the boundary slot's bank
+  selects. After a load at ``k`` = 1 to 16, tap 0 of every kept slot and
+  tap 1 of every kept slot after the boundary work on samples that carry the
+  cut-short block's parameters. In release 1.2 such a load left the
+  boundary slot with tap 1's term alone and then ``k`` - 1 valid zeros.
+* The one bank bit that selects the tables of both taps inverts at the first
+  marker only. In release 1.2 a load one cycle after the swap's boundary
+  split it from the updater's, so that the copy, the updates and the ring's
+  table writes of both taps went to the tables that port A reads until a
+  core reset.
+
+As at release 1.1, the evaluator's clock gates in front of reset registers
+open while the core is in reset, so that a simulation from a random start
+resets them.
+
+The RTL of release 1.5 was frozen at commit ``8b0db67``, once the level's
+bench passed.
+
 Bench runs of the two-tap derivative
 ------------------------------------
 
