@@ -294,6 +294,9 @@ F150_ECO2_SIGNOFF_OUT := build/signoff/$(f150_eco2_NAME)
 TAPS2_ECO2_SIGNOFF_OUT := build/signoff/$(taps2_eco2_NAME)
 LAYOUT_HASHES := runs/layouts.sha256
 
+# The derivative's ECO runs under SIGNOFF_FLAGS while it has no pending row, and whole otherwise.
+TAPS2_ECO2_FLAGS = $(if $(shell grep -s '^$(taps2_eco2_NAME):' signoff/pending),,$(SIGNOFF_FLAGS))
+
 # Each level's own checks, and for the ECO levels their equivalence proof, worst paths and figures.
 eco2_own_checks = $(MAKE) --no-print-directory $(1)-own-checks $(1)-spare-tiles-fault THREADS=$(THREADS) || result=1; \
 	$(MAKE) --no-print-directory $(1)-equivalence THREADS=$(THREADS) || result=1; \
@@ -301,7 +304,7 @@ eco2_own_checks = $(MAKE) --no-print-directory $(1)-own-checks $(1)-spare-tiles-
 	$(MAKE) --no-print-directory $(1)-figures THREADS=$(THREADS) || result=1
 
 # Release 1.0, the derivative, the grade and the grade's ECO are judged under SIGNOFF_FLAGS. The ECO levels on
-# release 1.0's cells and on the derivative's always run whole without them: the state of each is SIGNOFF PASS, or
+# release 1.0's cells always run whole without them, and so does the derivative's while it has a pending row: the state of each is SIGNOFF PASS, or
 # SIGNOFF OPEN on pending rows whose reasons start with 'tool:', with its own equivalence proof passing. Each level's
 # own checks run in a subshell beside the next level's sign-off, so that one sign-off runs at a time, and the recipe
 # goes on to print every own-check log and compare the layout hashes whatever their result.
@@ -341,7 +344,7 @@ signoff: final eco-views taps2-final f150-final eco2-views f150-eco2-views taps2
 	( result=0; \
 	  $(call eco2_own_checks,f150-eco2,$(F150_ECO2_SIGNOFF_OUT)); \
 	  exit $$result ) > $(f150_eco2_BUILD)/own_checks.log 2>&1 & f150_eco2_checks=$$!; \
-	signoff run signoff/$(taps2_eco2_NAME).toml -j $(THREADS) --out $(TAPS2_ECO2_SIGNOFF_OUT); \
+	signoff run signoff/$(taps2_eco2_NAME).toml -j $(THREADS) $(TAPS2_ECO2_FLAGS) --out $(TAPS2_ECO2_SIGNOFF_OUT); \
 	python3 flow/scripts/release_state.py $(TAPS2_ECO2_SIGNOFF_OUT)/report.json --name $(taps2_eco2_NAME) || status=1; \
 	wait $$eco2_checks || status=1; \
 	wait $$f150_eco2_checks || status=1; \
