@@ -192,3 +192,24 @@ passed all twelve steps in 1,237 s while a whole sign-off of
 That is 21 minutes beside a sign-off run, a minute over the aim. CI at the
 script's own settings with nothing else running was not timed again for
 release 1.4.
+
+Release 1.5 added the step ``ci-taps2-eco2``, as release 1.4's steps for the
+derivative's ECO. A fresh clone of commit ``88d32fc`` with an empty ``HOME``,
+at the script's own settings (six threads, twelve sign-off jobs), passed all
+thirteen steps in 1,351 s while the whole sign-off of
+``padstow_ifr_taps2_eco2`` (run ``taps2_eco2_record``, ten jobs) ran beside
+it (run ``ci18``):
+
+.. code-block:: text
+
+   ci: ci-taps2 passed in 272 s
+   ci: ci-f150 passed in 209 s
+   ci: ci-eco2 passed in 143 s
+   ci: ci-f150-eco2 passed in 156 s
+   ci: ci-taps2-eco2 passed in 193 s
+   ci: 1351 s
+   13 passed, 0 failed
+
+That is 23 minutes beside a sign-off run, inside the 30 minutes allowed and
+three over the aim. CI with nothing else running was not timed for release
+1.5.

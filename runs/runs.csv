@@ -40,3 +40,6 @@ eco2_record,whole sign-off of padstow_ifr_eco2 with --record (OPEN on the pendin
 f150_eco2_record,whole sign-off of padstow_ifr_f150_eco2 with --record (SIGNOFF PASS),0.187,0.00,0.072,3,0,891616
 release-1.4,all six levels from a clean checkout of 7f44b1a under make release (1.0 PASS; ECOs on release 1.0's cells OPEN on their tool: rows; derivative PASS; grade PASS; grade's ECO PASS; figures of the grade's ECO),0.187,0.00,0.072,3,0,891616
 signoff-1.4,make signoff on a clean checkout of 7f44b1a beside release-1.4 (all six layouts rebuilt to their hashes; 1.0 PASS and release 1.1 OPEN with the kit's extra DRC rules; stopped in the derivative's DRC),,,,,,
+ci18,.ci/run on a clean clone of 88d32fc at the script's settings beside taps2_eco2_record (13 of 13 passed in 1351 s),,,,,,
+groute-ensemble-1.5,fresh global routes of release 1.2's layout and of padstow_ifr_taps2_eco2's final layout as built and with 16 one-gate moves each (edges over: release 4/5/7 least/median/most; ECO 4/4/8),,,,4,,
+taps2_eco2_record,whole sign-off of padstow_ifr_taps2_eco2 with --record and the kit's extra DRC rules (SIGNOFF PASS),0.436,0.00,0.057,4,0,1027292
