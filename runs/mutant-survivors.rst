@@ -430,3 +430,21 @@ release 1.1: its bench took over the held-access bound of the derivative's
 release 1.1 and the grade, on the same lines with the same change. The
 analysis was not repeated on release 1.4's RTL, and the new ``loads`` run was
 not examined for whether it reaches them.
+
+At release 1.5
+--------------
+
+``padstow_ifr_taps2_eco2`` draws the derivative's mutants, since release 1.5
+changes no line that a survivor sits on (run ``taps2_eco2_record``):
+
+==========================  ==============  ==============  ===============
+Level                       All             Control         Survivors
+==========================  ==============  ==============  ===============
+``padstow_ifr_taps2_eco2``  29 of 30        18 of 20        20, 93, 96
+==========================  ==============  ==============  ===============
+
+These are the derivative's three survivors, analysed above for release 1.2
+by side-by-side simulation. Mutant 20 (the evaluator's ``phase[1]`` stuck at
+0 after a search) also survived the new ``loads`` run, whose loads cut
+evaluations short, as that analysis expects. The analysis itself was not
+repeated on release 1.5's RTL, and it rests on simulation, not proof.
