@@ -1,24 +1,26 @@
 Releases
 ========
 
-The repository holds six levels of Padstow-IFR. Each has its own sign-off
+The repository holds seven levels of Padstow-IFR. Each has its own sign-off
 configuration in ``signoff/`` and its own build folder, and ``make signoff``
-rebuilds all six from a clean checkout.
+rebuilds all seven from a clean checkout.
 
-=========================  =======  ===================================================  ====================
-Level                      Release  What it is                                           Tag
-=========================  =======  ===================================================  ====================
-``padstow_ifr``            1.0      the block at one memory tap, four SRAMs              ``v1.0`` (53c2713)
-``padstow_ifr_eco1``       1.1      memory test of the playout SRAM, a functional ECO    ``v1.1`` (cb80999)
-                                    on release 1.0's layout
-``padstow_ifr_taps2``      1.2      the two-tap derivative, six SRAMs, its own layout    ``v1.2`` (4f38dbb)
-``padstow_ifr_f150``       1.3      release 1.1's function at 150 MHz, release 1.0's     ``v1.3`` (e1aa089)
-                                    outline and release 1.1's pins
-``padstow_ifr_eco2``       1.4      release 1.1 with the time-base load and table-swap   ``v1.4`` (7f44b1a)
-                                    fixes, a functional ECO on release 1.1's layout
-``padstow_ifr_f150_eco2``  1.4      the grade with the same fixes, a functional ECO on   ``v1.4`` (7f44b1a)
-                                    the grade's layout
-=========================  =======  ===================================================  ====================
+==========================  =======  ===================================================  ====================
+Level                       Release  What it is                                           Tag
+==========================  =======  ===================================================  ====================
+``padstow_ifr``             1.0      the block at one memory tap, four SRAMs              ``v1.0`` (53c2713)
+``padstow_ifr_eco1``        1.1      memory test of the playout SRAM, a functional ECO    ``v1.1`` (cb80999)
+                                     on release 1.0's layout
+``padstow_ifr_taps2``       1.2      the two-tap derivative, six SRAMs, its own layout    ``v1.2`` (4f38dbb)
+``padstow_ifr_f150``        1.3      release 1.1's function at 150 MHz, release 1.0's     ``v1.3`` (e1aa089)
+                                     outline and release 1.1's pins
+``padstow_ifr_eco2``        1.4      release 1.1 with the time-base load and table-swap   ``v1.4`` (7f44b1a)
+                                     fixes, a functional ECO on release 1.1's layout
+``padstow_ifr_f150_eco2``   1.4      the grade with the same fixes, a functional ECO on   ``v1.4`` (7f44b1a)
+                                     the grade's layout
+``padstow_ifr_taps2_eco2``  1.5      the derivative with the same fixes, a functional     ``v1.5`` (b1f0e36)
+                                     ECO on release 1.2's layout
+==========================  =======  ===================================================  ====================
 
 Sources
 -------
@@ -28,10 +30,11 @@ the locked copies of the specification. The later levels are patches that
 make applies to a copy under ``build/``: ``eco/*.patch`` for release 1.1,
 then ``taps2/*.patch`` for the derivative, or ``f150/*.patch`` for the
 150 MHz grade. Release 1.4 adds ``eco2/*.patch`` after release 1.1's and
-``f150_eco2/*.patch`` after the grade's. Every patch applies with
+``f150_eco2/*.patch`` after the grade's, and release 1.5 adds
+``taps2_eco2/*.patch`` after the derivative's. Every patch applies with
 ``--fuzz=0``, so a hunk that no longer fits stops the build. The derivative's
-RTL freeze is commit ``5afe404``, the grade's ``730922a`` and release 1.4's
-``e93f8aa``.
+RTL freeze is commit ``5afe404``, the grade's ``730922a``, release 1.4's
+``e93f8aa`` and release 1.5's ``8b0db67``.
 
 Release 1.0
 -----------

@@ -175,4 +175,7 @@ What was not done
 * The mutant survivors at release 1.1's level are 20, 90 and 96, on lines
   that release 1.4 does not change. Their analysis in
   runs/mutant-survivors.rst was not repeated on the new RTL.
-* The overflow of the fresh global routes was not traced to nets.
+* The overflow of the fresh global routes was not traced to nets in this
+  record. Release 1.5 traced ``eco2``'s 15 edges (runs/groute-eco2.rst): 13
+  lie in the evaluator, where two select lines pulled the hold multiplexers
+  east, and 2 at the channel mouth.
