@@ -362,8 +362,8 @@ signoff: final eco-views taps2-final f150-final eco2-views f150-eco2-views taps2
 	exit $$status
 
 # RELEASE
-# The same rebuild and checks under the sign-off command's release bars for release 1.0, the derivative, the grade
-# and the grade's ECO.
+# The same rebuild and checks under the sign-off command's release bars for release 1.0, the derivative, the grade,
+# the grade's ECO and the derivative's ECO.
 release: SIGNOFF_FLAGS := --release
 release: SIGNOFF_OUT := build/signoff/release
 release: ECO_SIGNOFF_OUT := build/signoff/release_eco1

@@ -12,17 +12,17 @@ There are seven levels of the block:
 ==========================  =======  =====================  ======================  =====  ===============  ===============
 Level                       Release  Cell in the views      Die (um)                SRAMs  Sign-off run     Own checks
 ==========================  =======  =====================  ======================  =====  ===============  ===============
-``padstow_ifr``             1.0      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.4``  ``release-1.4``
+``padstow_ifr``             1.0      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.5``  ``release-1.5``
                                                                                            (PASS)
-``padstow_ifr_eco1``        1.1      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.4``  ``release-1.4``
+``padstow_ifr_eco1``        1.1      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.5``  ``release-1.5``
                                                                                            (OPEN)
-``padstow_ifr_taps2``       1.2      ``padstow_ifr_taps2``  2,028.68 x 1,449.055    6      ``release-1.4``  ``release-1.4``
+``padstow_ifr_taps2``       1.2      ``padstow_ifr_taps2``  2,028.68 x 1,449.055    6      ``release-1.5``  ``release-1.5``
                                                                                            (PASS)
-``padstow_ifr_f150``        1.3      ``padstow_ifr_f150``   1,790.54 x 1,278.955    4      ``release-1.4``  ``release-1.4``
+``padstow_ifr_f150``        1.3      ``padstow_ifr_f150``   1,790.54 x 1,278.955    4      ``release-1.5``  ``release-1.5``
                                                                                            (PASS)
-``padstow_ifr_eco2``        1.4      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.4``  ``release-1.4``
+``padstow_ifr_eco2``        1.4      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.5``  ``release-1.5``
                                                                                            (OPEN)
-``padstow_ifr_f150_eco2``   1.4      ``padstow_ifr_f150``   1,790.54 x 1,278.955    4      ``release-1.4``  ``release-1.4``
+``padstow_ifr_f150_eco2``   1.4      ``padstow_ifr_f150``   1,790.54 x 1,278.955    4      ``release-1.5``  ``release-1.5``
                                                                                            (PASS)
 ``padstow_ifr_taps2_eco2``  1.5      ``padstow_ifr_taps2``  2,028.68 x 1,449.055    6      ``release-1.5``  ``release-1.5``
                                                                                            (PASS)
@@ -126,8 +126,8 @@ Level                      Views made by           Read-back run     Outputs, vi
 ``padstow_ifr_eco1``       ``make eco-views``      ``release-1.2a``  -0.004 to +0.033 ns     +0.013 to +0.086 ns
 ``padstow_ifr_taps2``      ``make taps2-final``    ``views-taps2``   -0.027 to +0.039 ns     +0.015 to +0.096 ns
 ``padstow_ifr_f150``       ``make f150-final``     ``release-1.3``   -0.007 to +0.046 ns     +0.015 to +0.083 ns
-``padstow_ifr_eco2``       ``make eco2``           ``release-1.4``   -0.013 to +0.034 ns     +0.013 to +0.087 ns
-``padstow_ifr_f150_eco2``  ``make f150-eco2``      ``release-1.4``   -0.006 to +0.046 ns     +0.015 to +0.086 ns
+``padstow_ifr_eco2``       ``make eco2``           ``release-1.5``   -0.013 to +0.034 ns     +0.013 to +0.087 ns
+``padstow_ifr_f150_eco2``  ``make f150-eco2``      ``release-1.5``   -0.006 to +0.046 ns     +0.015 to +0.086 ns
 =========================  ======================  ================  ======================  ======================
 
 The figures cover setup and hold at both corners. The derivative's views and

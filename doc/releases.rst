@@ -191,6 +191,49 @@ Accumulator loop slack                +1.561 ns        +1.582 ns        +2.012 n
 
 Every figure of releases 1.0 to 1.3 equals that of run ``release-1.3``.
 
+Release 1.5: the same fixes in the two-tap derivative
+-----------------------------------------------------
+
+The errata probe found both defects in the derivative too, at both taps
+(runs/errata-probe.rst). Release 1.5 fixes them as ``padstow_ifr_taps2_eco2``,
+a functional ECO with spare cells on release 1.2's layout (review rows G1 to
+G4, runs/eco-1.5.rst). It keeps release 1.2's pins, pin order, outline,
+placement and clock tree, and reads ``ID`` 0x1F5B0003. Its bench runs
+``loads`` at two taps, with both taps' whole shadow tables written before each
+armed swap, and joins ``underrun`` and ``memflush`` to stay at twelve runs.
+Its spare cells keep out of the mouths of channels A, B and C, and the new
+cells of the patch are placed with the patch's own loads counted, which was
+the cause of release 1.4's overflowed edges on release 1.1
+(runs/groute-eco2.rst). The errata probe also ran the host rule of the
+integration notes at releases 1.0 to 1.3, where it holds.
+
+Release 1.5 is commit ``b1f0e36`` (tag ``v1.5``). ``make release`` on a
+clean checkout of it (run ``release-1.5``, runs/release-1.5.rst) gave SIGNOFF
+PASS under the release bars for release 1.0, the derivative, the grade and
+both ECOs on them, and SIGNOFF OPEN on the pending ``tool:`` rows for both
+ECO levels on release 1.0's cells, with their equivalence proofs passing. All
+fourteen layout hashes matched. The figures of every level in that run:
+
+====================================  ===============  ===============  =============  =============  ===============  ==============  ==============
+Figure                                ``padstow_ifr``  ``_eco1``        ``_taps2``     ``_f150``      ``_eco2``        ``_f150_eco2``  ``_taps2_eco2``
+====================================  ===============  ===============  =============  =============  ===============  ==============  ==============
+Core period                           7.27 ns          7.27 ns          7.27 ns        6.66 ns        7.27 ns          6.66 ns         7.27 ns
+Verdict                               PASS, release    OPEN, ``tool:``  PASS, release  PASS, release  OPEN, ``tool:``  PASS, release   PASS, release
+Setup slack, func, slow               +0.520 ns        +0.252 ns        +0.445 ns      +0.241 ns      +0.203 ns        +0.187 ns       +0.436 ns
+Hold slack, fast                      +0.068 ns        +0.066 ns        +0.056 ns      +0.069 ns      +0.066 ns        +0.072 ns       +0.057 ns
+Shift setup, slow                     +14.93 ns        +14.91 ns        +14.21 ns      +15.18 ns      +14.91 ns        +15.18 ns       +14.21 ns
+Die area (um2)                        2,290,020        2,290,020        2,939,669      2,290,020      2,290,020        2,290,020       2,939,669
+Cells after synthesis                 50,120           50,346           59,007         51,660         50,881           52,051          59,317
+Power, workload                       42.0 mW          42.5 mW          44.8 mW        47.4 mW        42.6 mW          47.5 mW         44.8 mW
+Static IR drop                        0.060%           0.061%           0.058%         0.071%         0.061%           0.071%          0.058%
+Port registers from the mean arrival  0.103 ns         0.109 ns         0.064 ns       0.144 ns       0.104 ns         0.140 ns        0.062 ns
+Coverage, lines and branches          98.9%, 98.2%     99.2%, 98.5%     100%, 99.4%    99.8%, 99.6%   99.2%, 98.5%     99.8%, 99.6%    100%, 99.4%
+Mutants, all and control              29/30, 17/20     29/30, 17/20     29/30, 18/20   30/30, 18/20   29/30, 18/20     30/30, 18/20    29/30, 18/20
+Accumulator loop slack                +1.561 ns        +1.582 ns        +2.012 ns      +1.435 ns      +1.441 ns        +1.439 ns       +2.005 ns
+====================================  ===============  ===============  =============  =============  ===============  ==============  ==============
+
+Every figure of releases 1.0 to 1.4 equals that of run ``release-1.4``.
+
 Rebuild records
 ---------------
 
@@ -205,6 +248,8 @@ Run                    What it rebuilt                             Record
 ``signoff-1.3``        all four levels, ``make signoff``           runs/release-1.3.rst
 ``release-1.4``        all six levels, ``make release``            runs/release-1.4.rst
 ``signoff-1.4``        all six levels, ``make signoff``            runs/release-1.4.rst
+``release-1.5``        all seven levels, ``make release``          runs/release-1.5.rst
+``drc_extra_1.5``      release 1.5's layout, extra DRC rules       runs/release-1.5.rst
 =====================  ==========================================  =====================================
 
 The final DEF and GDS hashes of every level are in runs/layouts.sha256, which

@@ -1,5 +1,5 @@
 Release 1.5: the time-base load and table-swap fixes in the two-tap derivative
-=============================================================================
+==============================================================================
 
 Release 1.5 brings the fixes of review rows F1 and F2 into the two-tap
 derivative as ``padstow_ifr_taps2_eco2``, a functional ECO on release 1.2's
