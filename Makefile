@@ -175,6 +175,7 @@ include flow/taps2.mk
 include flow/f150.mk
 include flow/eco2.mk
 include tests/bench_faults.mk
+include flow/respin.mk
 endif
 
 # SIGN-OFF

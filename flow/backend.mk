@@ -26,8 +26,11 @@ BACKEND_SETTINGS = $(FLOW_SETTINGS) flow/backend.mk flow/scripts/read_libraries.
 	flow/scripts/free_scan_enable.tcl flow/scripts/report.tcl
 
 ifndef GIVEN_LAYOUT
+# The clock tree stage reads the placed layout, or a level's layout after a stage of its own (the respin's spares).
+CTS_FROM ?= $(PLACE)
+
 $(STAMPS)/cts: FORCE
-	$(call content_stamp,cts,$(PLACE)/$(DESIGN).odb flow/scripts/cts.tcl $(BACKEND_SETTINGS),"$(THREADS)")
+	$(call content_stamp,cts,$(CTS_FROM)/$(DESIGN).odb flow/scripts/cts.tcl $(BACKEND_SETTINGS),"$(THREADS)")
 
 $(STAMPS)/groute: FORCE
 	$(call content_stamp,groute,$(CTS)/$(DESIGN).odb flow/scripts/global_route.tcl $(BACKEND_SETTINGS),"$(THREADS)")
@@ -41,9 +44,9 @@ $(STAMPS)/final: FORCE
 # CLOCK TREES
 # Trees for both clocks, SRAM clock branches, then setup and hold repair at both corners.
 cts: $(CTS)/$(DESIGN).odb
-$(CTS)/$(DESIGN).odb: $(PLACE)/$(DESIGN).odb $(STAMPS)/cts
+$(CTS)/$(DESIGN).odb: $(CTS_FROM)/$(DESIGN).odb $(STAMPS)/cts
 	@mkdir -p $(CTS)
-	DB=$(PLACE)/$(DESIGN).odb OUT=$(CTS) \
+	DB=$(CTS_FROM)/$(DESIGN).odb OUT=$(CTS) \
 	  $(call layout,flow/scripts/cts.tcl,$(CTS)/cts.log) > /dev/null || { tail -30 $(CTS)/cts.log; exit 1; }
 	@grep -h "^cts:\|_CLK  *slow" $(CTS)/cts.log
 

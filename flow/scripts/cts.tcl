@@ -33,7 +33,11 @@ estimate_parasitics -placement
 # Read data leaves an SRAM 5.15 to 5.40 ns after its clock at the slow corner, and its inputs hold for up to
 # 1.05 ns (0.41 ns fast). Clocking every SRAM ahead of the registers gives the read path the lead and takes the
 # same amount off the hold that its input registers must cover.
+# A level may give its own lead, derived in the same way, in SRAM_LEAD (ns).
 set sram_lead 0.45
+if {[info exists env(SRAM_LEAD)] && $env(SRAM_LEAD) ne ""} {
+    set sram_lead $env(SRAM_LEAD)
+}
 set register_arrivals {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered -rise_clock clk] -filter "is_register_clock"] {
     if {[get_property [get_property $pin instance] is_macro]} continue

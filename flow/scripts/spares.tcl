@@ -530,6 +530,18 @@ foreach tile [stray_clusters] {
 }
 check_placement
 
+# FIXED SPARES
+# A level that places its spares ahead of the clock tree gives them FIRM in SPARE_STATUS, so that later
+# legalizing leaves them where they are.
+set spare_status [setting SPARE_STATUS PLACED]
+if {$spare_status ne "PLACED"} {
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            $inst setPlacementStatus $spare_status
+        }
+    }
+}
+
 # SUPPLIES
 add_global_connection -net VDD -inst_pattern {^spare_} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {^spare_} -pin_pattern {^VSS$} -ground

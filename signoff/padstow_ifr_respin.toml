@@ -1,0 +1,77 @@
+include = "signoff/padstow_ifr.limits.toml"
+design = "respin/design.json"
+
+[vars]
+respin = "build/padstow_ifr_respin"
+layout = "$respin/final"
+
+[files]
+synth = "$respin/synth/padstow_ifr.v"
+def = "$layout/padstow_ifr.def"
+gds = "$layout/padstow_ifr.gds"
+
+# RELEASE 1.0 FROZEN
+# The respin is a drop-in for release 1.0: its die, its pins and their order stay as they are in release 1.0's final
+# layout. All inside the outline is laid out again.
+[frozen]
+start = "build/padstow_ifr/final/padstow_ifr.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "pins, pin_order, outline: the respin implements release 1.4's one-tap RTL again on release 1.0's floorplan, so that it drops into release 1.0's place; the cells, wires and trees inside the outline are new, and the goals on placement and the clock tree that an ECO would carry do not apply"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/padstow_ifr.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/padstow_ifr.sdc"]
+vars = { MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement, which rewires the scan outputs that the RTL ties low"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset pin asserts asynchronously and is released through the core's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+modes = ["func"]
+reason = "the ring reset pin asserts asynchronously and is released through the ring node's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_level", "u_ring_node.req_level"]
+reason = "the two levels of the four-phase ring handshake, each taken through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2"]
+to = ["u_ring_node.u_core_reset_sync.stage1"]
+reason = "the ring node sees the core's reset state through a two-stage synchronizer and answers with an error while it is low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata", "u_regs.ack_error"]
+reason = "response words held stable by the core from the rise to the fall of the acknowledge level, taken by the ring node only after its synchronized acknowledge has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_write", "u_ring_node.req_addr", "u_ring_node.req_wdata"]
+reason = "request words held stable by the ring node from the rise of the request level to the fall of the acknowledge, copied by the core only after its synchronized request has risen"
