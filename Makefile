@@ -140,8 +140,10 @@ equivalence: $(EQUIV_NEEDS)
 	@tail -3 $(EQUIV_DIR)/run.log
 
 # EARLY SIGN-OFF
+# A level whose top keeps release 1.0's name names its own configuration.
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 early: $(PLACE)/$(DESIGN).odb
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(PLACE)/$(DESIGN).def --out $(EARLY)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE)/$(DESIGN).def --out $(EARLY)
 
 # CONTINUOUS INTEGRATION
 SIGNOFF_JOBS ?= $(THREADS)
@@ -185,9 +187,9 @@ endif
 # reports, run on each. Every part always runs; the target fails if any fails,
 # or if a final DEF or GDS differs from its recorded hash.
 OWN_CHECKS := check checks clock-arrival check-xprop check-xprop-netlist check-latency check-passthrough check-loop \
-	check-scan-shift check-views readback
+	check-scan-shift check-scan-mode check-views readback
 OWN_CHECK_FAULTS := check-fails checks-fail clock-arrival-fault check-xprop-fault check-xprop-netlist-fault \
-	check-latency-fault check-passthrough-fault check-loop-fault check-scan-shift-fault check-snapshot-fault \
+	check-latency-fault check-passthrough-fault check-loop-fault check-scan-shift-fault check-scan-mode-fault check-snapshot-fault \
 	check-views-fault readback-fault worst-paths-fault congestion-fault doc-tables-fail
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
@@ -199,7 +201,7 @@ ECO_VARS = BUILD=$(ECO_BUILD) GIVEN_LAYOUT=1 DESIGN_JSON=eco/design.json CHECK_D
 	SYNTH_NETLIST=$(ECO_BUILD)/synth/$(DESIGN).v FINAL_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v \
 	FINAL_DEF=$(ECO_BUILD)/final/$(DESIGN).def FINAL_SPEF=$(ECO_BUILD)/final/$(DESIGN).spef
 ECO_OWN_CHECKS := check-final checks clock-arrival check-xprop check-xprop-netlist check-latency check-passthrough \
-	check-loop check-scan-shift check-views readback
+	check-loop check-scan-shift check-scan-mode check-views readback
 
 .PHONY: eco-views eco-except own-checks-eco
 eco-views: eco-final
@@ -216,9 +218,9 @@ eco-except:
 # RELEASE 1.2 DERIVATIVE
 # The own checks and their fault cases on the two-tap block, with its variables. Every part always runs.
 TAPS2_OWN_CHECKS := check check-final checks clock-arrival check-xprop check-xprop-netlist check-latency \
-	check-passthrough check-loop check-scan-shift check-views readback worst-paths congestion
+	check-passthrough check-loop check-scan-shift check-scan-mode check-views readback worst-paths congestion
 TAPS2_OWN_CHECK_FAULTS := check-fails checks-fail clock-arrival-fault check-xprop-fault check-xprop-netlist-fault \
-	check-latency-fault check-passthrough-fault check-loop-fault check-scan-shift-fault check-snapshot-fault \
+	check-latency-fault check-passthrough-fault check-loop-fault check-scan-shift-fault check-scan-mode-fault check-snapshot-fault \
 	check-views-fault readback-fault worst-paths-fault congestion-fault check-held-access-fault
 
 .PHONY: own-checks-taps2 own-check-faults-taps2 ci-taps2
@@ -247,9 +249,9 @@ ci-taps2: taps2-flow-gates taps2-check taps2-equivalence taps2-early
 # The own checks and their fault cases on the 150 MHz grade, with its variables, and its pins held to release
 # 1.1's abstract. Every part always runs.
 F150_OWN_CHECKS := check check-final checks clock-arrival check-xprop check-xprop-netlist check-latency \
-	check-passthrough check-loop check-scan-shift check-views readback worst-paths congestion
+	check-passthrough check-loop check-scan-shift check-scan-mode check-views readback worst-paths congestion
 F150_OWN_CHECK_FAULTS := check-fails checks-fail clock-arrival-fault check-xprop-fault check-xprop-netlist-fault \
-	check-latency-fault check-passthrough-fault check-loop-fault check-scan-shift-fault check-snapshot-fault \
+	check-latency-fault check-passthrough-fault check-loop-fault check-scan-shift-fault check-scan-mode-fault check-snapshot-fault \
 	check-views-fault readback-fault worst-paths-fault congestion-fault
 
 .PHONY: own-checks-f150 own-check-faults-f150 ci-f150

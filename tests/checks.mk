@@ -162,6 +162,29 @@ check-scan-shift-fault:
 	grep -E '^chain [0-9]+: .*compared|^SCAN' $(CHECK_DIR)/scan_fault/sim.log
 	grep -q '^SCAN FAIL' $(CHECK_DIR)/scan_fault/sim.log
 
+# LOADS OF THE TEST MODE PORT
+# A capture is timed by the functional mode only while scan_mode holds clock gates open and bypasses the reset
+# synchronizers, so every other load of it fails the check.
+.PHONY: check-scan-mode check-scan-mode-fault
+SCAN_MODE_FAULT_EDIT := tests/cases/scan_mode/ring_node_copy_on_scan_mode.edit
+
+check-scan-mode:
+	$(call require_file,$(FINAL_NETLIST))
+	mkdir -p $(CHECK_DIR)/scan_mode
+	python3 tests/scan/scan_mode_loads.py $(FINAL_NETLIST) $(NETLIST_LIBS) | tee $(CHECK_DIR)/scan_mode/check.log
+	grep -q '^SCAN MODE PASS' $(CHECK_DIR)/scan_mode/check.log
+
+check-scan-mode-fault:
+	$(call require_file,$(FINAL_NETLIST))
+	rm -rf $(CHECK_DIR)/scan_mode_fault
+	mkdir -p $(CHECK_DIR)/scan_mode_fault
+	sed -f $(SCAN_MODE_FAULT_EDIT) $(FINAL_NETLIST) > $(CHECK_DIR)/scan_mode_fault/netlist.v
+	! cmp -s $(FINAL_NETLIST) $(CHECK_DIR)/scan_mode_fault/netlist.v
+	! python3 tests/scan/scan_mode_loads.py $(CHECK_DIR)/scan_mode_fault/netlist.v $(NETLIST_LIBS) \
+	  > $(CHECK_DIR)/scan_mode_fault/check.log
+	cat $(CHECK_DIR)/scan_mode_fault/check.log
+	grep -q '^SCAN MODE FAIL: u_ring_node\.u_core_reset_sync\.stage1.*/D .*unknown kind' $(CHECK_DIR)/scan_mode_fault/check.log
+
 # FOUR-STATE SIMULATION OF THE SYNTHESIZED NETLIST
 .PHONY: check-xprop-netlist check-xprop-netlist-fault
 check-xprop-netlist:
