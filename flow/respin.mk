@@ -25,7 +25,8 @@ RESPIN_VARS = BUILD=$(RESPIN_BUILD) DESIGN_JSON=$(RESPIN_JSON) SDC=flow/constrai
 	PIN_ORDER=flow/pins/padstow_ifr.pins LAYOUT_PICTURE=$(RESPIN_BUILD)/layout.png \
 	FIXED_OUTLINE="$(RESPIN_FIXED_OUTLINE)" CHANNEL_A_HEIGHT=$(RESPIN_CHANNEL_A_HEIGHT) \
 	START_UTILIZATION_MAX=$(RESPIN_START_UTILIZATION_MAX) SRAM_LEAD=$(RESPIN_SRAM_LEAD) CTS_FROM=$(RESPIN_BUILD)/spares \
-	EARLY=build/signoff/$(RESPIN_NAME).early CONGESTION_PICTURE=$(RESPIN_BUILD)/congestion.png
+	EARLY=build/signoff/$(RESPIN_NAME).early SIGNOFF_CONFIG=signoff/$(RESPIN_NAME).toml \
+	CONGESTION_PICTURE=$(RESPIN_BUILD)/congestion.png
 RESPIN_TARGETS := synth floorplan place spares cts groute route final views check check-fails flow-gates equivalence \
 	early congestion congestion-picture unit-slack sram-paths
 
@@ -79,7 +80,7 @@ RESPIN_SPARE_VALUES = $(RESPIN_SPARE_PITCH) $(RESPIN_SPARE_MIN_CELLS) $(RESPIN_S
 ifeq ($(BUILD),$(RESPIN_BUILD))
 $(STAMPS)/spares: FORCE
 	$(call content_stamp,spares,$(PLACE)/$(DESIGN).odb flow/scripts/spares.tcl $(FLOW_SETTINGS),\
-	  "$(THREADS) $(RESPIN_SPARE_VALUES)")
+	  "$(THREADS) $(RESPIN_SPARE_VALUES) make-room firm")
 
 spares: $(BUILD)/spares/$(DESIGN).odb
 $(BUILD)/spares/$(DESIGN).odb: $(PLACE)/$(DESIGN).odb $(STAMPS)/spares
@@ -87,7 +88,7 @@ $(BUILD)/spares/$(DESIGN).odb: $(PLACE)/$(DESIGN).odb $(STAMPS)/spares
 	DB=$(PLACE)/$(DESIGN).odb OUT=$(BUILD)/spares SPARE_PITCH_X=$(RESPIN_SPARE_PITCH) \
 	  SPARE_PITCH_Y=$(RESPIN_SPARE_PITCH) SPARE_MIN_CELLS=$(RESPIN_SPARE_MIN_CELLS) \
 	  SPARE_KEEPOUT_MARGIN=$(RESPIN_SPARE_KEEPOUT_MARGIN) SPARE_ZONES="$(RESPIN_SPARE_ZONES)" SPARE_CLIP_WINDOWS=1 \
-	  SPARE_STATUS=FIRM $(call layout,flow/scripts/spares.tcl,$(BUILD)/spares/spares.log) > /dev/null \
+	  SPARE_MAKE_ROOM=1 SPARE_STATUS=FIRM $(call layout,flow/scripts/spares.tcl,$(BUILD)/spares/spares.log) > /dev/null \
 	  || { tail -30 $(BUILD)/spares/spares.log; exit 1; }
 	@grep -h "^spares:" $(BUILD)/spares/spares.log
 endif
@@ -125,4 +126,117 @@ respin-mouth-zones: respin-place-congestion
 	@for zone in $$(sed -n 's/^zones: //p' $(RESPIN_PROBE)/mouth_zones.txt); do \
 	  echo " $(RESPIN_SPARE_ZONES) " | grep -q " $$zone " \
 	    || { echo "respin-mouth-zones: FAIL $$zone is not among the level's zones"; exit 1; }; \
+	done
+
+# FRESH GLOBAL ROUTE
+# The final layout routed globally afresh with the ECO figures stage's scripts, its router table and the demand of
+# each gcell edge from the route guides. It fails on an edge over capacity; the edges and the nets on them are listed.
+RESPIN_FRESH := $(RESPIN_BUILD)/reports/fresh_groute
+
+.PHONY: respin-fresh-groute
+respin-fresh-groute:
+	@test -f $(RESPIN_BUILD)/final/$(DESIGN).odb || { echo "respin-fresh-groute: the final layout is missing"; exit 1; }
+	@rm -rf $(RESPIN_FRESH) && mkdir -p $(RESPIN_FRESH)
+	DB=$(RESPIN_BUILD)/final/$(DESIGN).odb OUT=$(RESPIN_FRESH) \
+	  $(call layout,flow/scripts/eco_groute.tcl,$(RESPIN_FRESH)/groute.log) > /dev/null \
+	  || { tail -20 $(RESPIN_FRESH)/groute.log; exit 1; }
+	DB=$(RESPIN_FRESH)/groute.odb OUT=$(RESPIN_FRESH) \
+	  $(call layout,flow/scripts/congestion.tcl,$(RESPIN_FRESH)/congestion.log) > /dev/null \
+	  || { tail -20 $(RESPIN_FRESH)/congestion.log; exit 1; }
+	python3 flow/scripts/congestion.py --log $(RESPIN_FRESH)/congestion.log --gcells $(RESPIN_FRESH)/gcells.txt \
+	  --features $(RESPIN_FRESH)/features.txt --out $(RESPIN_FRESH)/congestion.rpt > /dev/null
+	python3 flow/scripts/edges_over.py --gcells $(RESPIN_FRESH)/gcells.txt \
+	  | tee $(RESPIN_FRESH)/edges_over.txt
+
+# OWN CHECKS
+# Release 1.0's own checks on the level's finished layout, read with the layout stages left out so that no check
+# can rebuild it, with the level's netlists and sources. The xprop fault case is the derivative's, which is written
+# against release 1.1's playout unit that the level also carries.
+RESPIN_SIGNOFF_RUN ?= build/signoff/$(RESPIN_NAME)
+RESPIN_CHECK_VARS = $(RESPIN_VARS) GIVEN_LAYOUT=1 CHECK_DIR=$(RESPIN_BUILD)/checks_own SOURCE_ROOT=$(RESPIN_SOURCES) \
+	SYNTH_NETLIST=$(RESPIN_BUILD)/synth/$(DESIGN).v FINAL_NETLIST=$(RESPIN_BUILD)/final/$(DESIGN).v \
+	FINAL_DEF=$(RESPIN_BUILD)/final/$(DESIGN).def FINAL_SPEF=$(RESPIN_BUILD)/final/$(DESIGN).spef \
+	SIGNOFF_RUN=$(RESPIN_SIGNOFF_RUN) XPROP_FAULT_PATCH=tests/cases/taps2/xprop_skid_count_without_reset.patch
+RESPIN_OWN_CHECKS := check check-final checks clock-arrival check-xprop check-xprop-netlist check-latency \
+	check-passthrough check-loop check-scan-shift check-scan-mode check-views readback worst-paths congestion
+RESPIN_OWN_CHECK_FAULTS := check-fails checks-fail clock-arrival-fault check-xprop-fault check-xprop-netlist-fault \
+	check-latency-fault check-passthrough-fault check-loop-fault check-scan-shift-fault check-scan-mode-fault \
+	check-snapshot-fault check-views-fault readback-fault worst-paths-fault congestion-fault
+
+.PHONY: own-checks-respin own-check-faults-respin respin-same-pins respin-same-pins-fault respin-lef-differences \
+	respin-spare-tiles respin-spare-tiles-fault respin-utilization-fault
+own-checks-respin:
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(RESPIN_OWN_CHECKS) $(RESPIN_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k respin-same-pins respin-lef-differences respin-spare-tiles respin-sram-lead \
+	  respin-fresh-groute THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+own-check-faults-respin:
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(RESPIN_OWN_CHECK_FAULTS) $(RESPIN_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k respin-same-pins-fault respin-spare-tiles-fault respin-utilization-fault \
+	  THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+# PINS AND ABSTRACT AGAINST RELEASE 1.0
+# Every pin of the level's abstract where release 1.0's abstract has it, and what else differs between the two:
+# only the pins' antenna figures and the obstructions may. The fault case moves one pin of a copy.
+RESPIN_LEF := $(RESPIN_BUILD)/views/$(DESIGN).lef
+RESPIN_RELEASED_LEF := build/$(DESIGN)/views/$(DESIGN).lef
+
+respin-same-pins:
+	python3 tests/views/same_pins.py --lef $(RESPIN_LEF) --released $(RESPIN_RELEASED_LEF)
+
+respin-lef-differences:
+	@mkdir -p $(RESPIN_BUILD)/reports
+	python3 tests/views/lef_differences.py --lef $(RESPIN_LEF) --released $(RESPIN_RELEASED_LEF) \
+	  | tee $(RESPIN_BUILD)/reports/lef_differences.txt
+
+respin-same-pins-fault:
+	@mkdir -p $(RESPIN_BUILD)/cases
+	sed -f tests/cases/f150/moved_pin.sed $(RESPIN_LEF) > $(RESPIN_BUILD)/cases/moved_pin.lef
+	! cmp -s $(RESPIN_LEF) $(RESPIN_BUILD)/cases/moved_pin.lef
+	! python3 tests/views/same_pins.py --lef $(RESPIN_BUILD)/cases/moved_pin.lef --released $(RESPIN_RELEASED_LEF)
+	! python3 tests/views/lef_differences.py --lef $(RESPIN_BUILD)/cases/moved_pin.lef --released $(RESPIN_RELEASED_LEF)
+
+# The layout check refuses a floorplan over a starting utilization below the level's.
+respin-utilization-fault:
+	@mkdir -p $(RESPIN_BUILD)/cases
+	! CHECK_STAGE=floorplan DEF=$(RESPIN_BUILD)/floorplan/$(DESIGN).def \
+	  SYNCHRONIZERS=$(RESPIN_BUILD)/synth/synchronizers.txt START_UTILIZATION_MAX=50 \
+	  FIXED_OUTLINE="$(RESPIN_FIXED_OUTLINE)" DESIGN=$(DESIGN) $(OPENROAD) $(CHECK_LAYOUT_SCRIPT) \
+	  > $(RESPIN_BUILD)/cases/utilization.log 2>&1
+	grep "utilization" $(RESPIN_BUILD)/cases/utilization.log
+
+# SPARES PER TILE
+# Spares in every tile that holds logic outside the zones, read from the final DEF. Release 1.0's layout, which has
+# none, must fail the count on a tile, and so must the final layout with one cluster moved into each mouth in turn.
+respin-spare-tiles:
+	@mkdir -p $(RESPIN_BUILD)/reports
+	python3 flow/scripts/spare_tiles.py --def $(RESPIN_BUILD)/final/$(DESIGN).def $(RESPIN_SPARE_TILES_ARGS) \
+	  > $(RESPIN_BUILD)/reports/spare_tiles.txt || { grep FAIL $(RESPIN_BUILD)/reports/spare_tiles.txt; exit 1; }
+	@tail -1 $(RESPIN_BUILD)/reports/spare_tiles.txt
+
+respin-spare-tiles-fault:
+	@mkdir -p $(RESPIN_BUILD)/cases
+	@if python3 flow/scripts/spare_tiles.py --def build/$(DESIGN)/final/$(DESIGN).def $(RESPIN_SPARE_TILES_ARGS) \
+	    > $(RESPIN_BUILD)/cases/spare_tiles.txt; then \
+	  echo "respin-spare-tiles-fault: release 1.0's layout passed the spare count"; exit 1; \
+	fi
+	@grep -q "^FAIL tile" $(RESPIN_BUILD)/cases/spare_tiles.txt \
+	  || { tail -3 $(RESPIN_BUILD)/cases/spare_tiles.txt; echo "respin-spare-tiles-fault: failed for another reason"; exit 1; }
+	@echo "respin-spare-tiles-fault: release 1.0's layout fails as it should"; tail -1 $(RESPIN_BUILD)/cases/spare_tiles.txt
+	@for zone in $(RESPIN_SPARE_MOUTHS); do \
+	  name=$${zone%%=*}; \
+	  python3 tests/cases/spare_tiles/move_cluster.py --def $(RESPIN_BUILD)/final/$(DESIGN).def --zone $$zone \
+	    --out $(RESPIN_BUILD)/cases/spare_in_$$name.def || exit 1; \
+	  if python3 flow/scripts/spare_tiles.py --def $(RESPIN_BUILD)/cases/spare_in_$$name.def $(RESPIN_SPARE_TILES_ARGS) \
+	      > $(RESPIN_BUILD)/cases/spare_in_$$name.txt; then \
+	    echo "respin-spare-tiles-fault: a cluster in the $$name passed"; exit 1; \
+	  fi; \
+	  grep -q "lies in the $$(echo $$name | tr - ' ')" $(RESPIN_BUILD)/cases/spare_in_$$name.txt \
+	    || { tail -3 $(RESPIN_BUILD)/cases/spare_in_$$name.txt; \
+	         echo "respin-spare-tiles-fault: the case of the $$name failed for another reason"; exit 1; }; \
+	  echo "respin-spare-tiles-fault: a cluster in the $$name fails as it should"; \
 	done

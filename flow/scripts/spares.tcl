@@ -24,6 +24,7 @@ set min_cells [setting SPARE_MIN_CELLS 100] ;# logic cells for which the check a
 set keepout_margin [expr {round([setting SPARE_KEEPOUT_MARGIN 150] * $dbu)}] ;# um
 set tie_fanout [setting SPARE_TIE_FANOUT 8] ;# the kit's fanout limit
 set clip [setting SPARE_CLIP_WINDOWS 0] ;# whether a window that touches a zone may take a cluster beside it
+set make_room [setting SPARE_MAKE_ROOM 0] ;# whether standing cells may move aside for a cluster
 set row_width [expr {round(15 * $dbu)}]
 
 foreach name $cluster {
@@ -307,6 +308,21 @@ proc window_target {window} {
     return $best
 }
 
+# ROW SITES
+proc snap {x y} {
+    set site [[[lindex [$::block getRows] 0] getSite] getWidth]
+    list [expr {$::core_x0 + round(double($x - $::core_x0) / $site) * $site}] \
+        [expr {$::core_y0 + round(double($y - $::core_y0) / $::row_height) * $::row_height}]
+}
+proc row_orient {y} {
+    foreach row [$::block getRows] {
+        if {[[$row getBBox] yMin] == $y} {
+            return [$row getOrient]
+        }
+    }
+    error "spares: no row at y [um $y]"
+}
+
 # CLUSTERS
 # A tile holds a cluster if it has logic outside the keep-outs. The check of the final layout asks for spares
 # from SPARE_MIN_CELLS logic cells up, and clusters go to tiles from half that count, so that cells added by
@@ -343,7 +359,7 @@ for {set row 0} {$row < $rows} {incr row} {
             for {set j 0} {$j < $split} {incr j} {
                 set window [list $column $row $i $j]
                 if {![dict exists $free $window] || [dict get $free $window] < 1.5 * $cluster_area ||
-                    [dict get $widest $window] < $widest_cell} continue
+                    (!$make_room && [dict get $widest $window] < $widest_cell)} continue
                 set target [window_target $window]
                 if {$target eq ""} continue
                 dict set targets $window $target
@@ -396,12 +412,23 @@ for {set row 0} {$row < $rows} {incr row} {
             }
         }
 
-        # Cells start side by side in short rows at the window's centre, so that legalizing moves them little.
+        # Cells start side by side in short rows at the window's centre, so that legalizing moves them little. Where
+        # standing cells make room, the cluster stands on the rows' sites at once, fixed, and legalizing moves the
+        # standing cells aside instead.
+        if {$make_room} {
+            lassign [snap $target_x $target_y] target_x target_y
+        }
         set x $target_x
         set y $target_y
         foreach inst $members {
+            if {$make_room} {
+                $inst setOrient [row_orient $y]
+            }
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
+            if {$make_room} {
+                $inst setPlacementStatus FIRM
+            }
             dict set starts [$inst getName] [list $x $y]
             incr x [[$inst getMaster] getWidth]
             if {$x - $target_x >= $row_width} {
@@ -434,6 +461,10 @@ proc stray_clusters {} {
 }
 
 proc legalize {movable} {
+    if {$::make_room} {
+        detailed_placement
+        return
+    }
     set locked {}
     foreach inst [$::block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
@@ -496,8 +527,19 @@ dict for {name place} $standing {
         lappend moved $name
     }
 }
-if {[llength $moved] > 0} {
+set largest_push 0
+foreach name $moved {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign [dict get $standing $name] x y
+    lassign [$inst getLocation] new_x new_y
+    set largest_push [expr {max($largest_push, abs($new_x - $x) + abs($new_y - $y))}]
+}
+if {[llength $moved] > 0 && !$make_room} {
     error "spares: [llength $moved] standing cells moved, such as [lrange $moved 0 4]"
+}
+if {$make_room} {
+    puts [format "spares: %d standing cells moved aside, the largest by %.1f um" [llength $moved] [um $largest_push]]
 }
 
 # CLUSTERS THAT LEFT THEIR TILE
