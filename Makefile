@@ -161,7 +161,7 @@ ci-eco: eco-synth
 	  EQUIV_DIR=$(realpath $(ECO_BUILD))/equiv_synth
 	signoff run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_eco1
 
-ci: ci-flow ci-signoff ci-eco ci-taps2 ci-f150 ci-eco2 ci-f150-eco2 ci-taps2-eco2
+ci: ci-flow ci-signoff ci-eco ci-taps2 ci-f150 ci-eco2 ci-f150-eco2 ci-taps2-eco2 ci-respin
 
 clean:
 	rm -rf $(BUILD)
@@ -178,13 +178,14 @@ include flow/f150.mk
 include flow/eco2.mk
 include tests/bench_faults.mk
 include flow/respin.mk
+include flow/ensemble.mk
 endif
 
 # SIGN-OFF
 # Release 1.0 rebuilt from the RTL to the GDS, the release 1.1 ECO on it, the two-tap derivative, the 150 MHz grade,
-# the release 1.4 ECOs on release 1.1 and on the grade, and the release 1.5 ECO on the derivative. The sign-off command judges each layout in turn; the
-# project's own checks of the targets that the command does not measure, and the worst-path and congestion
-# reports, run on each. Every part always runs; the target fails if any fails,
+# the release 1.4 ECOs on release 1.1 and on the grade, the release 1.5 ECO on the derivative and the release 1.6
+# respin. The sign-off command judges each layout in turn; the project's own checks of the targets that the command
+# does not measure, and the worst-path and congestion reports, run on each. Every part always runs; the target fails if any fails,
 # or if a final DEF or GDS differs from its recorded hash.
 OWN_CHECKS := check checks clock-arrival check-xprop check-xprop-netlist check-latency check-passthrough check-loop \
 	check-scan-shift check-scan-mode check-views readback
@@ -289,12 +290,20 @@ ci-taps2-eco2: taps2-eco2-synth-equivalence
 	signoff run signoff/$(taps2_eco2_NAME).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) \
 	  --out build/signoff/ci_taps2_eco2
 
+# RELEASE 1.6 RESPIN
+# CI of the respin: its sources through placement with the flow gates and the layout check, the placed netlist
+# against its RTL, early sign-off on the placed DEF, then lock, design, bench, mutants and coverage of its
+# configuration.
+ci-respin: respin-flow-gates respin-check respin-equivalence respin-early
+	signoff run signoff/$(RESPIN_NAME).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_respin
+
 SIGNOFF_FLAGS :=
 TAPS2_SIGNOFF_OUT := build/signoff/$(TAPS2_DESIGN)
 F150_SIGNOFF_OUT := build/signoff/$(F150_DESIGN)
 ECO2_SIGNOFF_OUT := build/signoff/$(eco2_NAME)
 F150_ECO2_SIGNOFF_OUT := build/signoff/$(f150_eco2_NAME)
 TAPS2_ECO2_SIGNOFF_OUT := build/signoff/$(taps2_eco2_NAME)
+RESPIN_SIGNOFF_OUT := build/signoff/$(RESPIN_NAME)
 LAYOUT_HASHES := runs/layouts.sha256
 
 # The derivative's ECO runs under SIGNOFF_FLAGS while it has no pending row, and whole otherwise.
@@ -306,13 +315,13 @@ eco2_own_checks = $(MAKE) --no-print-directory $(1)-own-checks $(1)-spare-tiles-
 	$(MAKE) --no-print-directory $(1)-worst-paths THREADS=$(THREADS) ECO2_SIGNOFF_RUN=$(2) || result=1; \
 	$(MAKE) --no-print-directory $(1)-figures THREADS=$(THREADS) || result=1
 
-# Release 1.0, the derivative, the grade and the grade's ECO are judged under SIGNOFF_FLAGS. The ECO levels on
+# Release 1.0, the derivative, the grade, the grade's ECO and the respin are judged under SIGNOFF_FLAGS. The ECO levels on
 # release 1.0's cells always run whole without them, and so does the derivative's while it has a pending row: the state of each is SIGNOFF PASS, or
 # SIGNOFF OPEN on pending rows whose reasons start with 'tool:', with its own equivalence proof passing. Each level's
 # own checks run in a subshell beside the next level's sign-off, so that one sign-off runs at a time, and the recipe
 # goes on to print every own-check log and compare the layout hashes whatever their result.
 signoff: final eco-views taps2-final f150-final eco2-views f150-eco2-views taps2-eco2-views eco2-picture \
-	  f150-eco2-picture taps2-eco2-picture
+	  f150-eco2-picture taps2-eco2-picture respin-final respin-picture
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	( result=0; \
@@ -354,10 +363,16 @@ signoff: final eco-views taps2-final f150-final eco2-views f150-eco2-views taps2
 	( result=0; \
 	  $(call eco2_own_checks,taps2-eco2,$(TAPS2_ECO2_SIGNOFF_OUT)); \
 	  $(MAKE) --no-print-directory taps2-eco2-bench-faults THREADS=$(THREADS) || result=1; \
-	  exit $$result ) > $(taps2_eco2_BUILD)/own_checks.log 2>&1 || status=1; \
+	  exit $$result ) > $(taps2_eco2_BUILD)/own_checks.log 2>&1 & taps2_eco2_checks=$$!; \
+	signoff run signoff/$(RESPIN_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(RESPIN_SIGNOFF_OUT) || status=1; \
+	wait $$taps2_eco2_checks || status=1; \
+	( result=0; \
+	  $(MAKE) --no-print-directory own-checks-respin THREADS=$(THREADS) RESPIN_SIGNOFF_RUN=$(RESPIN_SIGNOFF_OUT) \
+	    || result=1; \
+	  exit $$result ) > $(RESPIN_BUILD)/own_checks.log 2>&1 || status=1; \
 	for log in $(BUILD)/own_checks.log $(ECO_BUILD)/own_checks.log $(TAPS2_BUILD)/own_checks.log \
 	  $(F150_BUILD)/own_checks.log $(eco2_BUILD)/own_checks.log $(f150_eco2_BUILD)/own_checks.log \
-	  $(taps2_eco2_BUILD)/own_checks.log; do \
+	  $(taps2_eco2_BUILD)/own_checks.log $(RESPIN_BUILD)/own_checks.log; do \
 	  echo "signoff: own checks ($$log)"; cat $$log; \
 	done; \
 	sha256sum -c $(LAYOUT_HASHES) || status=1; \
@@ -366,7 +381,7 @@ signoff: final eco-views taps2-final f150-final eco2-views f150-eco2-views taps2
 
 # RELEASE
 # The same rebuild and checks under the sign-off command's release bars for release 1.0, the derivative, the grade,
-# the grade's ECO and the derivative's ECO.
+# the grade's ECO, the derivative's ECO and the respin.
 release: SIGNOFF_FLAGS := --release
 release: SIGNOFF_OUT := build/signoff/release
 release: ECO_SIGNOFF_OUT := build/signoff/release_eco1
@@ -375,6 +390,7 @@ release: F150_SIGNOFF_OUT := build/signoff/release_f150
 release: ECO2_SIGNOFF_OUT := build/signoff/release_eco2
 release: F150_ECO2_SIGNOFF_OUT := build/signoff/release_f150_eco2
 release: TAPS2_ECO2_SIGNOFF_OUT := build/signoff/release_taps2_eco2
+release: RESPIN_SIGNOFF_OUT := build/signoff/release_respin
 release: signoff
 
 # The ECO level's release state refuses a run with another item open, a pending row without a 'tool:' reason, and

@@ -6,7 +6,7 @@
 # The generators refuse a final DEF that the sign-off run did not read as its layout.
 DOC_TABLES := doc/integration
 DOC_LEVELS := padstow_ifr padstow_ifr_eco1 padstow_ifr_taps2 padstow_ifr_f150 padstow_ifr_eco2 padstow_ifr_f150_eco2 \
-	padstow_ifr_taps2_eco2
+	padstow_ifr_taps2_eco2 padstow_ifr_respin
 DOC_CASES ?= $(BUILD)/cases/doc_tables
 DOC_PIN_ORDER := flow/pins/padstow_ifr.pins
 DOC_SDC := flow/constraints/padstow_ifr.sdc
@@ -57,6 +57,12 @@ DOC_RUN_padstow_ifr_taps2_eco2 ?= build/signoff/padstow_ifr_taps2_eco2
 DOC_CLOCK_LOGS_padstow_ifr_taps2_eco2 ?= build/padstow_ifr_taps2_eco2/reports
 DOC_STITCHING_padstow_ifr_taps2_eco2 ?= build/padstow_ifr_taps2_eco2/apply/apply.log
 DOC_SCAN_padstow_ifr_taps2_eco2 ?= build/padstow_ifr_taps2_eco2/checks_own/scan
+
+DOC_DEF_padstow_ifr_respin := build/padstow_ifr_respin/final/padstow_ifr.def
+DOC_RUN_padstow_ifr_respin ?= build/signoff/padstow_ifr_respin
+DOC_CLOCK_LOGS_padstow_ifr_respin ?= build/padstow_ifr_respin/reports
+DOC_STITCHING_padstow_ifr_respin ?= build/padstow_ifr_respin/place/place.log
+DOC_SCAN_padstow_ifr_respin ?= build/padstow_ifr_respin/checks_own/scan
 
 # Arguments: level, pin order, DEF, sign-off folder, run name, output folder.
 port_table = PIN_ORDER=$(2) DEF=$(3) SDC=$(or $(DOC_SDC_$(1)),$(DOC_SDC)) CONFIG=signoff/$(1).toml SIGNOFF=$(4) RUN_NAME="$(5)" OUT=$(6) \

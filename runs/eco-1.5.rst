@@ -102,14 +102,17 @@ over in release 1.2's route, and each is the gcell beside one that is. The
 route is sensitive at these mouths: moving one gate 3 um far from both
 changes release 1.2's count from 5 to 4 or 7. So we also routed both layouts
 as built and with the same 16 one-gate moves at x 250 to 880 um, with the
-figures stage's scripts and a driver outside the repository:
+figures stage's scripts and a driver that was not committed. Its moves are
+lost; ``make groute-ensemble`` now rebuilds an ensemble of the same kind
+from the checkout with a written set of moves (run ``groute-ensemble``,
+runs/groute-ensemble.rst), which gives the figures in brackets:
 
 =========================================  ======================  ======================
 17 routes each                             release 1.2             ``taps2_eco2``
 =========================================  ======================  ======================
-edges over, least, median, most            4, 5, 7                 4, 4, 8
-median at channel A's mouth                2                       3
-median at channel B's mouth                3                       1
+edges over, least, median, most            4, 5, 7 (4, 5, 6)       4, 4, 8 (4, 4, 8)
+median at channel A's mouth                2 (2)                   3 (3)
+median at channel B's mouth                3 (3)                   1 (1)
 =========================================  ======================  ======================
 
 The derivative's record of six edges (run ``groute-taps2``) came from the
@@ -213,8 +216,11 @@ hold, +0.043 ns.
 What was not done
 -----------------
 
-* The ensemble of routes rests on a driver outside the repository, and only
-  16 moves changed the route; a move near the mouths was not tried.
+* The ensemble of routes above rested on a driver that was not committed,
+  and its moves are lost. ``make groute-ensemble`` (run ``groute-ensemble``)
+  rebuilds one with a written set of 16 moves; it matches every figure but
+  release 1.2's most (6 against 7), and in it most moves leave the route as
+  built. A move near the mouths was not tried.
 * Placing each new cell where the removed gates of its own cone stood was
   not tried as a rule. Trials that put the ``ack_rdata[0]`` cone at the
   removed gates' centroid or the ``tab_a_men`` gates at the removed gates'

@@ -45,3 +45,4 @@ groute-ensemble-1.5,fresh global routes of release 1.2's layout and of padstow_i
 taps2_eco2_record,whole sign-off of padstow_ifr_taps2_eco2 with --record and the kit's extra DRC rules (SIGNOFF PASS),0.436,0.00,0.057,4,0,1027292
 drc_extra_1.5,sign-off --only drc of padstow_ifr_taps2_eco2 at b1f0e36 without the release bars (862 rules of the kit including the extra ones: 0 violations),,,,,0,
 release-1.5,all seven levels from a clean checkout of b1f0e36 under make release in 163 minutes (1.0 PASS; ECOs on release 1.0's cells OPEN on their tool: rows; derivative PASS; grade PASS; grade's ECO PASS; derivative's ECO PASS; 14 hashes OK; figures of the derivative's ECO),0.436,0.00,0.057,4,0,1027292
+groute-ensemble,"make groute-ensemble: fresh global routes of release 1.2's layout and of padstow_ifr_taps2_eco2's final layout as built and with a written set of 16 one-gate moves each, rebuilt from the checkout (edges over: release 4/5/6 least/median/most; ECO 4/4/8; medians at channel A 2 and 3, at B 3 and 1)",,,,4,,
