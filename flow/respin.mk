@@ -103,6 +103,15 @@ respin-sram-lead:
 	@grep -qx "lead $(RESPIN_SRAM_LEAD)" $(RESPIN_BUILD)/reports/sram_lead.txt \
 	  || { echo "respin-sram-lead: FAIL the setting is $(RESPIN_SRAM_LEAD) ns"; exit 1; }
 
+# PICTURE
+# The spare cells marked over the pale layout, at the released picture's width.
+RESPIN_PICTURE := doc/layout_respin.png
+.PHONY: respin-picture
+respin-picture: $(RESPIN_PICTURE)
+$(RESPIN_PICTURE): $(RESPIN_BUILD)/final/$(DESIGN).gds $(RESPIN_BUILD)/spares/spares.txt flow/scripts/eco_picture.py
+	$(GDS_PYTHON) flow/scripts/eco_picture.py --gds $< --layers $(LAYER_PROPERTIES) \
+	  --spares $(RESPIN_BUILD)/spares/spares.txt --out $@ --width $(PICTURE_WIDTH)
+
 # PLACED CONGESTION
 # A global route of the placed layout before the spares, with the release's layers and adjustments: the level's
 # first global route, from which its channel mouths are taken. No stage reads it.
@@ -145,8 +154,24 @@ respin-fresh-groute:
 	  || { tail -20 $(RESPIN_FRESH)/congestion.log; exit 1; }
 	python3 flow/scripts/congestion.py --log $(RESPIN_FRESH)/congestion.log --gcells $(RESPIN_FRESH)/gcells.txt \
 	  --features $(RESPIN_FRESH)/features.txt --out $(RESPIN_FRESH)/congestion.rpt > /dev/null
-	python3 flow/scripts/edges_over.py --gcells $(RESPIN_FRESH)/gcells.txt \
-	  | tee $(RESPIN_FRESH)/edges_over.txt
+	@python3 flow/scripts/edges_over.py --gcells $(RESPIN_FRESH)/gcells.txt > $(RESPIN_FRESH)/edges_over.txt \
+	  || { sed -n 's/^edges_over: \(\S*\) gcell (\([0-9]*\),\([0-9]*\)).*/\1 \2 \3/p' $(RESPIN_FRESH)/edges_over.txt \
+	         > $(RESPIN_FRESH)/edges.txt; \
+	       DB=$(RESPIN_FRESH)/groute.odb EDGES=$(RESPIN_FRESH)/edges.txt OUT=$(RESPIN_FRESH)/edge_nets.txt \
+	         $(call layout,flow/scripts/edge_nets.tcl,$(RESPIN_FRESH)/edge_nets.log) > /dev/null \
+	         || { tail -5 $(RESPIN_FRESH)/edge_nets.log; exit 1; }; \
+	       python3 flow/scripts/edges_over.py --gcells $(RESPIN_FRESH)/gcells.txt --nets $(RESPIN_FRESH)/edge_nets.txt \
+	         | tee $(RESPIN_FRESH)/edges_over.txt; exit 1; }
+	@cat $(RESPIN_FRESH)/edges_over.txt
+
+# The same route of release 1.4's ECO on release 1.1, whose channel mouth is over capacity, must fail and list
+# the nets on its edges.
+.PHONY: respin-fresh-groute-fault
+respin-fresh-groute-fault:
+	! $(MAKE) --no-print-directory respin-fresh-groute RESPIN_BUILD=$(eco2_BUILD) \
+	  RESPIN_FRESH=$(RESPIN_BUILD)/cases/fresh_groute THREADS=$(THREADS) > $(RESPIN_BUILD)/cases/fresh_groute.log 2>&1
+	grep -q "^edges_over: FAIL" $(RESPIN_BUILD)/cases/fresh_groute/edges_over.txt
+	grep -m3 "nets " $(RESPIN_BUILD)/cases/fresh_groute/edges_over.txt
 
 # OWN CHECKS
 # Release 1.0's own checks on the level's finished layout, read with the layout stages left out so that no check
@@ -176,7 +201,7 @@ own-check-faults-respin:
 	@status=0; \
 	$(MAKE) --no-print-directory -k $(RESPIN_OWN_CHECK_FAULTS) $(RESPIN_CHECK_VARS) || status=1; \
 	$(MAKE) --no-print-directory -k respin-same-pins-fault respin-spare-tiles-fault respin-utilization-fault \
-	  THREADS=$(THREADS) || status=1; \
+	  respin-fresh-groute-fault THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # PINS AND ABSTRACT AGAINST RELEASE 1.0

@@ -7,8 +7,9 @@ import klayout.lay as klay
 parser = argparse.ArgumentParser()
 parser.add_argument("--gds", required=True)
 parser.add_argument("--layers", required=True, help="the kit's layer properties, for the names of the drawn layers")
-parser.add_argument("--added", required=True, help="cells that the ECO added, one name a line, repair cells included")
-parser.add_argument("--patch-prefix", required=True, help="name prefix of the patch's own cells among the added")
+parser.add_argument("--added", help="cells that the ECO added, one name a line, repair cells included; a layout laid out "
+                    "afresh has none")
+parser.add_argument("--patch-prefix", default="", help="name prefix of the patch's own cells among the added")
 parser.add_argument("--spares", required=True, help="spare cells, one a line with the name first")
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=480)
@@ -39,9 +40,9 @@ def read_names(path):
     with open(path) as handle:
         return [line.split()[0] for line in handle if line.strip()]
 
-added = set(read_names(args.added))
+added = set(read_names(args.added)) if args.added else set()
 spares = set(read_names(args.spares))
-if not added or not spares:
+if (args.added and not added) or not spares:
     raise SystemExit(f"eco_picture: no added cell in {args.added} or no spare cell in {args.spares}")
 both = added & spares
 if both:
