@@ -732,3 +732,70 @@ found no fault there.
        which tap 1 keeps the old bank at a swap's boundary slot fails at the
        first swap armed at ``k`` = 1, and without the table writes only five
        swaps later.
+
+Release 1.6 review
+------------------
+
+The first plan for release 1.6 was an area-recovered respin on a new outline
+at 53%, with the evaluator's multiplier narrowed to its cycle budget and a
+scan capture mode timed at sign-off. It was reviewed before any of its work
+began, against the requirements, the released specification, units,
+floorplan, interface, integration notes, constraints and limits. Rows H1 to
+H3 give its three findings. The first two took the area recovery and the
+capture mode out of the plan, which became the respin of release 1.4's
+one-tap RTL on release 1.0's outline and pins. The review also worked the
+evaluator's cycles at 48 x 12 and 48 x 6 against the 120-cycle worst case and
+the held ring access, the channels against the core height, the pins per
+edge, the corridor and the spares' share, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Release 1.0's 786,604 um2 of cells at scan size holds 5,764 scan
+       flops of 63.5 um2, about 366,000 um2, so the 48 x 24 multiplier is
+       about 5% of the area. Narrowing it to 48 x 6 saves 3.5 to 4.5%, to
+       48 x 12 2 to 2.7%, against a goal of 6%, and the die would shrink by
+       under 2%.
+     - high
+     - No area recovery. The respin keeps release 1.4's RTL unchanged and
+       release 1.0's outline and pins, which also makes it a drop-in.
+     - The respin's first synthesis, recorded against release 1.4's patched
+       synthesis (runs/respin-first.rst: the same netlist, 50,885 cells,
+       794,978 um2 at scan size), and its pins, pin order and outline held
+       to release 1.0's final DEF by the ``frozen`` item of its sign-off, by
+       ``make respin-same-pins`` and by ``make respin-lef-differences``.
+   * - H2
+     - A capture that pulses ``clk`` and ``ring_clk`` together races the
+       crossing registers: the ring node's request word into the core and
+       the core's response word into the ring node are plain
+       register-to-register paths between two trees of 136 and about 5,600
+       sinks. A capture mode with the resets and ``scan_mode`` held by case
+       analysis times nothing that ``func`` at 7.27 ns does not.
+     - medium
+     - No capture mode in sign-off. The integration notes (section Test,
+       Capture) state that each capture pulses one clock with the other
+       held low and the reset pins inactive, and list every load of
+       ``scan_mode`` with the reason that ``func`` covers it.
+     - ``make check-scan-mode`` on every level's final netlist in ``make
+       signoff``, which classifies every load of ``scan_mode`` and fails on
+       a load of another kind; ``make check-scan-mode-fault`` fails on a
+       copy with ``scan_mode`` added on the data pin of the ring node's
+       reset copy.
+   * - H3
+     - The plan's die of 1,743 x 1,252 um is 1.392:1, while the released
+       dies are 1.4000:1 with the core rounded to rows and sites inside
+       them, so a goal or a layout check taken from that figure fails on a
+       correct outline.
+     - low
+     - No new outline: the respin takes release 1.0's die, 1,790.54 x
+       1,278.955 um.
+     - The ``frozen`` item's outline against release 1.0's final DEF, the
+       layout check's fixed outline at the floorplan (``make respin-check``),
+       and the included goal on ``die_area_um2``.

@@ -7,7 +7,7 @@ straps that run the full height of the core, signals are routed on Metal2 to
 Metal5, and TopMetal2 is left to the chip. These notes give what a chip team
 needs to place, connect, time and test the block with its own tools.
 
-There are seven levels of the block:
+There are eight levels of the block:
 
 ==========================  =======  =====================  ======================  =====  ===============  ===============
 Level                       Release  Cell in the views      Die (um)                SRAMs  Sign-off run     Own checks
@@ -25,6 +25,8 @@ Level                       Release  Cell in the views      Die (um)            
 ``padstow_ifr_f150_eco2``   1.4      ``padstow_ifr_f150``   1,790.54 x 1,278.955    4      ``release-1.5``  ``release-1.5``
                                                                                            (PASS)
 ``padstow_ifr_taps2_eco2``  1.5      ``padstow_ifr_taps2``  2,028.68 x 1,449.055    6      ``release-1.5``  ``release-1.5``
+                                                                                           (PASS)
+``padstow_ifr_respin``      1.6      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.6``  ``release-1.6``
                                                                                            (PASS)
 ==========================  =======  =====================  ======================  =====  ===============  ===============
 
@@ -63,6 +65,13 @@ Level                       Release  Cell in the views      Die (um)            
   1.2's layout. It keeps release 1.2's pins, pin order, outline, SRAM
   placement, grid and clock tree, its views carry the cell name
   ``padstow_ifr_taps2``, and ``ID`` reads 0x1F5B0003.
+* Release 1.6 implements release 1.4's one-tap function again from
+  synthesis to GDS, as ``padstow_ifr_respin``, on release 1.0's die, core,
+  SRAM placement, channels, keep-outs, corridor, grid and clock-tree scheme,
+  with spare cells placed from the start. Its views carry the cell name
+  ``padstow_ifr`` and its abstract has release 1.0's pins, so it drops into
+  the place of releases 1.0, 1.1 and 1.4 at the one-tap level. ``ID`` reads
+  0x1F5A0003, as at ``padstow_ifr_eco2`` (see Release 1.6 respin).
 
 Tables that say they are generated come from ``make doc-tables``, which
 builds each level's tables with ``make doc-tables-LEVEL`` into
@@ -119,16 +128,17 @@ from the final layout and its SPEF, and from the abstract, the Liberty model
 and the hand-off constraints alone. It fails where a port group reads more
 than 0.10 ns better from the views than flat.
 
-=========================  ======================  ================  ======================  ======================
-Level                      Views made by           Read-back run     Outputs, views - flat   Inputs, views - flat
-=========================  ======================  ================  ======================  ======================
-``padstow_ifr``            ``make final``          ``release-1.2a``  -0.004 to +0.033 ns     +0.014 to +0.091 ns
-``padstow_ifr_eco1``       ``make eco-views``      ``release-1.2a``  -0.004 to +0.033 ns     +0.013 to +0.086 ns
-``padstow_ifr_taps2``      ``make taps2-final``    ``views-taps2``   -0.027 to +0.039 ns     +0.015 to +0.096 ns
-``padstow_ifr_f150``       ``make f150-final``     ``release-1.3``   -0.007 to +0.046 ns     +0.015 to +0.083 ns
-``padstow_ifr_eco2``       ``make eco2``           ``release-1.5``   -0.013 to +0.034 ns     +0.013 to +0.087 ns
-``padstow_ifr_f150_eco2``  ``make f150-eco2``      ``release-1.5``   -0.006 to +0.046 ns     +0.015 to +0.086 ns
-=========================  ======================  ================  ======================  ======================
+=========================  ======================  =================  ======================  ======================
+Level                      Views made by           Read-back run      Outputs, views - flat   Inputs, views - flat
+=========================  ======================  =================  ======================  ======================
+``padstow_ifr``            ``make final``          ``release-1.2a``   -0.004 to +0.033 ns     +0.014 to +0.091 ns
+``padstow_ifr_eco1``       ``make eco-views``      ``release-1.2a``   -0.004 to +0.033 ns     +0.013 to +0.086 ns
+``padstow_ifr_taps2``      ``make taps2-final``    ``views-taps2``    -0.027 to +0.039 ns     +0.015 to +0.096 ns
+``padstow_ifr_f150``       ``make f150-final``     ``release-1.3``    -0.007 to +0.046 ns     +0.015 to +0.083 ns
+``padstow_ifr_eco2``       ``make eco2``           ``release-1.5``    -0.013 to +0.034 ns     +0.013 to +0.087 ns
+``padstow_ifr_f150_eco2``  ``make f150-eco2``      ``release-1.5``    -0.006 to +0.046 ns     +0.015 to +0.086 ns
+``padstow_ifr_respin``     ``make respin-final``   ``respin_record``  -0.025 to +0.038 ns     +0.015 to +0.081 ns
+=========================  ======================  =================  ======================  ======================
 
 The figures cover setup and hold at both corners. The derivative's views and
 read-back are recorded in "Hand-off views of the two-tap derivative". Inputs read better
@@ -186,6 +196,11 @@ Release 1.5 on the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: integration/padstow_ifr_taps2_eco2/ports.rst
+
+Release 1.6 respin
+~~~~~~~~~~~~~~~~~~
+
+.. include:: integration/padstow_ifr_respin/ports.rst
 
 A bus row lists its bits in pin order, so ``adc_in[0:127]`` has bit 0 at the
 first position. Bit ``i`` of ``adc_in`` and of ``adc_out`` share one x at
@@ -263,6 +278,14 @@ Release 1.5 on the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: integration/padstow_ifr_taps2_eco2/clocks.rst
+
+Release 1.6 respin
+~~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins lead the mean ``clk`` register arrival by 0.50 ns at this
+level, against 0.45 ns at the others (see Release 1.6 respin).
+
+.. include:: integration/padstow_ifr_respin/clocks.rst
 
 Resets
 ------
@@ -357,6 +380,13 @@ Release 1.5 on the derivative
 .. include:: integration/padstow_ifr_taps2_eco2/supply.rst
 
 .. include:: integration/padstow_ifr_taps2_eco2/power.rst
+
+Release 1.6 respin
+~~~~~~~~~~~~~~~~~~
+
+.. include:: integration/padstow_ifr_respin/supply.rst
+
+.. include:: integration/padstow_ifr_respin/power.rst
 
 Over the block
 --------------
@@ -479,19 +509,97 @@ Release 1.5 on the derivative
 
 .. include:: integration/padstow_ifr_taps2_eco2/scan.rst
 
-The spare flops of releases 1.4 and 1.5 are plain reset flops on no chain.
+Release 1.6 respin
+^^^^^^^^^^^^^^^^^^
+
+.. include:: integration/padstow_ifr_respin/scan.rst
+
+The spare flops of releases 1.4 to 1.6 are plain reset flops on no chain.
 
 In the shift mode ``scan_mode`` and ``scan_en`` are high and both clocks run
 at 25 MHz. ``scan_mode`` holds every clock gate open and takes the reset
 synchronizers out of the reset path. The scan data ports have 40% of their
 chain's clock period outside the block.
 
-Only the shift is timed. The shift constraints hold ``scan_en`` at 1 and the
-functional ones hold ``scan_mode`` and ``scan_en`` at 0, so no constraint
-times a capture cycle with ``scan_mode`` high and ``scan_en`` low. No ATPG
-patterns were made for any level and no capture was simulated. A chip that
-runs stuck-at tests through these chains must add capture constraints and
-time them first.
+Capture
+^^^^^^^
+
+Only the shift is timed as a mode. The shift constraints hold ``scan_en`` at
+1 and the functional ones hold ``scan_mode`` and ``scan_en`` at 0. In a
+capture cycle ``scan_mode`` is high and ``scan_en`` low. Every scan flop
+then takes its functional input, the clock gates are held open and the reset
+synchronizers are bypassed. Capture has no timing mode of its own. The
+functional mode covers it when the tester keeps two rules:
+
+* Each capture pulses exactly one clock, ``clk`` or ``ring_clk``, while the
+  other is held low.
+* ``rst_n`` and ``ring_rst_n`` are held high (inactive) through the capture,
+  as they are through the shift.
+
+Under these rules a capture at 25 MHz runs only paths that the functional
+mode already times, on the same clock arcs, and gives them the 40 ns of the
+tester's cycle, where the functional mode gives ``clk`` paths 7.27 ns (6.66
+ns at the grade) and ``ring_clk`` paths 40 ns. Hold does not depend on the
+period. A path between the clock domains starts at registers whose clock
+stood still in the capture. Its data has been settled since the last shift
+edge, and the functional mode bounds every crossing to one ``clk`` period.
+
+If both clocks pulse in one capture, the crossing registers race between
+the two clock trees, which no mode times. These are the ring node's request
+word (``req_write``, ``req_addr``, ``req_wdata``) into the core, and the
+core's response word (``ack_rdata``, ``ack_error``) into the ring node. A
+pattern that needs both domains must capture them in separate cycles.
+
+The argument holds only while ``scan_mode`` reaches nothing but the loads
+below. ``make check-scan-mode`` traces the port through the buffers and
+inverters of the final netlist, classifies every load pin and fails on a
+load of any other kind, on a load that sees ``scan_mode`` inverted, and on
+a netlist that it cannot read completely.
+
+==============================  ===============================  ===================================================
+Load                            Pin                              Why the functional mode covers it
+==============================  ===============================  ===================================================
+Clock-gate test enable          ``SCE`` of ``sg13g2_slgcp_1``    The latch holds the gate open, so the gated clock
+                                                                 follows its clock through the ``CLK`` to ``GCLK``
+                                                                 arc that the functional mode times with the gate
+                                                                 enabled. The enable input has no effect.
+Core reset synchronizer bypass  ``S`` of a ``sg13g2_mux2`` cell  The mux passes ``rst_n``, which is held high, so
+(``u_core_reset_sync``)                                          the core reset is constant and no path starts or
+                                                                 ends on it. The path from the synchronizer's second
+                                                                 stage is deselected.
+Ring reset synchronizer bypass  ``S`` of a ``sg13g2_mux2`` cell  The same with ``ring_rst_n`` for the ring node's
+(``u_ring_reset_sync``)                                          reset.
+Antenna diode                   ``A`` of ``sg13g2_antennanp``    No logic. The diodes add capacitance to the port
+                                                                 net only.
+==============================  ===============================  ===================================================
+
+The 19 clock gates are 8 in the evaluator, 9 in the LMS updater (one for
+each of its 8 entries and one for its engine), 1 in the resampler and 1 in
+the predistorter. The two antenna diodes sit at the ``scan_mode`` pin. The
+ring node's copy of the core reset (``u_ring_node.u_core_reset_sync``) has
+no bypass of its own. Its first stage takes the core reset behind the core
+bypass on its data pin, so in a capture it samples the held ``rst_n``. From
+release 1.3 on, the core reset also enters the enables of the evaluator's 7
+``g_next`` and ``u_pend_gate`` clock gates, which ``SCE`` holds open anyway.
+
+==========================  =========  =====  ======  ======  ======  =====  ==========  ==========  =============
+Level                       Buffers,   Clock  Core    Ring    Diodes  Loads  Core reset  Ring reset  Gate enables
+                            inverters  gates  bypass  bypass                 pins        pins        on core reset
+==========================  =========  =====  ======  ======  ======  =====  ==========  ==========  =============
+``padstow_ifr``             3, 3       19     1       1       2       23     2466        77          0
+``padstow_ifr_eco1``        3, 3       19     1       1       2       23     2506        77          0
+``padstow_ifr_taps2``       1, 6       19     1       1       2       23     2850        77          0
+``padstow_ifr_f150``        1, 5       19     1       1       2       23     2490        77          7
+``padstow_ifr_eco2``        3, 3       19     1       1       2       23     2506        77          7
+``padstow_ifr_f150_eco2``   1, 5       19     1       1       2       23     2490        77          7
+``padstow_ifr_taps2_eco2``  1, 6       19     1       1       2       23     2850        77          7
+``padstow_ifr_respin``      1, 7       19     1       1       2       23     2506        77          7
+==========================  =========  =====  ======  ======  ======  =====  ==========  ==========  =============
+
+Every load sees ``scan_mode`` true. The counts come from ``make
+check-scan-mode`` on each level's final netlist. No ATPG patterns were made
+and no capture was simulated or timed as a mode, so the rules above are the
+only guard against a capture that the functional mode does not cover.
 
 Spare cells
 -----------
@@ -515,18 +623,72 @@ global route is at capacity, the playout SRAM's keep-out widened by 150 um,
 and the corridor. A cluster may stand in the free corner of a window beside
 a zone. ``make taps2-eco2-spare-tiles`` counts them.
 
+Release 1.6 holds the same clusters on the same grid, placed in the flow:
+after placement and before the clock trees, fixed, with the standing cells
+moved aside where a cluster needs room, so that the clock trees, repair and
+routing were built round them. Its zones are given once in the level's
+settings, and the spare stage and ``make respin-spare-tiles`` read the same
+list: the playout SRAM's keep-out widened by 150 um, the corridor as the
+floorplan draws it, and the west mouths of channels A and B, taken from the
+level's first global route (``make respin-mouth-zones``).
+
+A metal-only fix uses a spare cell where it stands. Each input that the fix
+needs is taken off its cluster's tie net and wired to its new driver, and
+its output is wired to its new loads, in Metal1 to Metal5 and their vias
+alone; the tie cells stay for the inputs that the fix leaves unused, so that
+no input floats. No cell is added, removed or moved, so the layers below
+Metal1 keep their masks. A spare flop that becomes a register must also have
+its clock pin taken off the tie net onto a leaf of the ``clk`` tree, and its
+reset off the tie-high net onto the core reset, and the fix must then be
+timed again at both corners with the tree's new load. A spare flop is on no
+scan chain, so a register made of one is not scanned unless the fix also
+stitches it into a chain in metal.
+
+Release 1.6 respin
+------------------
+
+``padstow_ifr_respin`` is ``padstow_ifr_eco2``'s RTL laid out again from
+synthesis, on release 1.0's floorplan. For the chip:
+
+* It takes the place of release 1.0, 1.1 or 1.4 at the one-tap level. Every
+  pin of its abstract has release 1.0's name, direction, use, layer and
+  rectangle, in release 1.0's order, and the die is release 1.0's
+  (``make respin-same-pins``; sign-off's ``frozen`` item against release
+  1.0's final DEF). The abstract differs from release 1.0's only in the
+  antenna figures of 470 of its 478 pins; its header and obstructions are
+  the same (``make respin-lef-differences``). A chip that checks antennas
+  at the block's pins must read the new abstract.
+* ``ID`` reads 0x1F5A0003, as at ``padstow_ifr_eco2``, and the two have the
+  same registers, latency, port budgets and errata, so the host cannot tell
+  them apart and has no need to. The chip tells them apart by the views it
+  took (their hashes are recorded for each release), and on a part by the
+  scan chains, which were stitched anew: chain 0 holds 810 flops in the
+  respin and 804 in ``padstow_ifr_eco2``, so a tester that shifts a marker
+  through chain 0 counts the difference.
+* The SRAM clock pins lead the mean ``clk`` register arrival by 0.50 ns,
+  derived again from the kit's SRAM Liberty by ``make respin-sram-lead``:
+  the largest input hold at the fast corner, 0.417 ns at the clock pins'
+  0.03 ns transition, plus the 0.05 ns hold uncertainty, rounded up to
+  0.05 ns. At the slow corner the read access of up to 5.311 ns then leaves
+  2.259 ns to the capturing register, and the inputs' setup of up to
+  0.916 ns leaves 5.654 ns from the launching register. Releases 1.0 to 1.5
+  keep 0.45 ns. The lead is intended skew, as at the other levels.
+* The starting utilization is 53.37% of the core without the spares and
+  53.87% with them, against 52.99% at release 1.0.
+
 Errata of the time-base load and the table swap
 -----------------------------------------------
 
-A ``TIMEBASE_HI`` load during a run cuts the running block short (Padstow-IFR
-specification, section Sample slots, time base and blocks). ``k`` counts the
-slots that the cut-short block keeps, from its boundary to the slot that gets
-``V``. Releases 1.0 to 1.3 have two defects there, which release 1.4 fixes at
-``padstow_ifr_eco2`` and ``padstow_ifr_f150_eco2`` and release 1.5 at
-``padstow_ifr_taps2_eco2``. The figures come from the errata probe, which ran
-release 1.4's directed runs, and at two taps a copy that reads both taps'
-tables, against each released RTL (runs/errata-probe.rst). Loads at ``k``
-from -4 to 0 and from 17 to 25 met the specification in every release.
+A ``TIMEBASE_HI`` load during a run cuts the running block short
+(Padstow-IFR specification, section Sample slots, time base and blocks).
+``k`` counts the slots that the cut-short block keeps, from its boundary to
+the slot that gets ``V``. Releases 1.0 to 1.3 have two defects there, which
+release 1.4 fixes at ``padstow_ifr_eco2`` and ``padstow_ifr_f150_eco2`` and
+release 1.5 at ``padstow_ifr_taps2_eco2``. Release 1.6 carries release 1.4's
+RTL. The figures come from the errata probe, which ran release 1.4's
+directed runs, and at two taps a copy that reads both taps' tables, against
+each released RTL (runs/errata-probe.rst). Loads at ``k`` from -4 to 0 and
+from 17 to 25 met the specification in every release.
 
 ================================  ==============================  ======================================================
 Release                           Load after a boundary,          A swap armed and a load at ``k`` = 1
@@ -543,6 +705,7 @@ Release                           Load after a boundary,          A swap armed a
 1.3 ``padstow_ifr_f150``          ``k`` valid zeros               as release 1.0
 1.4 both levels                   none                            none
 1.5 ``padstow_ifr_taps2_eco2``    none                            none
+1.6 ``padstow_ifr_respin``        none                            none
 ================================  ==============================  ======================================================
 
 With the LMS updater on, the first defect also reaches the tables, because

@@ -384,3 +384,11 @@ Level                       Address  Reset       Bits
 ==========================  =======  ==========  ==========================================
 
 A ``TIMEBASE_HI`` write takes effect as in Release 1.4.
+
+Release 1.6
+-----------
+
+``padstow_ifr_respin`` is ``padstow_ifr_eco2`` laid out again (Padstow-IFR
+specification, section Release 1.6). Its ports, pin positions, packets, read
+timing and registers, ``ID`` included (0x1F5A0003), are those of
+``padstow_ifr_eco2``, so the host cannot tell the two apart by a register.

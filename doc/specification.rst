@@ -957,3 +957,16 @@ compares every slot bit for bit with the model.
 The ``loads`` run fails on release 1.2's RTL and on each half of the fix
 undone, the pending hold and the gate on the bank flip (``make
 taps2-eco2-bench-faults``).
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.4's one-tap block implemented again from synthesis
+to GDS, as ``padstow_ifr_respin``, on release 1.0's die, core, SRAM placement
+and pins, with spare cells placed from the start. Its RTL, model and bench are
+those of ``padstow_ifr_eco2`` without a change: the build applies release
+1.1's and release 1.4's patches to release 1.0's sources, and the level has no
+patch of its own. ``ID`` reads ``0x1F5A0003``, as at release 1.4, and every
+register, latency, throughput figure and port budget of release 1.4 holds.
+Only the layout tells the two parts apart (see the integration notes, section
+Release 1.6 respin).

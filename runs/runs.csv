@@ -46,3 +46,7 @@ taps2_eco2_record,whole sign-off of padstow_ifr_taps2_eco2 with --record and the
 drc_extra_1.5,sign-off --only drc of padstow_ifr_taps2_eco2 at b1f0e36 without the release bars (862 rules of the kit including the extra ones: 0 violations),,,,,0,
 release-1.5,all seven levels from a clean checkout of b1f0e36 under make release in 163 minutes (1.0 PASS; ECOs on release 1.0's cells OPEN on their tool: rows; derivative PASS; grade PASS; grade's ECO PASS; derivative's ECO PASS; 14 hashes OK; figures of the derivative's ECO),0.436,0.00,0.057,4,0,1027292
 groute-ensemble,"make groute-ensemble: fresh global routes of release 1.2's layout and of padstow_ifr_taps2_eco2's final layout as built and with a written set of 16 one-gate moves each, rebuilt from the checkout (edges over: release 4/5/6 least/median/most; ECO 4/4/8; medians at channel A 2 and 3, at B 3 and 1)",,,,4,,
+respin-first,"padstow_ifr_respin from synthesis to GDS at 764776d with spares placed among locked standing cells (route 0 markers; tile (3,1) without spares; 1 gcell edge over in a fresh global route)",0.313,0.00,0.076,1,,869112
+respin_first,"whole sign-off of respin-first: every item up to the decks passed, equivalence proved by sign-off; stopped during the extra DRC rules when the layout was replaced",0.313,0.00,0.076,,,869112
+respin-second,"padstow_ifr_respin with spares that make room (standing cells moved aside, largest 16.7 um), 69 clusters, every tile covered, no gcell edge over in a fresh global route; DEF and GDS equal at two builds",0.588,0.00,0.082,0,,871023
+respin_record,"whole sign-off of padstow_ifr_respin with --record and the kit's extra DRC rules (SIGNOFF PASS, no pending row); own checks and their fault cases passed",0.530,0.00,0.074,0,0,871023
