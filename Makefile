@@ -185,8 +185,8 @@ endif
 # Release 1.0 rebuilt from the RTL to the GDS, the release 1.1 ECO on it, the two-tap derivative, the 150 MHz grade,
 # the release 1.4 ECOs on release 1.1 and on the grade, the release 1.5 ECO on the derivative and the release 1.6
 # respin. The sign-off command judges each layout in turn; the project's own checks of the targets that the command
-# does not measure, and the worst-path and congestion reports, run on each. Every part always runs; the target fails if any fails,
-# or if a final DEF or GDS differs from its recorded hash.
+# does not measure, and the worst-path and congestion reports, run on each. Every part always runs; the target fails
+# if any fails, or if a final DEF or GDS differs from its recorded hash.
 OWN_CHECKS := check checks clock-arrival check-xprop check-xprop-netlist check-latency check-passthrough check-loop \
 	check-scan-shift check-scan-mode check-views readback
 OWN_CHECK_FAULTS := check-fails checks-fail clock-arrival-fault check-xprop-fault check-xprop-netlist-fault \
@@ -315,11 +315,12 @@ eco2_own_checks = $(MAKE) --no-print-directory $(1)-own-checks $(1)-spare-tiles-
 	$(MAKE) --no-print-directory $(1)-worst-paths THREADS=$(THREADS) ECO2_SIGNOFF_RUN=$(2) || result=1; \
 	$(MAKE) --no-print-directory $(1)-figures THREADS=$(THREADS) || result=1
 
-# Release 1.0, the derivative, the grade, the grade's ECO and the respin are judged under SIGNOFF_FLAGS. The ECO levels on
-# release 1.0's cells always run whole without them, and so does the derivative's while it has a pending row: the state of each is SIGNOFF PASS, or
-# SIGNOFF OPEN on pending rows whose reasons start with 'tool:', with its own equivalence proof passing. Each level's
-# own checks run in a subshell beside the next level's sign-off, so that one sign-off runs at a time, and the recipe
-# goes on to print every own-check log and compare the layout hashes whatever their result.
+# Release 1.0, the derivative, the grade, the grade's ECO and the respin are judged under SIGNOFF_FLAGS. The ECO
+# levels on release 1.0's cells always run whole without them, and so does the derivative's while it has a pending
+# row: the state of each is SIGNOFF PASS, or SIGNOFF OPEN on pending rows whose reasons start with 'tool:', with its
+# own equivalence proof passing. Each level's own checks run in a subshell beside the next level's sign-off, so that
+# one sign-off runs at a time, and the recipe goes on to print every own-check log and compare the layout hashes
+# whatever their result.
 signoff: final eco-views taps2-final f150-final eco2-views f150-eco2-views taps2-eco2-views eco2-picture \
 	  f150-eco2-picture taps2-eco2-picture respin-final respin-picture
 	@status=0; \
