@@ -112,6 +112,12 @@ $(RESPIN_PICTURE): $(RESPIN_BUILD)/final/$(DESIGN).gds $(RESPIN_BUILD)/spares/sp
 	$(GDS_PYTHON) flow/scripts/eco_picture.py --gds $< --layers $(LAYER_PROPERTIES) \
 	  --spares $(RESPIN_BUILD)/spares/spares.txt --out $@ --width $(PICTURE_WIDTH)
 
+# A setting that differs from the derivation must fail it.
+.PHONY: respin-sram-lead-fault
+respin-sram-lead-fault:
+	! $(MAKE) --no-print-directory respin-sram-lead RESPIN_SRAM_LEAD=0.45 > $(RESPIN_BUILD)/reports/sram_lead_fault.log 2>&1
+	grep "respin-sram-lead: FAIL the setting is 0.45 ns" $(RESPIN_BUILD)/reports/sram_lead_fault.log
+
 # PLACED CONGESTION
 # A global route of the placed layout before the spares, with the release's layers and adjustments: the level's
 # first global route, from which its channel mouths are taken. No stage reads it.
@@ -136,6 +142,13 @@ respin-mouth-zones: respin-place-congestion
 	  echo " $(RESPIN_SPARE_ZONES) " | grep -q " $$zone " \
 	    || { echo "respin-mouth-zones: FAIL $$zone is not among the level's zones"; exit 1; }; \
 	done
+
+# The same route read at 90% gives other zones, which must fail the comparison.
+.PHONY: respin-mouth-zones-fault
+respin-mouth-zones-fault:
+	! $(MAKE) --no-print-directory respin-mouth-zones RESPIN_MOUTH_SHARE=0.90 THREADS=$(THREADS) \
+	  > $(RESPIN_BUILD)/cases/mouth_zones.log 2>&1
+	grep "respin-mouth-zones: FAIL" $(RESPIN_BUILD)/cases/mouth_zones.log
 
 # FRESH GLOBAL ROUTE
 # The final layout routed globally afresh with the ECO figures stage's scripts, its router table and the demand of
@@ -201,7 +214,7 @@ own-check-faults-respin:
 	@status=0; \
 	$(MAKE) --no-print-directory -k $(RESPIN_OWN_CHECK_FAULTS) $(RESPIN_CHECK_VARS) || status=1; \
 	$(MAKE) --no-print-directory -k respin-same-pins-fault respin-spare-tiles-fault respin-utilization-fault \
-	  respin-fresh-groute-fault THREADS=$(THREADS) || status=1; \
+	  respin-fresh-groute-fault respin-sram-lead-fault respin-mouth-zones-fault THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # PINS AND ABSTRACT AGAINST RELEASE 1.0

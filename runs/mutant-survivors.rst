@@ -448,3 +448,19 @@ by side-by-side simulation. Mutant 20 (the evaluator's ``phase[1]`` stuck at
 0 after a search) also survived the new ``loads`` run, whose loads cut
 evaluations short, as that analysis expects. The analysis itself was not
 repeated on release 1.5's RTL, and it rests on simulation, not proof.
+
+At release 1.6
+--------------
+
+``padstow_ifr_respin`` has ``padstow_ifr_eco2``'s RTL and bench, and the
+mutant check draws the same mutants from them (run ``respin_record``):
+
+=========================  ==============  ==============  ===============
+Level                      All             Control         Survivors
+=========================  ==============  ==============  ===============
+``padstow_ifr_respin``     29 of 30        18 of 20        20, 90, 96
+=========================  ==============  ==============  ===============
+
+The survivors are those of ``padstow_ifr_eco2``, on the same lines with the
+same change. Their analysis above, for release 1.1 and the grade, was not
+repeated on this RTL.
