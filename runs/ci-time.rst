@@ -213,3 +213,28 @@ it (run ``ci18``):
 That is 23 minutes beside a sign-off run, inside the 30 minutes allowed and
 three over the aim. CI with nothing else running was not timed for release
 1.5.
+
+Release 1.6 added the step ``ci-respin``: the respin's sources through
+placement with the flow gates and the layout check, the placed netlist
+against its RTL, early sign-off, then lock, design, bench, mutants and
+coverage of its configuration. A fresh clone of commit ``62993c0`` with an
+empty ``HOME``, at the script's own settings (six threads, twelve sign-off
+jobs), passed all fourteen steps in 1,383 s while ``make release`` of the
+same commit ran beside it at six threads (run ``ci19``):
+
+.. code-block:: text
+
+   ci: ci-signoff passed in 105 s
+   ci: ci-eco passed in 138 s
+   ci: ci-taps2 passed in 219 s
+   ci: ci-f150 passed in 186 s
+   ci: ci-eco2 passed in 134 s
+   ci: ci-f150-eco2 passed in 150 s
+   ci: ci-taps2-eco2 passed in 188 s
+   ci: ci-respin passed in 183 s
+   ci: 1383 s
+   14 passed, 0 failed
+
+That is 23 minutes beside a release run, inside the 30 minutes allowed and
+three over the aim; the new step took three of them. CI with nothing else
+running was not timed for release 1.6.
