@@ -12,19 +12,19 @@ There are eight levels of the block:
 ==========================  =======  =====================  ======================  =====  ===============  ===============
 Level                       Release  Cell in the views      Die (um)                SRAMs  Sign-off run     Own checks
 ==========================  =======  =====================  ======================  =====  ===============  ===============
-``padstow_ifr``             1.0      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.5``  ``release-1.5``
+``padstow_ifr``             1.0      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.6``  ``release-1.6``
                                                                                            (PASS)
-``padstow_ifr_eco1``        1.1      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.5``  ``release-1.5``
+``padstow_ifr_eco1``        1.1      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.6``  ``release-1.6``
                                                                                            (OPEN)
-``padstow_ifr_taps2``       1.2      ``padstow_ifr_taps2``  2,028.68 x 1,449.055    6      ``release-1.5``  ``release-1.5``
+``padstow_ifr_taps2``       1.2      ``padstow_ifr_taps2``  2,028.68 x 1,449.055    6      ``release-1.6``  ``release-1.6``
                                                                                            (PASS)
-``padstow_ifr_f150``        1.3      ``padstow_ifr_f150``   1,790.54 x 1,278.955    4      ``release-1.5``  ``release-1.5``
+``padstow_ifr_f150``        1.3      ``padstow_ifr_f150``   1,790.54 x 1,278.955    4      ``release-1.6``  ``release-1.6``
                                                                                            (PASS)
-``padstow_ifr_eco2``        1.4      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.5``  ``release-1.5``
+``padstow_ifr_eco2``        1.4      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.6``  ``release-1.6``
                                                                                            (OPEN)
-``padstow_ifr_f150_eco2``   1.4      ``padstow_ifr_f150``   1,790.54 x 1,278.955    4      ``release-1.5``  ``release-1.5``
+``padstow_ifr_f150_eco2``   1.4      ``padstow_ifr_f150``   1,790.54 x 1,278.955    4      ``release-1.6``  ``release-1.6``
                                                                                            (PASS)
-``padstow_ifr_taps2_eco2``  1.5      ``padstow_ifr_taps2``  2,028.68 x 1,449.055    6      ``release-1.5``  ``release-1.5``
+``padstow_ifr_taps2_eco2``  1.5      ``padstow_ifr_taps2``  2,028.68 x 1,449.055    6      ``release-1.6``  ``release-1.6``
                                                                                            (PASS)
 ``padstow_ifr_respin``      1.6      ``padstow_ifr``        1,790.54 x 1,278.955    4      ``release-1.6``  ``release-1.6``
                                                                                            (PASS)

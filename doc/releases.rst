@@ -1,9 +1,9 @@
 Releases
 ========
 
-The repository holds seven levels of Padstow-IFR. Each has its own sign-off
+The repository holds eight levels of Padstow-IFR. Each has its own sign-off
 configuration in ``signoff/`` and its own build folder, and ``make signoff``
-rebuilds all seven from a clean checkout.
+rebuilds all eight from a clean checkout.
 
 ==========================  =======  ===================================================  ====================
 Level                       Release  What it is                                           Tag
@@ -20,6 +20,9 @@ Level                       Release  What it is                                 
                                      the grade's layout
 ``padstow_ifr_taps2_eco2``  1.5      the derivative with the same fixes, a functional     ``v1.5`` (b1f0e36)
                                      ECO on release 1.2's layout
+``padstow_ifr_respin``      1.6      release 1.4's one-tap RTL laid out again from        ``v1.6`` (62993c0)
+                                     synthesis on release 1.0's outline and pins, with
+                                     spare cells
 ==========================  =======  ===================================================  ====================
 
 Sources
@@ -31,7 +34,9 @@ make applies to a copy under ``build/``: ``eco/*.patch`` for release 1.1,
 then ``taps2/*.patch`` for the derivative, or ``f150/*.patch`` for the
 150 MHz grade. Release 1.4 adds ``eco2/*.patch`` after release 1.1's and
 ``f150_eco2/*.patch`` after the grade's, and release 1.5 adds
-``taps2_eco2/*.patch`` after the derivative's. Every patch applies with
+``taps2_eco2/*.patch`` after the derivative's. Release 1.6 applies release
+1.1's and release 1.4's patches and has none of its own; ``respin/`` holds
+only its design file. Every patch applies with
 ``--fuzz=0``, so a hunk that no longer fits stops the build. The derivative's
 RTL freeze is commit ``5afe404``, the grade's ``730922a``, release 1.4's
 ``e93f8aa`` and release 1.5's ``8b0db67``.
@@ -234,6 +239,57 @@ Accumulator loop slack                +1.561 ns        +1.582 ns        +2.012 n
 
 Every figure of releases 1.0 to 1.4 equals that of run ``release-1.4``.
 
+Release 1.6: the one-tap respin
+-------------------------------
+
+``padstow_ifr_eco2`` carries every fix at one tap but is SIGNOFF OPEN on its
+``tool:`` equivalence row, because the ECO keeps release 1.0's multiplier
+cells while a synthesis of the patched RTL recodes them. Release 1.6 lays the
+same RTL out again from synthesis to GDS, as ``padstow_ifr_respin``, on
+release 1.0's die, SRAM placement, channels, keep-outs, corridor, grid and
+clock-tree scheme, with release 1.0's stages and the level's settings
+(review rows H1 to H3, runs/respin-first.rst, runs/respin-record.rst). Its
+pins, pin order and outline are release 1.0's, held by the ``frozen`` item of
+its sign-off, and its abstract differs from release 1.0's only in the pins'
+antenna figures, so it drops into the place of releases 1.0, 1.1 and 1.4. Its
+``ID`` reads 0x1F5A0003, as at release 1.4. Spare cells are placed after
+placement and before the clock trees, fixed, with standing cells moved aside,
+out of zones that include the west mouths of channels A and B from the
+level's first global route, and the SRAM clock lead is derived again from the
+kit's Liberty (0.50 ns). The sign-off command proves its final netlist equal
+to the RTL, and a fresh global route of the final layout has no gcell edge
+over capacity. Release 1.6 also adds the test-mode load check to every level's
+own checks (review row H2) and the route ensemble of release 1.5 as a make
+target (runs/groute-ensemble.rst).
+
+Release 1.6 is commit ``62993c0`` (tag ``v1.6``). ``make release`` on a
+clean checkout of it (run ``release-1.6``, runs/release-1.6.rst) gave SIGNOFF
+PASS under the release bars for release 1.0, the derivative, the grade, both
+ECOs on them and the respin, and SIGNOFF OPEN on the pending ``tool:`` rows
+for both ECO levels on release 1.0's cells, with their equivalence proofs
+passing. All sixteen layout hashes matched. The figures of every level in
+that run:
+
+====================================  ===============  ===============  =============  =============  ===============  ==============  ===============  =============
+Figure                                ``padstow_ifr``  ``_eco1``        ``_taps2``     ``_f150``      ``_eco2``        ``_f150_eco2``  ``_taps2_eco2``  ``_respin``
+====================================  ===============  ===============  =============  =============  ===============  ==============  ===============  =============
+Core period                           7.27 ns          7.27 ns          7.27 ns        6.66 ns        7.27 ns          6.66 ns         7.27 ns          7.27 ns
+Verdict                               PASS, release    OPEN, ``tool:``  PASS, release  PASS, release  OPEN, ``tool:``  PASS, release   PASS, release    PASS, release
+Setup slack, func, slow               +0.520 ns        +0.252 ns        +0.445 ns      +0.241 ns      +0.203 ns        +0.187 ns       +0.436 ns        +0.530 ns
+Hold slack, fast                      +0.068 ns        +0.066 ns        +0.056 ns      +0.069 ns      +0.066 ns        +0.072 ns       +0.057 ns        +0.074 ns
+Shift setup, slow                     +14.93 ns        +14.91 ns        +14.21 ns      +15.18 ns      +14.91 ns        +15.18 ns       +14.21 ns        +14.74 ns
+Die area (um2)                        2,290,020        2,290,020        2,939,669      2,290,020      2,290,020        2,290,020       2,939,669        2,290,020
+Cells after synthesis                 50,120           50,346           59,007         51,660         50,881           52,051          59,317           50,881
+Power, workload                       42.0 mW          42.5 mW          44.8 mW        47.4 mW        42.6 mW          47.5 mW         44.8 mW          42.8 mW
+Static IR drop                        0.060%           0.061%           0.058%         0.071%         0.061%           0.071%          0.058%           0.089%
+Port registers from the mean arrival  0.103 ns         0.109 ns         0.064 ns       0.144 ns       0.104 ns         0.140 ns        0.062 ns         0.078 ns
+Coverage, lines and branches          98.9%, 98.2%     99.2%, 98.5%     100%, 99.4%    99.8%, 99.6%   99.2%, 98.5%     99.8%, 99.6%    100%, 99.4%      99.2%, 98.5%
+Mutants, all and control              29/30, 17/20     29/30, 17/20     29/30, 18/20   30/30, 18/20   29/30, 18/20     30/30, 18/20    29/30, 18/20     29/30, 18/20
+Accumulator loop slack                +1.561 ns        +1.582 ns        +2.012 ns      +1.435 ns      +1.441 ns        +1.439 ns       +2.005 ns        +1.804 ns
+====================================  ===============  ===============  =============  =============  ===============  ==============  ===============  =============
+
+Every figure of releases 1.0 to 1.5 equals that of run ``release-1.5``.
+
 Rebuild records
 ---------------
 
@@ -250,6 +306,8 @@ Run                    What it rebuilt                             Record
 ``signoff-1.4``        all six levels, ``make signoff``            runs/release-1.4.rst
 ``release-1.5``        all seven levels, ``make release``          runs/release-1.5.rst
 ``drc_extra_1.5``      release 1.5's layout, extra DRC rules       runs/release-1.5.rst
+``release-1.6``        all eight levels, ``make release``          runs/release-1.6.rst
+``drc_extra_1.6``      release 1.6's layout, extra DRC rules       runs/release-1.6.rst
 =====================  ==========================================  =====================================
 
 The final DEF and GDS hashes of every level are in runs/layouts.sha256, which

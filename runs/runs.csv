@@ -51,3 +51,4 @@ respin_first,"whole sign-off of respin-first: every item up to the decks passed,
 respin-second,"padstow_ifr_respin with spares that make room (standing cells moved aside, largest 16.7 um), 69 clusters, every tile covered, no gcell edge over in a fresh global route; DEF and GDS equal at two builds",0.588,0.00,0.082,0,,871023
 respin_record,"whole sign-off of padstow_ifr_respin with --record and the kit's extra DRC rules (SIGNOFF PASS, no pending row); own checks and their fault cases passed",0.530,0.00,0.074,0,0,871023
 ci19,".ci/run on a fresh clone of 62993c0 with an empty HOME beside make release of the same commit: 14 of 14 steps passed in 1383 s (ci-respin 183 s)",,,,,,
+drc_extra_1.6,"sign-off --only drc of padstow_ifr_respin in the clean clone of 62993c0 without the release bars (862 rules of the kit including the extra ones: 0 violations, 1246 s)",,,,,0,
