@@ -52,3 +52,4 @@ respin-second,"padstow_ifr_respin with spares that make room (standing cells mov
 respin_record,"whole sign-off of padstow_ifr_respin with --record and the kit's extra DRC rules (SIGNOFF PASS, no pending row); own checks and their fault cases passed",0.530,0.00,0.074,0,0,871023
 ci19,".ci/run on a fresh clone of 62993c0 with an empty HOME beside make release of the same commit: 14 of 14 steps passed in 1383 s (ci-respin 183 s)",,,,,,
 drc_extra_1.6,"sign-off --only drc of padstow_ifr_respin in the clean clone of 62993c0 without the release bars (862 rules of the kit including the extra ones: 0 violations, 1246 s)",,,,,0,
+release-1.6,"all eight levels from a clean checkout of 62993c0 under make release in 172 minutes (1.0 PASS; ECOs on release 1.0's cells OPEN on their tool: rows; derivative PASS; grade PASS; grade's ECO PASS; derivative's ECO PASS; respin PASS; 16 hashes OK; figures of the respin)",0.530,0.00,0.074,0,0,871023

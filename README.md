@@ -85,6 +85,10 @@ Closed at commit `62993c0`, tag `v1.6`:
 * `make release` rebuilt all eight levels from a clean clone, exited 0 and
   matched all sixteen DEF and GDS hashes (runs/release-1.6.rst).
 
+The commits after the tag add the records and documents of the release and
+two fault cases of the respin's own checks (the SRAM lead and the channel
+mouths); no input of a layout changed.
+
 Open, or known weak:
 
 * `padstow_ifr_eco1:equiv:registers` and `padstow_ifr_eco2:equiv:registers`
@@ -134,8 +138,8 @@ failed fails the target. `make final`, `make eco1`, `make taps2-final`,
 `make own-check-faults-taps2`, `make own-check-faults-f150`,
 `make own-check-faults-respin`, the `-spare-tiles-fault` and the
 `-bench-faults` targets run each own check on its broken input, where it
-must fail. `build/` should be a link to a folder
-outside the checkout.
+must fail. `make groute-ensemble` rebuilds the route ensemble of release
+1.5's record. `build/` should be a link to a folder outside the checkout.
 
 The project needs the machine's `signoff` command, which is its sign-off; only
 SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
