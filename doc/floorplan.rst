@@ -248,3 +248,29 @@ which left the port driving its first flop directly.
 
 The figures are those of the layout in the run record "First layout of the
 two-tap derivative".
+
+Release 1.6 respin
+------------------
+
+``padstow_ifr_respin`` takes release 1.0's die, core and channel A from its
+settings (``flow/config_respin.mk``), so the floorplan stage puts the four
+SRAMs, their keep-outs, the channels, the corridor, the pass-through regions
+and all 478 pins where release 1.0 has them, and builds release 1.0's grid.
+The starting utilization is 53.37% (52.99% at release 1.0), and 53.87% with
+the spares.
+
+A spare stage runs between placement and the clock trees: 69 clusters of
+nine cells and their tie cells on the 140 um tile grid, each fixed on the
+rows' sites of a window near its tile's logic while the standing cells move
+aside (at most 16.7 um), and kept out of the zones of the level's settings.
+The clock trees, repair and routing are then built round them.
+
+The clock trees follow release 1.0's scheme. The SRAM clock lead is 0.50 ns,
+derived again from the kit's SRAM Liberty: the fast corner's largest input
+hold (0.417 ns at the clock pins' transition) plus the 0.05 ns hold
+uncertainty, rounded up to 0.05 ns. On the routed layout the six SRAM clock
+pins arrive 0.489 to 0.538 ns ahead of the mean register arrival at the slow
+corner and 0.204 to 0.236 ns at the fast one.
+
+The figures are those of the run records "First runs of the release 1.6
+respin" and "Record sign-off of the release 1.6 respin".
