@@ -105,6 +105,17 @@ Open, or known weak:
   driver read 7, and most of its moves leave the route as built.
 * CI took 23 minutes beside a release run, inside 30 but over the 20 aimed
   at.
+* The SRAM clock lead of 0.50 ns covers the fast corner's input hold at the
+  slow corner's arrivals; on the routed layout the fast corner's lead is
+  0.20 to 0.24 ns, so the SRAM inputs' fast hold also rests on the data
+  path, as at release 1.0 (sign-off's hold passes).
+* The mouth zones take 85% of the tracks left to signals, since at 90%
+  channel B's mouth has no window; zone A then runs the full height of
+  channel A's west mouth. The nets on the first layout's one overflowed edge
+  were not listed before that layout was replaced.
+* The test-mode load check finds the reset bypasses by the synchronizers'
+  instance names; a bypass that synthesis spread over several gates would
+  fail it as an unknown kind.
 * From before: release 1.4's ECOs keep their overflowed edges; 50k to 59k
   cells against the plan's 33k and 39k; no Metal5 straps over the logic;
   metal density unchecked; SRAMs as black boxes to DRC and LVS; SPEF corners
