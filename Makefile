@@ -161,7 +161,16 @@ ci-eco: eco-synth
 	  EQUIV_DIR=$(realpath $(ECO_BUILD))/equiv_synth
 	signoff run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_eco1
 
-ci: ci-flow ci-signoff ci-eco ci-taps2 ci-f150 ci-eco2 ci-f150-eco2 ci-taps2-eco2 ci-respin
+# The test command. The steps run in lanes (runs/ci-time.rst): release 1.0's flow steps share its build folder and run
+# in order in one lane; every other step has a build folder, sources and sign-off output of its own, and runs in a
+# lane of its own beside the others, the longest first. Each step's log and status are in build/ci. A step took
+# 2.3 GiB at most alone at five threads (run ci-isolation); CI_STEP_GIB bounds the steps at once by memory.
+CI_STEP_GIB ?= 4
+CI_LANES := ci-taps2 ci-taps2-eco2 ci-respin ci-f150 ci-f150-eco2 ci-eco ci-eco2 ci-signoff \
+	flow-gates+check+check-fails+equivalence+early release-state-fault
+ci:
+	THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) CI_STEP_GIB=$(CI_STEP_GIB) $(if $(CI_SLOTS),CI_SLOTS=$(CI_SLOTS)) \
+	  flow/scripts/ci_steps.sh build/ci $(CI_LANES)
 
 clean:
 	rm -rf $(BUILD)
