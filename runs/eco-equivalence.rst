@@ -93,3 +93,24 @@ so the row stays pending with its reason:
    OPEN  equiv        5 of 6 items passed, 624 s
            error registers: 23 of 5804 registers' next states are undecided:
            u_farrow.g_part[0].scaled_e8[0], u_farrow.g_part[0].scaled_e8[10], ...
+
+Tried again on 27 December 2026
+-------------------------------
+
+Both ``tool:`` rows were tried again with the sign-off command at version
+1.6d, whose version had not changed since the last try, on the final layouts
+whose hashes ``runs/layouts.sha256`` gives (runs ``equiv_retry17_eco1`` and
+``equiv_retry17_eco2``, ``signoff run signoff/NAME.toml -j 4 --only equiv``,
+side by side). Neither result changed, so both rows stay pending with their
+reasons:
+
+.. code-block:: text
+
+   padstow_ifr_eco1
+   OPEN  equiv        5 of 6 items passed, 626 s
+           error registers: 23 of 5804 registers' next states are undecided:
+           u_farrow.g_part[0].scaled_e8[0], u_farrow.g_part[0].scaled_e8[10], ...
+   padstow_ifr_eco2
+   OPEN  equiv        5 of 6 items passed, 634 s
+           error registers: 68 of 5804 registers' next states are undecided:
+           u_evaluator.part_high[10], u_evaluator.part_high[11], ...
