@@ -8,6 +8,10 @@ For each level with a flow step, the placed DEF must be equal byte for byte. For
 check's status, every item's status and text, every figure but run times, and each mutant's verdict and run must be
 equal. Paths inside a checkout are read relative to it. Prints one line for each thing compared and exits 0 if all
 are equal, 1 if any differs and 2 if a file is missing or can't be read.
+
+The bench run that caught a mutant is printed where it differs, and not compared: with the same commit, threads and
+jobs, a run of the steps one after another and one side by side caught some of the same mutants in other bench runs
+(runs/ci-time.rst).
 """
 import csv
 import hashlib
@@ -106,6 +110,16 @@ def read_report(run, checkout):
     return view
 
 
+def split_runs(view):
+    """The bench run that caught each mutant, taken out of the view."""
+    runs = {}
+    for key in [key for key in view if key.startswith("mutant ")]:
+        draw, verdict, run, change = view[key].split(" ", 3)
+        view[key] = f"{draw} {verdict} {change}"
+        runs[key] = run
+    return runs
+
+
 def main():
     if len(sys.argv) != 3:
         print(__doc__.strip().splitlines()[2].strip(), file=sys.stderr)
@@ -119,6 +133,7 @@ def main():
             print(f"ci_compare: {'equal ' if same else 'DIFFER'} {path}")
         for run in SIGNOFF_RUNS:
             one, two = read_report(run, first), read_report(run, second)
+            one_runs, two_runs = split_runs(one), split_runs(two)
             keys = sorted(set(one) | set(two))
             changed = [key for key in keys if one.get(key) != two.get(key)]
             differ += bool(changed)
@@ -128,6 +143,11 @@ def main():
                   f"{figures} figures, {len(keys) - figures - mutants - 1} checks and items, {mutants} mutants")
             for key in changed[:10]:
                 print(f"ci_compare:   {key}: {one.get(key, '(none)')} | {two.get(key, '(none)')}")
+            other = sorted((key for key in one_runs if key in two_runs and one_runs[key] != two_runs[key]),
+                           key=lambda key: int(key.split()[1]))
+            if other:
+                print(f"ci_compare:   note: {len(other)} mutants caught by another bench run: " + ", ".join(
+                    f"{key.split()[1]} ({one_runs[key]} | {two_runs[key]})" for key in other))
     except Missing as error:
         print(f"ci_compare: FAIL cannot read {error}")
         return 2
