@@ -238,3 +238,215 @@ same commit ran beside it at six threads (run ``ci19``):
 That is 23 minutes beside a release run, inside the 30 minutes allowed and
 three over the aim; the new step took three of them. CI with nothing else
 running was not timed for release 1.6.
+
+Steps side by side
+------------------
+
+CI ran its steps one after another until release 1.6. From release 1.6's
+commits on, ``.ci/run`` calls ``make ci``, the README's test command, and
+``make ci`` runs the steps in lanes through ``flow/scripts/ci_steps.sh``.
+
+What the steps share
+~~~~~~~~~~~~~~~~~~~~
+
+Read from the Makefile and the level files (``flow/eco.mk``,
+``flow/taps2.mk``, ``flow/f150.mk``, ``flow/eco2.mk``, ``flow/respin.mk``):
+
+=====================  ==============================  ============================================
+Step                   Build folder                    Sign-off output
+=====================  ==============================  ============================================
+flow-gates             build/padstow_ifr               none
+check                  build/padstow_ifr               none
+check-fails            build/padstow_ifr               none
+equivalence            build/padstow_ifr               none
+early                  build/padstow_ifr               build/signoff/early
+release-state-fault    none (reads tests/cases)        none
+ci-signoff             none (reads rtl, model, tb)     build/signoff/ci
+ci-eco                 build/padstow_ifr_eco1          build/signoff/ci_eco1
+ci-taps2               build/padstow_ifr_taps2         build/signoff/padstow_ifr_taps2.early, ci_taps2
+ci-f150                build/padstow_ifr_f150          build/signoff/padstow_ifr_f150.early, ci_f150
+ci-eco2                build/padstow_ifr_eco2          build/signoff/ci_eco2
+ci-f150-eco2           build/padstow_ifr_f150_eco2     build/signoff/ci_f150_eco2
+ci-taps2-eco2          build/padstow_ifr_taps2_eco2    build/signoff/ci_taps2_eco2
+ci-respin              build/padstow_ifr_respin        build/signoff/padstow_ifr_respin.early, ci_respin
+=====================  ==============================  ============================================
+
+* The five flow steps of release 1.0 share its build folder: its synthesis,
+  floorplan and placement, their content stamps, and the placed DEF that the
+  check, the equivalence check and early sign-off read. Each would start the
+  same stages. They run in order in one lane.
+* Every other level builds its patched sources into ``src/`` of its own
+  build folder and reads no other level's folder. The CI steps of the ECO
+  levels synthesize and prove the synthesis only; they do not read the
+  layout that the ECO starts from. The sign-off runs each have their own
+  ``--out``; ``build/signoff/early`` and the levels' ``.early`` folders are
+  distinct.
+* No step takes a lock or writes a file in the checkout. The sign-off
+  command's ``lock`` check only reads the locked copies.
+* The one file that several steps write is the history file of the
+  synthesis framework that the sign-off command calls, under ``HOME``
+  (``.local/state/yosys/history``); nothing reads it for a result. The
+  tools' temporary pipes in ``/tmp`` carry their process id.
+
+To confirm this, each of the fourteen steps ran alone in a fresh clone of
+its own with an empty build folder and an empty ``HOME``, two clones at a
+time, at five threads and five sign-off jobs, with ``make STEP`` (run
+``ci-isolation``, commit ``5973964``, beside the two equivalence runs of
+runs/eco-equivalence.rst). Every step passed alone,
+so none needs another's output. The files that each wrote under ``build/``
+were listed, and no two steps outside release 1.0's lane wrote the same
+file. The largest memory that a step's processes took together, sampled
+every second, was 2.3 GiB (``ci-taps2-eco2``); the release 1.0 steps took
+under 1.7 GiB.
+
+How the lanes run
+~~~~~~~~~~~~~~~~~
+
+* ``CI_LANES`` in the Makefile lists ten lanes, the longest first: the eight
+  level steps, each a lane, then ``flow-gates+check+check-fails+equivalence+
+  early`` and ``release-state-fault``.
+* Every step is a make of its own with ``THREADS`` layout threads and
+  ``SIGNOFF_JOBS`` sign-off jobs: five and five in ``.ci/run``. As many lanes
+  run at once as the cores and the memory allow: the cores divided by five,
+  and the available memory divided by ``CI_STEP_GIB`` (4 GiB), so three on
+  this machine's 15 cores and 48 GiB. ``CI_SLOTS`` sets the number by hand;
+  ``CI_SLOTS=1`` runs the steps one after another.
+* Each step writes ``build/ci/STEP.log`` and ``build/ci/STEP.status`` (exit
+  status and seconds). Every step runs whatever the others give. At the end
+  the script prints the whole log of each failed step, then each step's
+  name, status and time. It exits 0 only when every step left a status that
+  reads exit 0; a step without a status file, because it never started or
+  its lane was killed, is ``LOST`` and fails.
+* The script was seen to fail on a step that make doesn't know (``FAILED
+  (exit 2)``, its log printed), and with a lane's shell killed while its
+  first step ran: both steps of that lane read ``LOST (no exit status)`` and
+  the script exited 1, while the other lane passed.
+
+A step failing beside the others
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a scratch clone of commit ``bd4e050``, one added line of
+``taps2_eco2/rtl.patch``, a file outside the locked set, was broken: the
+predistorter's bank flip took ``swap_taken`` where it takes its inverse.
+``.ci/run`` then ran with an empty ``HOME`` and ``CI_SLOTS=2`` beside the
+sequential run below (run ``ci22``). The step ``ci-taps2-eco2`` failed in
+the bench, coverage and mutant checks while ``ci-taps2`` ran beside it, the
+other thirteen steps passed, the log of the failed step was printed, and
+``.ci/run`` exited 2:
+
+.. code-block:: text
+
+   FAIL  bench        0 of 12 items passed, 66 s
+           fail run/test=workload: %Error: ifr_model_pkg.sv:575: Assertion failed in
+           ifr_model_pkg.ifr_model.fail: model: read of 010 at cycles 67108..67168
+           returned 00000008, model 00000030 (care ffffffef); ...
+   ci: end of the log of ci-taps2-eco2
+   ci: step                   status                   time
+   ci: ci-taps2               passed                   308 s
+   ci: ci-taps2-eco2          FAILED (exit 2)          96 s
+   ci: ci-respin              passed                   274 s
+   ...
+   ci: 975 s, 2 steps at once
+   13 passed, 1 failed
+   exit 2
+
+The broken input was not committed. A first scratch case broke
+``f150_eco2/rtl.patch`` instead, which is one of the locked files, so every
+level's sign-off ``lock`` check failed with it; that run was stopped and is
+not counted.
+
+Timing alone (run ci20)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit ``1ed4b9b`` ran ``.ci/run`` under ``env -i`` with
+only ``PATH`` and an empty ``HOME``, with nothing else running on the 15
+cores (run ``ci20``). All fourteen steps passed in 701 s, 11 minutes and 41
+seconds, inside the 20 minutes that CI aims at:
+
+.. code-block:: text
+
+   ci: step                   status                   time
+   ci: ci-taps2               passed                   296 s
+   ci: ci-taps2-eco2          passed                   266 s
+   ci: ci-respin              passed                   257 s
+   ci: ci-f150                passed                   254 s
+   ci: ci-f150-eco2           passed                   223 s
+   ci: ci-eco                 passed                   228 s
+   ci: ci-eco2                passed                   198 s
+   ci: ci-signoff             passed                   189 s
+   ci: flow-gates             passed                   21 s
+   ci: check                  passed                   11 s
+   ci: check-fails            passed                   15 s
+   ci: equivalence            passed                   16 s
+   ci: early                  passed                   42 s
+   ci: release-state-fault    passed                   1 s
+   ci: 700 s, 3 steps at once
+
+   real	11m41.032s
+   user	120m22.766s
+   sys	2m43.204s
+
+``vmstat`` every 5 s over the run read 68% user and 2% system time on
+average, and at least 39 GiB of memory free. The run queue passed 15 in 10
+of 141 samples (21 at most): some tools start more threads than the
+thread and job counts that they are given. The 123 minutes of processor
+time would take 8.2 minutes on 15 cores with none idle; the run took 11.7,
+since the steps' bench and coverage phases run on fewer cores than they are
+given, and the last lanes end alone. The longest step, ``ci-taps2``, takes
+five minutes, most of it in the mutants at five jobs.
+
+Side by side against one after another (runs ci20 and ci21)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit ``bd4e050``, which changes only a record after
+``1ed4b9b``, ran ``.ci/run`` with ``CI_SLOTS=1``, the steps one after another
+at the same five threads and five sign-off jobs, with an empty ``HOME``
+(run ``ci21``). It ran beside the failing case above and the whole sign-off
+run ``signoff17``, so its time is an upper figure: all fourteen steps passed
+in 2,114 s.
+
+``python3 flow/scripts/ci_compare.py /work/ci20 /work/ci21`` compared what
+the two runs left:
+
+.. code-block:: text
+
+   ci_compare: equal  build/padstow_ifr/place/padstow_ifr.def
+   ci_compare: equal  build/padstow_ifr_taps2/place/padstow_ifr_taps2.def
+   ci_compare: equal  build/padstow_ifr_f150/place/padstow_ifr_f150.def
+   ci_compare: equal  build/padstow_ifr_respin/place/padstow_ifr.def
+   ci_compare: equal  build/signoff/early: verdict PARTIAL, 4 figures, 51 checks and items, 0 mutants
+   ...
+   ci_compare: equal  build/signoff/ci_respin: verdict PARTIAL, 16 figures, 42 checks and items, 50 mutants
+   ci_compare:   note: 24 mutants caught by another bench run: 0 (test=ring | test=tables), ...
+   ci_compare: PASS 16 of 16 equal
+
+The four placed DEFs are equal byte for byte. Every sign-off run of the
+steps, the four early runs and the eight runs of lock, design, bench,
+mutants and coverage, has the same verdict, items and texts, and the same
+figures but run times: mutants caught, coverage of lines and branches, bench
+swaps, cycles and throughput. Every mutant has the same verdict.
+
+What differs is the bench run that caught a mutant: 1 mutant at
+``padstow_ifr_eco1``, 1 at the derivative, 12 at the grade's ECO and 24 at
+the respin were caught by another run of the same bench (``test=tables``
+where the other run had ``test=ring``, for example). Two runs side by side,
+``ci20`` and ``ci22``, also differ there (23 mutants at release 1.0), so the
+choice follows the runs' timing and not the lanes. What orders the sign-off
+command's bench runs for a mutant was not looked into. The comparison
+prints these as notes and does not count them.
+
+The comparison was seen to fail. Against ``ci22``, whose broken step left no
+mutant table, it stopped with ``FAIL cannot read ... ci_taps2_eco2/mutants/
+mutants.csv`` and exit 2. Against a scratch copy of ``ci21``'s compared
+files with one mutant of the respin changed from caught to survived, it
+printed ``DIFFER build/signoff/ci_respin`` with that mutant and ``FAIL 1 of
+16 differ``, exit 1.
+
+Limits
+~~~~~~
+
+The run takes 11.7 minutes alone against 8.2 minutes of processor time
+spread over 15 cores. The lanes of ``ci20`` add up to 2,016 s, which on three
+slots can't end before 672 s; the run took 700 s. More lanes at once would
+need fewer threads a step, and the placed DEFs and early figures would then
+come from another thread count.

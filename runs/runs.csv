@@ -53,3 +53,9 @@ respin_record,"whole sign-off of padstow_ifr_respin with --record and the kit's 
 ci19,".ci/run on a fresh clone of 62993c0 with an empty HOME beside make release of the same commit: 14 of 14 steps passed in 1383 s (ci-respin 183 s)",,,,,,
 drc_extra_1.6,"sign-off --only drc of padstow_ifr_respin in the clean clone of 62993c0 without the release bars (862 rules of the kit including the extra ones: 0 violations, 1246 s)",,,,,0,
 release-1.6,"all eight levels from a clean checkout of 62993c0 under make release in 172 minutes (1.0 PASS; ECOs on release 1.0's cells OPEN on their tool: rows; derivative PASS; grade PASS; grade's ECO PASS; derivative's ECO PASS; respin PASS; 16 hashes OK; figures of the respin)",0.530,0.00,0.074,0,0,871023
+equiv_retry17_eco1,"padstow_ifr_eco1's equiv check alone with sign-off 1.6d (OPEN: the same 23 next states undecided, 626 s)",,,,,,
+equiv_retry17_eco2,"padstow_ifr_eco2's equiv check alone with sign-off 1.6d (OPEN: the same 68 next states undecided, 634 s)",,,,,,
+ci-isolation,"each of CI's 14 steps alone with make STEP in a fresh clone of 5973964 at five threads and five sign-off jobs, two clones at a time: 14 passed, no file written by two lanes, 2.3 GiB at most a step",,,,,,
+ci20,".ci/run on a fresh clone of 1ed4b9b with an empty HOME and nothing else running, steps in lanes three at once at five threads and five sign-off jobs: 14 of 14 passed in 701 s",,,,,,
+ci21,".ci/run with CI_SLOTS=1 on a fresh clone of bd4e050 with an empty HOME beside ci22 and signoff17: 14 of 14 passed in 2114 s; placed DEFs and sign-off figures equal to ci20's",,,,,,
+ci22,".ci/run with CI_SLOTS=2 on a scratch clone of bd4e050 with one line of taps2_eco2/rtl.patch broken: ci-taps2-eco2 FAILED in bench, coverage and mutants, 13 passed, exit 2 (975 s)",,,,,,

@@ -31,7 +31,9 @@ commit `62993c0` (tag `v1.6`) with an empty build folder and an empty `HOME`
 (runs/release-1.6.rst). Rows judged by sign-off come from the sign-off command
 in that run, and the others from the project's own checks in the same run.
 The bracket gives `padstow_ifr_eco2`'s figure from the same run, the same
-RTL as an ECO on release 1.1's layout.
+RTL as an ECO on release 1.1's layout. The table stays from release-1.6: the
+commits after the tag change CI, records and documents, and no input of a
+layout (runs/layouts.sha256 is unchanged).
 
 | Target | Specification | `padstow_ifr_respin` (7.27 ns) | Judged by |
 |---|---|---|---|
@@ -89,6 +91,18 @@ The commits after the tag add the records and documents of the release and
 two fault cases of the respin's own checks (the SRAM lead and the channel
 mouths); no input of a layout changed.
 
+Closed after the tag:
+
+* CI runs its steps side by side and stays inside its 20-minute aim.
+  `.ci/run` calls `make ci`, which runs release 1.0's flow steps in one lane
+  and each other level's step in a lane of its own, three lanes at once at
+  five layout threads and five sign-off jobs on 15 cores. No step, check,
+  level, mutant or bench run was dropped. On a fresh clone of commit
+  `1ed4b9b` with an empty `HOME` and nothing else running, all 14 steps
+  passed in 701 s (run `ci20`, runs/ci-time.rst). The lanes' independence,
+  a comparison with a run of the same steps one after another, and a step
+  failing beside the others are recorded there.
+
 Open, or known weak:
 
 * `padstow_ifr_eco1:equiv:registers` and `padstow_ifr_eco2:equiv:registers`
@@ -103,8 +117,6 @@ Open, or known weak:
   releases 1.1 and 1.3 by simulation, not on proof.
 * The rebuilt route ensemble reads 6 at most for release 1.2 where the lost
   driver read 7, and most of its moves leave the route as built.
-* CI took 23 minutes beside a release run, inside 30 but over the 20 aimed
-  at.
 * The SRAM clock lead of 0.50 ns covers the fast corner's input hold at the
   slow corner's arrivals; on the routed layout the fast corner's lead is
   0.20 to 0.24 ns, so the SRAM inputs' fast hold also rests on the data
@@ -134,7 +146,11 @@ placement with their gates and layout checks, the equivalence of each placed
 netlist and early sign-off, then the sign-off command's lock, design, bench
 and mutant checks at each level, with coverage at releases 1.0, 1.1, 1.4, 1.5
 and 1.6. For each ECO level of releases 1.4 and 1.5 it proves the patched
-synthesis against the patched RTL.
+synthesis against the patched RTL. The steps run in lanes side by side, as
+many at once as the cores and memory allow, at `THREADS` layout threads and
+`SIGNOFF_JOBS` sign-off jobs a step (`.ci/run` gives five and five);
+`CI_SLOTS=1` runs them one after another. Each step's log and status are in
+`build/ci`, and the run ends with every step's name, status and time.
 
 `make signoff` rebuilds all eight levels from the RTL to the GDS and the
 hand-off views, runs the sign-off command on each in turn, and runs the
