@@ -172,6 +172,18 @@ ci:
 	THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) CI_STEP_GIB=$(CI_STEP_GIB) $(if $(CI_SLOTS),CI_SLOTS=$(CI_SLOTS)) \
 	  flow/scripts/ci_steps.sh build/ci $(CI_LANES)
 
+# The step runner must fail, name the step and print its log when a step fails beside one that passes.
+.PHONY: ci-steps-fault
+ci-steps-fault:
+	@mkdir -p build
+	@if THREADS=1 SIGNOFF_JOBS=1 CI_STEP_GIB=1 flow/scripts/ci_steps.sh build/ci_steps_fault release-state-fault \
+	    ci-no-such-step > build/ci_steps_fault.log 2>&1; then \
+	  cat build/ci_steps_fault.log; echo "$@: the runner passed with a step that fails"; exit 1; \
+	fi
+	@grep "^ci: ci-no-such-step  *FAILED" build/ci_steps_fault.log
+	@grep -q "No rule to make target 'ci-no-such-step'" build/ci_steps_fault.log
+	@grep "^ci: release-state-fault  *passed" build/ci_steps_fault.log
+
 clean:
 	rm -rf $(BUILD)
 
@@ -420,7 +432,7 @@ layout-hashes-fault:
 	! cmp -s $(LAYOUT_HASHES) $(BUILD)/cases/layouts.sha256
 	! sha256sum -c $(BUILD)/cases/layouts.sha256
 
-OWN_CHECK_FAULTS += release-state-fault layout-hashes-fault
+OWN_CHECK_FAULTS += release-state-fault layout-hashes-fault ci-steps-fault
 
 own-checks: $(OWN_CHECKS)
 own-check-faults: $(OWN_CHECK_FAULTS)

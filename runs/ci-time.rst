@@ -321,6 +321,11 @@ How the lanes run
   (exit 2)``, its log printed), and with a lane's shell killed while its
   first step ran: both steps of that lane read ``LOST (no exit status)`` and
   the script exited 1, while the other lane passed.
+* ``make ci-steps-fault``, one of ``make own-check-faults``, runs the script
+  on a step that make doesn't know beside one that passes, and fails unless
+  the script fails, names that step and prints its log. With the script's
+  last line changed to ``exit 0`` in a scratch copy, the target failed with
+  ``the runner passed with a step that fails``.
 
 A step failing beside the others
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
