@@ -102,6 +102,13 @@ Closed after the tag:
   passed in 701 s (run `ci20`, runs/ci-time.rst). The lanes' independence,
   a comparison with a run of the same steps one after another, and a step
   failing beside the others are recorded there.
+* `make signoff`, whole and without the bars, ran on a fresh clone of
+  commit `bd4e050`, whose layouts are release 1.6's, and exited 0 in 263
+  minutes: SIGNOFF PASS at six levels, the two ECOs on release 1.0's cells
+  OPEN on their `tool:` rows only, the kit's extra DRC rules clean at every
+  level, every own check passing and all sixteen hashes matched (run
+  `signoff17`, runs/signoff-1.6.rst). Both `tool:` rows were tried again
+  with sign-off 1.6d and are unchanged (runs/eco-equivalence.rst).
 
 Open, or known weak:
 
@@ -109,10 +116,6 @@ Open, or known weak:
   stay pending with their `tool:` reasons; `make eco-equivalence` and
   `make eco2-equivalence`, full proofs, stand in. The respin is the part
   with every fix that signs off outright.
-* `make signoff`, whole and without the bars, did not run at the release
-  commit. The kit's extra DRC rules ran on the new level at that commit
-  (run `drc_extra_1.6`), and on every other layout in earlier runs of the
-  same hash.
 * The respin's mutant survivors 20, 90 and 96 rest on the analysis of
   releases 1.1 and 1.3 by simulation, not on proof.
 * The rebuilt route ensemble reads 6 at most for release 1.2 where the lost
