@@ -75,7 +75,9 @@ ECO2_REPORTS := $(ECO2_BUILD)/reports
 # rebuild it.
 ECO2_START := $(abspath $($(ECO2_LEVEL)_START))
 ECO2_BEFORE := $($(ECO2_LEVEL)_BEFORE)
-ECO2_PATCHES := $(ECO2_LEVEL)/rtl.patch $(ECO2_LEVEL)/model.patch $(ECO2_LEVEL)/tb.patch
+# A level laid out again at release 1.7 adds that release's patches after its own.
+ECO2_PATCHES := $(ECO2_LEVEL)/rtl.patch $(ECO2_LEVEL)/model.patch $(ECO2_LEVEL)/tb.patch \
+	$(wildcard $(addprefix $(ECO2_LEVEL)/,rtl-1.7.patch model-1.7.patch tb-1.7.patch))
 
 # Cells and nets that the patch adds are named apart from those of release 1.1's ECO, which release 1.1's
 # layout holds.

@@ -8,8 +8,9 @@ RESPIN_STAMPS := $(RESPIN_BUILD)/stamps
 RESPIN_SOURCES := $(RESPIN_BUILD)/src
 RESPIN_JSON := respin/design.json
 
-# Release 1.1's patches, then release 1.4's, which must all apply without fuzz. The level has no patch of its own.
-RESPIN_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco2/rtl.patch eco2/model.patch eco2/tb.patch
+# Release 1.1's patches, then release 1.4's, then the level's own of release 1.7, which must all apply without fuzz.
+RESPIN_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco2/rtl.patch eco2/model.patch eco2/tb.patch \
+	$(wildcard respin/rtl-1.7.patch respin/model-1.7.patch respin/tb-1.7.patch)
 
 # LEVEL SETTINGS
 # Read by every make, so that the own checks and the spare count see the same values, and hashed into the level's
@@ -37,8 +38,8 @@ $(RESPIN_STAMPS)/sources: FORCE
 	$(call content_stamp,sources,$$(find rtl model tb -type f | sort) $(RESPIN_PATCHES) $(RESPIN_JSON),"$(RESPIN_PATCHES)")
 
 # SOURCES
-# Release 1.0's RTL, model and bench with release 1.1's and release 1.4's patches. The RTL files are those of the
-# level's design file, in its order, and every RTL file of the copy must be among them.
+# Release 1.0's RTL, model and bench with release 1.1's, release 1.4's and the level's patches. The RTL files are
+# those of the level's design file, in its order, and every RTL file of the copy must be among them.
 respin-sources: $(RESPIN_SOURCES)/files.txt
 $(RESPIN_SOURCES)/files.txt: $(RESPIN_STAMPS)/sources
 	rm -rf $(RESPIN_SOURCES)
