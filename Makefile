@@ -21,7 +21,7 @@ export CORRIDOR_PITCH CORRIDOR_EAST_FRACTION PASS_BAND_HEIGHT SCAN_FLOPS
 export RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
 export PLACE_DENSITY PLACE_DONT_USE SCAN_CHAINS RING_CHAIN SCAN_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-.PHONY: all synth floorplan place cts route final signoff release ci ci-flow ci-signoff ci-eco ci-eco2 ci-f150-eco2 ci-taps2-eco2 check-final flow-gates early check check-fails equivalence picture clean FORCE
+.PHONY: all synth floorplan place cts route final signoff release ci ci-flow ci-signoff ci-eco ci-eco2 ci-f150-eco2 ci-taps2-eco2 check-final flow-gates flow-gates-fault early check check-fails equivalence picture clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -116,11 +116,29 @@ check-fails: $(PLACE)/$(DESIGN).odb
 
 # FLOW GATES
 # The flow stops on an unconstrained endpoint or a constraint that names nothing; illegal macros and open supplies
-# fail the layout check.
+# fail the layout check. The timer words a single unconstrained endpoint in the singular.
+unconstrained_gate = ! grep -h "unconstrained endpoint" $(1)
+
 flow-gates: $(PLACE)/$(DESIGN).odb
-	@! grep -h "unconstrained endpoints" $(PLACE)/unconstrained.rpt
+	@$(call unconstrained_gate,$(PLACE)/unconstrained.rpt)
 	@! grep -hE "STA-036[0-9]|does nothing" $(FLOORPLAN)/floorplan.log $(PLACE)/place.log
 	@echo "flow-gates: every endpoint constrained, every constraint matched"
+
+# The placed layout timed with one output port left without its delay has exactly one unconstrained endpoint, on
+# which the gate must fail.
+UNCONSTRAINED_CASE := $(BUILD)/cases/unconstrained
+flow-gates-fault: $(PLACE)/$(DESIGN).odb
+	@mkdir -p $(UNCONSTRAINED_CASE)
+	sed -f tests/cases/unconstrained/dac_valid_without_delay.sed $(SDC) > $(UNCONSTRAINED_CASE)/one_port.sdc
+	! cmp -s $(SDC) $(UNCONSTRAINED_CASE)/one_port.sdc
+	DB=$(PLACE)/$(DESIGN).odb SDC=$(UNCONSTRAINED_CASE)/one_port.sdc OUT=$(UNCONSTRAINED_CASE) \
+	  $(call layout,flow/scripts/unconstrained.tcl,$(UNCONSTRAINED_CASE)/unconstrained.log) > /dev/null \
+	  || { tail -20 $(UNCONSTRAINED_CASE)/unconstrained.log; exit 1; }
+	grep -h "There is 1 unconstrained endpoint\.$$" $(UNCONSTRAINED_CASE)/unconstrained.rpt
+	@if $(call unconstrained_gate,$(UNCONSTRAINED_CASE)/unconstrained.rpt) > /dev/null; then \
+	  echo "flow-gates-fault: the gate passed a layout with one unconstrained endpoint"; exit 1; \
+	fi
+	@echo "flow-gates-fault: one unconstrained endpoint fails the gate as it should"
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, with the stitched scan outputs taken off both sides.
@@ -167,7 +185,7 @@ ci-eco: eco-synth
 # 2.3 GiB at most alone at five threads (run ci-isolation); CI_STEP_GIB bounds the steps at once by memory.
 CI_STEP_GIB ?= 4
 CI_LANES := ci-taps2 ci-taps2-eco2 ci-respin ci-f150 ci-f150-eco2 ci-eco ci-eco2 ci-signoff \
-	flow-gates+check+check-fails+equivalence+early release-state-fault
+	flow-gates+flow-gates-fault+check+check-fails+equivalence+early release-state-fault
 ci:
 	THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) CI_STEP_GIB=$(CI_STEP_GIB) $(if $(CI_SLOTS),CI_SLOTS=$(CI_SLOTS)) \
 	  flow/scripts/ci_steps.sh build/ci $(CI_LANES)
@@ -432,7 +450,7 @@ layout-hashes-fault:
 	! cmp -s $(LAYOUT_HASHES) $(BUILD)/cases/layouts.sha256
 	! sha256sum -c $(BUILD)/cases/layouts.sha256
 
-OWN_CHECK_FAULTS += release-state-fault layout-hashes-fault ci-steps-fault
+OWN_CHECK_FAULTS += release-state-fault layout-hashes-fault ci-steps-fault flow-gates-fault
 
 own-checks: $(OWN_CHECKS)
 own-check-faults: $(OWN_CHECK_FAULTS)

@@ -1,0 +1,1 @@
+s/\[get_ports {dac_valid dac_data\[\*\]}\]/[get_ports {dac_data[*]}]/
