@@ -399,7 +399,7 @@ if {$stage eq "place"} {
     proc first_stage {inst} {
         set name [string map {\\ ""} [$inst getName]]
         foreach prefix $::synchronizers {
-            if {[string first "$prefix.stage1" $name] == 0} { return 1 }
+            if {[string first "$prefix.stage1" $name] == 0 || [string first "$prefix.hold1" $name] == 0} { return 1 }
         }
         return 0
     }

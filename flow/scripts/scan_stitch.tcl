@@ -42,7 +42,8 @@ proc location {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Synchronizer stages travel as one unit, first stage then second, so a first stage feeds only its second.
+# Synchronizer stages travel as one unit, first stage then second, so a first stage feeds only its second. The
+# two stages of the core reset synchronizer's SRAM pin reset (hold1, hold2) travel the same way.
 set synchronizers {}
 set listing [open $env(SYNCHRONIZERS)]
 while {[gets $listing line] >= 0} {
@@ -63,9 +64,13 @@ foreach inst [$block getInsts] {
     set name [plain_name $inst]
     set unit ""
     foreach prefix $synchronizers {
-        if {[regexp "^[string map {. \\. [ \\[ ] \\]} $prefix]\\.(stage\[12\])" $name -> stage]} {
+        set pattern [string map {. \\. [ \\[ ] \\]} $prefix]
+        if {[regexp "^$pattern\\.(stage\[12\])" $name -> stage]} {
             set unit $prefix
             dict set stages $prefix $stage $inst
+        } elseif {[regexp "^$pattern\\.hold(\[12\])" $name -> number]} {
+            set unit $prefix.hold
+            dict set stages $prefix.hold stage$number $inst
         }
     }
     if {$unit eq ""} {

@@ -196,7 +196,7 @@ def bypass_synchronizer(design, cells, instance, pin, inverted):
         return None, "its inputs are not one reset pin and one synchronizer flop"
     port_pin, flop_pin = ports[0], flops[0]
     flop = sources[flop_pin][0]
-    match = re.match(r"(\w+)\.stage2\b", flop.name)
+    match = re.match(r"(\w+)\.(?:stage2|hold2)\b", flop.name)
     if not match or match.group(1) not in SYNCHRONIZERS:
         return None, f"its flop input comes from {flop.name}, no reset synchronizer's last stage"
     synchronizer = match.group(1)
