@@ -217,13 +217,14 @@ include flow/f150.mk
 include flow/eco2.mk
 include tests/bench_faults.mk
 include flow/respin.mk
+include flow/relayout.mk
 include flow/ensemble.mk
 endif
 
 # SIGN-OFF
 # Release 1.0 rebuilt from the RTL to the GDS, the release 1.1 ECO on it, the two-tap derivative, the 150 MHz grade,
-# the release 1.4 ECOs on release 1.1 and on the grade, the release 1.5 ECO on the derivative and the release 1.6
-# respin. The sign-off command judges each layout in turn; the project's own checks of the targets that the command
+# the release 1.4 ECO on release 1.1, and the grade's, the derivative's and the respin's fixed levels of release
+# 1.7. The sign-off command judges each layout in turn; the project's own checks of the targets that the command
 # does not measure, and the worst-path and congestion reports, run on each. Every part always runs; the target fails
 # if any fails, or if a final DEF or GDS differs from its recorded hash.
 OWN_CHECKS := check checks clock-arrival check-xprop check-xprop-netlist check-latency check-passthrough check-loop \
@@ -313,19 +314,21 @@ own-check-faults-f150:
 ci-f150: f150-flow-gates f150-check f150-equivalence f150-early
 	signoff run signoff/$(F150_DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_f150
 
-# RELEASE 1.4 ECOS
-# CI of each: the synthesis of its patched RTL proved against that RTL, then lock, design, bench, mutants and
-# coverage of its configuration.
+# RELEASE 1.4 ECO
+# CI of the ECO on release 1.1: the synthesis of its patched RTL proved against that RTL, then lock, design, bench,
+# mutants and coverage of its configuration.
 ci-eco2: eco2-synth-equivalence
 	signoff run signoff/$(eco2_NAME).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_eco2
 
-ci-f150-eco2: f150-eco2-synth-equivalence
+# RELEASE 1.7 LEVELS
+# CI of the grade's and the derivative's fixed levels as of the respin's: sources through placement with the flow
+# gates and the layout check, the placed netlist against its RTL, early sign-off on the placed DEF, then lock,
+# design, bench, mutants and coverage of the level's configuration.
+ci-f150-eco2: f150-eco2-flow-gates f150-eco2-check f150-eco2-equivalence f150-eco2-early
 	signoff run signoff/$(f150_eco2_NAME).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) \
 	  --out build/signoff/ci_f150_eco2
 
-# RELEASE 1.5 ECO
-# CI of the derivative's ECO as of release 1.4's.
-ci-taps2-eco2: taps2-eco2-synth-equivalence
+ci-taps2-eco2: taps2-eco2-flow-gates taps2-eco2-check taps2-eco2-equivalence taps2-eco2-early
 	signoff run signoff/$(taps2_eco2_NAME).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) \
 	  --out build/signoff/ci_taps2_eco2
 
@@ -345,18 +348,24 @@ TAPS2_ECO2_SIGNOFF_OUT := build/signoff/$(taps2_eco2_NAME)
 RESPIN_SIGNOFF_OUT := build/signoff/$(RESPIN_NAME)
 LAYOUT_HASHES := runs/layouts.sha256
 
-# The derivative's ECO runs under SIGNOFF_FLAGS while it has no pending row, and whole otherwise.
+# The derivative's fixed level runs under SIGNOFF_FLAGS while it has no pending row, and whole otherwise.
 TAPS2_ECO2_FLAGS = $(if $(shell grep -s '^$(taps2_eco2_NAME):' signoff/pending),,$(SIGNOFF_FLAGS))
 
-# Each level's own checks, and for the ECO levels their equivalence proof, worst paths and figures.
+# Each level's own checks, for the ECO level its equivalence proof, worst paths and figures, and for the levels laid
+# out again at release 1.7 their equivalence proof, worst paths and fresh global route.
 eco2_own_checks = $(MAKE) --no-print-directory $(1)-own-checks $(1)-spare-tiles-fault THREADS=$(THREADS) || result=1; \
 	$(MAKE) --no-print-directory $(1)-equivalence THREADS=$(THREADS) || result=1; \
 	$(MAKE) --no-print-directory $(1)-worst-paths THREADS=$(THREADS) ECO2_SIGNOFF_RUN=$(2) || result=1; \
 	$(MAKE) --no-print-directory $(1)-figures THREADS=$(THREADS) || result=1
+relayout_own_checks = $(MAKE) --no-print-directory $(1)-own-checks $(1)-spare-tiles-fault THREADS=$(THREADS) \
+	  || result=1; \
+	$(MAKE) --no-print-directory $(1)-final-equivalence THREADS=$(THREADS) || result=1; \
+	$(MAKE) --no-print-directory $(1)-worst-paths THREADS=$(THREADS) ECO2_SIGNOFF_RUN=$(2) || result=1; \
+	$(MAKE) --no-print-directory $(1)-fresh-groute THREADS=$(THREADS) || result=1
 
-# Release 1.0, the derivative, the grade, the grade's ECO and the respin are judged under SIGNOFF_FLAGS. The ECO
-# levels on release 1.0's cells always run whole without them, and so does the derivative's while it has a pending
-# row: the state of each is SIGNOFF PASS, or SIGNOFF OPEN on pending rows whose reasons start with 'tool:', with its
+# Release 1.0, the derivative, the grade, and the grade's and the respin's fixed levels are judged under
+# SIGNOFF_FLAGS. The ECO levels on release 1.0's cells always run whole without them, and so does the derivative's
+# fixed level while it has a pending row: the state of each is SIGNOFF PASS, or SIGNOFF OPEN on pending rows whose reasons start with 'tool:', with its
 # own equivalence proof passing. Each level's own checks run in a subshell beside the next level's sign-off, so that
 # one sign-off runs at a time, and the recipe goes on to print every own-check log and compare the layout hashes
 # whatever their result.
@@ -394,14 +403,14 @@ signoff: final eco-views taps2-final f150-final eco2-views f150-eco2-views taps2
 	wait $$taps2_checks || status=1; \
 	wait $$f150_checks || status=1; \
 	( result=0; \
-	  $(call eco2_own_checks,f150-eco2,$(F150_ECO2_SIGNOFF_OUT)); \
+	  $(call relayout_own_checks,f150-eco2,$(F150_ECO2_SIGNOFF_OUT)); \
 	  exit $$result ) > $(f150_eco2_BUILD)/own_checks.log 2>&1 & f150_eco2_checks=$$!; \
 	signoff run signoff/$(taps2_eco2_NAME).toml -j $(THREADS) $(TAPS2_ECO2_FLAGS) --out $(TAPS2_ECO2_SIGNOFF_OUT); \
 	python3 flow/scripts/release_state.py $(TAPS2_ECO2_SIGNOFF_OUT)/report.json --name $(taps2_eco2_NAME) || status=1; \
 	wait $$eco2_checks || status=1; \
 	wait $$f150_eco2_checks || status=1; \
 	( result=0; \
-	  $(call eco2_own_checks,taps2-eco2,$(TAPS2_ECO2_SIGNOFF_OUT)); \
+	  $(call relayout_own_checks,taps2-eco2,$(TAPS2_ECO2_SIGNOFF_OUT)); \
 	  $(MAKE) --no-print-directory taps2-eco2-bench-faults THREADS=$(THREADS) || result=1; \
 	  exit $$result ) > $(taps2_eco2_BUILD)/own_checks.log 2>&1 & taps2_eco2_checks=$$!; \
 	signoff run signoff/$(RESPIN_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(RESPIN_SIGNOFF_OUT) || status=1; \
@@ -421,7 +430,7 @@ signoff: final eco-views taps2-final f150-final eco2-views f150-eco2-views taps2
 
 # RELEASE
 # The same rebuild and checks under the sign-off command's release bars for release 1.0, the derivative, the grade,
-# the grade's ECO, the derivative's ECO and the respin.
+# and the grade's, the derivative's and the respin's fixed levels.
 release: SIGNOFF_FLAGS := --release
 release: SIGNOFF_OUT := build/signoff/release
 release: ECO_SIGNOFF_OUT := build/signoff/release_eco1

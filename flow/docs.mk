@@ -13,7 +13,7 @@ DOC_SDC := flow/constraints/padstow_ifr.sdc
 
 # INPUTS BY LEVEL
 # By default the folders that `make signoff` writes, with the clock arrival logs where `make clock-arrival` puts
-# them. The ECO stitches its new flops in its apply step and has no placement log.
+# them. An ECO stitches its new flops in its apply step and has no placement log.
 DOC_DEF_padstow_ifr := build/padstow_ifr/final/padstow_ifr.def
 DOC_RUN_padstow_ifr ?= build/signoff/padstow_ifr
 DOC_CLOCK_LOGS_padstow_ifr ?= build/padstow_ifr/reports
@@ -49,13 +49,13 @@ DOC_DEF_padstow_ifr_f150_eco2 := build/padstow_ifr_f150_eco2/final/padstow_ifr_f
 DOC_SDC_padstow_ifr_f150_eco2 := flow/constraints/padstow_ifr_f150.sdc
 DOC_RUN_padstow_ifr_f150_eco2 ?= build/signoff/padstow_ifr_f150_eco2
 DOC_CLOCK_LOGS_padstow_ifr_f150_eco2 ?= build/padstow_ifr_f150_eco2/reports
-DOC_STITCHING_padstow_ifr_f150_eco2 ?= build/padstow_ifr_f150_eco2/apply/apply.log
+DOC_STITCHING_padstow_ifr_f150_eco2 ?= build/padstow_ifr_f150_eco2/place/place.log
 DOC_SCAN_padstow_ifr_f150_eco2 ?= build/padstow_ifr_f150_eco2/checks_own/scan
 
 DOC_DEF_padstow_ifr_taps2_eco2 := build/padstow_ifr_taps2_eco2/final/padstow_ifr_taps2.def
 DOC_RUN_padstow_ifr_taps2_eco2 ?= build/signoff/padstow_ifr_taps2_eco2
 DOC_CLOCK_LOGS_padstow_ifr_taps2_eco2 ?= build/padstow_ifr_taps2_eco2/reports
-DOC_STITCHING_padstow_ifr_taps2_eco2 ?= build/padstow_ifr_taps2_eco2/apply/apply.log
+DOC_STITCHING_padstow_ifr_taps2_eco2 ?= build/padstow_ifr_taps2_eco2/place/place.log
 DOC_SCAN_padstow_ifr_taps2_eco2 ?= build/padstow_ifr_taps2_eco2/checks_own/scan
 
 DOC_DEF_padstow_ifr_respin := build/padstow_ifr_respin/final/padstow_ifr.def

@@ -55,9 +55,10 @@ $(2):
 	$$(MAKE) --no-print-directory eco2-level-views eco2-level-figures ECO2_LEVEL=$(1) DESIGN_JSON=$(1)/design.json \
 	  $$($(1)_VARS)
 endef
+# The grade's and the derivative's levels were ECOs on their starting layouts up to release 1.6. From release 1.7
+# they are laid out again from synthesis (flow/relayout.mk), which takes their sources stage from here, and their
+# ECO stages are not built.
 $(eval $(call eco2_level,eco2,eco2))
-$(eval $(call eco2_level,f150_eco2,f150-eco2))
-$(eval $(call eco2_level,taps2_eco2,taps2-eco2))
 
 ifdef ECO2_LEVEL
 ECO2_BUILD := $($(ECO2_LEVEL)_BUILD)
