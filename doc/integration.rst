@@ -303,7 +303,7 @@ Register ring and clock domains), which also states what the other domain
 sees when one reset comes alone. Either may be asserted at any time.
 
 * A ring request that arrives up to three ``ring_clk`` cycles after
-  ``rst_n`` rises still gets an error response.
+  ``rst_n`` rises may still get an error response.
 * The ring node takes packets two ``ring_clk`` edges after ``ring_rst_n``
   rises. A word that arrives earlier is lost.
 * In the shift mode ``scan_mode`` takes the synchronizers out of the reset

@@ -15,7 +15,8 @@ Port                    Dir  Bits  Clock     Use
 ``rst_n``               in   1     async     core reset, low active
 ``ring_clk``            in   1               ring clock, 25 MHz, asynchronous to ``clk``
 ``ring_rst_n``          in   1     async     ring node reset, low active
-``mod_valid``           in   1     ``clk``   stream word valid
+``mod_valid``           in   1     ``clk``   stream word valid; may fall before its word
+                                                    is accepted
 ``mod_ready``           out  1     ``clk``   stream word accepted when both are high
 ``mod_data``            in   64    ``clk``   two samples, earlier in bits 31:0
 ``ring_in_valid``       in   1     ring_clk  ring word valid
@@ -61,7 +62,11 @@ is ignored. A request for this node is answered with a response packet on
 then the read data (zero on a write or an error). Every other packet passes
 through one ``ring_clk`` register stage unchanged, response bit and all.
 Only one packet is on the ring at a time: the master sends its next packet
-only after the response to the last one.
+only after the response to the last one. The response header leaves the node
+8 or 9 ``ring_clk`` cycles after the request's data word, one more for each
+synchronizer that resolves late. A window access adds its wait for an
+evaluation (under 120 core cycles), and an error while the core is in reset
+leaves within 4 cycles.
 
 A request gets an error response when its address is not mapped, when it
 writes a read-only register or reads a write-only one, when the core is in
@@ -72,7 +77,9 @@ mapped.
 Registers
 ---------
 
-Addresses are word addresses. Unused bits read zero and ignore writes.
+Addresses are word addresses. Unused bits read zero and ignore writes: a
+write keeps only its field's bits, and a clamp applies to them
+(``BLOCK_LENGTH`` 0x2000 gives 256).
 Counters are 16 bits, saturate at 65,535 and clear on a write of any value.
 
 =======  =======================  ====  ==========  ========================================
@@ -103,22 +110,34 @@ Address  Name                     Type  Reset       Bits
 0x00A    ``SEGMENT_COMMIT``       WO                3:0 slot to mark valid
 0x010    ``STATUS``               RO    0           0 ``UNDERRUN`` (sticky), 1 ``RATIO_SAT``
                                                     (sticky), 2 ``RUNNING``, 3
-                                                    ``SWAP_PENDING``, 4 ``COPY``, 5 ``BANK``
+                                                    ``SWAP_PENDING``, 4 ``COPY``, 5 ``BANK``;
+                                                    ``RUNNING`` is the run state at the
+                                                    accumulator (E0) and ``BANK`` the bank
+                                                    of the slot at E19, as they stand in the
+                                                    cycle that ends at the read's edge E;
+                                                    the sticky bits set one edge after the
+                                                    slot's E0
 0x011    ``STATUS_CLEAR``         WO                a write of 1 in bit 0 or 1 clears that
                                                     sticky bit of ``STATUS``
 0x012    ``SEGMENT_VALID``        RO    0           15:0, valid bit of each slot
 0x013    ``ACTIVE_SEGMENT``       RO    0           3:0 slot of the block at the port, 4
                                                     block has valid parameters; the block of
-                                                    the slot that a snapshot would name
+                                                    the slot that a snapshot would name; bits
+                                                    3:0 read 0 when bit 4 is 0
 0x014    ``EVAL_CYCLES``          RO    0           8:0, longest evaluation since reset
-0x020    ``MUTED_BLOCKS``         RC    0           counter
-0x021    ``SEGMENT_SWAPS``        RC    0           counter
-0x022    ``TABLE_SWAPS``          RC    0           counter
-0x023    ``UNDERRUNS``            RC    0           counter
-0x024    ``REF_DROPPED``          RC    0           counter
-0x025    ``FB_IGNORED``           RC    0           counter
-0x026    ``LMS_UPDATES``          RC    0           counter
-0x027    ``LMS_SKIPPED``          RC    0           counter
+0x020    ``MUTED_BLOCKS``         RC    0           counter, at the boundary slot's E0
+0x021    ``SEGMENT_SWAPS``        RC    0           counter, at the boundary slot's E0
+0x022    ``TABLE_SWAPS``          RC    0           counter, one edge after the swap's E19
+0x023    ``UNDERRUNS``            RC    0           counter, one edge after the slot's E0
+0x024    ``REF_DROPPED``          RC    0           counter, one edge after the feedback edge
+0x025    ``FB_IGNORED``           RC    0           counter, one edge after the feedback edge
+0x026    ``LMS_UPDATES``          RC    0           counter, at the update's write, at most
+                                                    15 edges after the pairing (29 with two
+                                                    taps), which is one edge after the
+                                                    feedback edge
+0x027    ``LMS_SKIPPED``          RC    0           counter, at the update's mark check, at
+                                                    most 9 edges after the pairing (23 with
+                                                    two taps)
 0x400    ``SEGMENT``              RW                0x400 + 32*slot + 2*word + half; half 0
                                                     is bits 31:0, half 1 bits 63:32
 0x800    ``TABLE``                RW                0x800 + 0x100*tap + entry; the shadow
@@ -150,8 +169,8 @@ Segment window
 A write of half 0 is kept in a staging register and changes nothing else. A
 write of half 1 writes the whole 64-bit word, with the staged half 0, into
 the SRAM and clears the slot's valid bit. A read returns the addressed half of
-the stored word. The host writes a segment as: both halves of each word it
-changes, then ``SEGMENT_COMMIT``.
+the stored word. A core reset clears the staging register. The host writes a
+segment as: both halves of each word it changes, then ``SEGMENT_COMMIT``.
 
 Once a segment access starts in the core, the core raises its acknowledge
 level two core edges later for a write and four for a read. The response

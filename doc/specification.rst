@@ -40,7 +40,8 @@ It runs in every cycle, whether slots are valid or not.
 
 Slots are grouped into blocks. A block is ``L`` slots long, where ``L`` is
 the value of the ``BLOCK_LENGTH`` register when the block starts (256 to
-4,096, any value). The first slot of a block is its boundary. After a core
+4,096, any value; Resampler run control gives the edge at which a write
+applies). The first slot of a block is its boundary. After a core
 reset the slot that enters the accumulator first has port time 0 and starts
 a block. A write of ``TIMEBASE_HI`` loads the time base: the next slot to
 enter the accumulator gets port time ``V = {TIMEBASE_HI, TIMEBASE_LO}`` and
@@ -147,8 +148,9 @@ Ratio
    becomes the bound and bits 31:0 become zero. At the load ``v`` is read as
    signed, so a negative ``v`` clamps to 2^44. After that ``R`` and its value
    are unsigned; a step cannot wrap, because ``p`` moves the value by less
-   than 2^16. A clamp whose result a slot of a valid block uses (the load and
-   steps 1 to ``L - 1``) sets the sticky status bit ``RATIO_SAT``. The ratio
+   than 2^16. A clamp whose result a slot of a block with valid parameters
+   uses, whether the resampler runs or not (the load and steps 1 to
+   ``L - 1``), sets the sticky status bit ``RATIO_SAT``. The ratio
    used is ``r = R[79:32]``.
 Frequency
    Cycles per slot in units of 2^-48, signed; ``R`` wraps modulo 2^80.
@@ -166,9 +168,11 @@ Stream words are written into a 512-sample circular buffer, two samples a
 word. ``mod_data[31:0]`` is the earlier sample and ``mod_data[63:32]`` the
 later one. A word is accepted on an edge where ``mod_valid`` and ``mod_ready``
 are both high. ``mod_ready`` is low while the core is in reset and whenever
-the input registers cannot take a word. A word accepted is written into the
-buffer within a few cycles, in a cycle that the reader leaves free; the
-buffer then counts two more unread samples. Words are never dropped.
+the input registers cannot take a word, and high in every other cycle outside
+memory test. A word accepted is written at the first write edge after its
+acceptance (the edge after a carrying slot's E0, or any edge while stopped)
+at which no older word waits and the buffer has room; the buffer then counts
+two more unread samples. Words are never dropped.
 ``mod_ready`` falls when the buffer and the input registers are full.
 
 Resampler run control
@@ -183,7 +187,10 @@ of these hold: the new block has valid parameters, ``CONTROL.RUN`` is set,
 and the buffer holds at least ``FILL_LEVEL`` unread samples. A run goes on
 across boundaries for as long as each new block has valid parameters and
 ``CONTROL.RUN`` is set; otherwise the resampler stops at that boundary, whose
-slot is muted.
+slot is muted. A write of ``BLOCK_LENGTH``, ``CONTROL`` or ``FILL_LEVEL``
+applies to a boundary whose slot's E0 comes after the write's edge E, and a
+capture takes ``LMS_ENABLE`` as it stands in the cycle that ends at the
+slot's E20.
 
 An underrun stops the run as well: when a slot needs a new input sample
 (a carry, below) and the buffer holds no unread sample, that slot is muted,
@@ -295,7 +302,9 @@ active.
 
 The tables come up undefined. The host loads them before the first run (see
 Table swaps). Table contents survive a core reset, which clears the bank bit
-and the update marks.
+and the update marks. A reset during the copy or an update leaves each entry
+that it was writing old or new. After a reset during the copy, the table that
+becomes active can be part copied, so the host loads the tables again.
 
 Pipeline and latency
 --------------------
@@ -321,7 +330,7 @@ E16      gain product
 E17      gain rounding and saturation
 E18      magnitude
 E19      table index, at the table SRAM address pins
-E20      table SRAM read
+E20      table SRAM read, capture of an LMS reference
 E21      table data into registers at the SRAM pins
 E22      complex products
 E23      complex product sums
@@ -347,8 +356,9 @@ Normal
    value of ``fb_data`` sampled at edge ``k + LOOP_DELAY`` (1 to 1,023). If
    ``fb_valid`` is low at that edge, the reference is dropped and
    ``REF_DROPPED`` counts. A feedback word that is valid at an edge where no
-   reference is due is ignored and ``FB_IGNORED`` counts, while the updater
-   is enabled. Up to eight references wait at once, which the ranges above
+   reference is due is ignored and ``FB_IGNORED`` counts, in every updater
+   state while ``LMS_ENABLE`` is set. An update uses ``STEP_SHIFT`` as it
+   stands when the update runs. Up to eight references wait at once, which the ranges above
    never exceed. ``LOOP_DELAY`` is taken when a reference is captured, so
    ``LOOP_DELAY`` and ``CAPTURE_SHIFT`` are changed only with
    ``LMS_ENABLE`` clear and no reference waiting. Clearing ``LMS_ENABLE``
@@ -377,11 +387,10 @@ Swap pending
    write gets an error response and does nothing). Captures stop, references
    still waiting for their feedback word are dropped and counted, and a
    reference already paired completes its update.
-   The swap takes effect at the first boundary whose marker reaches the
-   table index stage (E19) after that: from the boundary slot on, the bank
-   bit is inverted and ``TABLE_SWAPS`` counts. A ``SWAP`` write that
-   completes at least 64 cycles before a boundary slot reaches E19 takes
-   effect at that boundary. A swap takes effect once. When a load makes a
+   The swap takes effect at the first boundary slot that reaches E19 at
+   least 64 cycles after the write's edge E, or at an earlier one: from the
+   boundary slot on, the bank bit is inverted and ``TABLE_SWAPS`` counts. A
+   swap takes effect once. When a load makes a
    boundary one slot after the swap's boundary, that second marker reaches
    E19 in the next cycle and inverts nothing, and ``TABLE_SWAPS`` counts one.
    The predistorter and the updater then use the same bank.
@@ -505,7 +514,7 @@ muted.
 
 The ring node sees a core reset through a two-stage synchronizer, so a
 request that arrives up to three ``ring_clk`` cycles after ``rst_n`` rises
-still gets an error response. Every later request is executed. The ring node
+may still get an error response. Every later request is executed. The ring node
 takes packets from the first ``ring_clk`` cycle after its own synchronized
 release, two ``ring_clk`` edges after ``ring_rst_n`` rises; a word that
 arrives earlier is lost.
