@@ -60,3 +60,4 @@ ci20,".ci/run on a fresh clone of 1ed4b9b with an empty HOME and nothing else ru
 ci21,".ci/run with CI_SLOTS=1 on a fresh clone of bd4e050 with an empty HOME beside ci22 and signoff17: 14 of 14 passed in 2114 s; placed DEFs and sign-off figures equal to ci20's",,,,,,
 ci22,".ci/run with CI_SLOTS=2 on a scratch clone of bd4e050 with one line of taps2_eco2/rtl.patch broken: ci-taps2-eco2 FAILED in bench, coverage and mutants, 13 passed, exit 2 (975 s)",,,,,,
 signoff17,"make signoff on a fresh clone of bd4e050 (layouts of v1.6) with an empty HOME, 263 minutes, exit 0: 1.0 PASS; ECOs on release 1.0's cells OPEN on their tool: rows; derivative, grade, grade's ECO, derivative's ECO and respin PASS; extra DRC rules at every level; 16 hashes OK; figures of the respin",0.530,0.00,0.074,0,0,
+flow-gate-one,"release 1.0 placed layout timed with dac_valid left without its output delay: one unconstrained endpoint, which the old gate passed and the new gate fails (make flow-gates-fault)",,,,,,
