@@ -5,7 +5,10 @@
 # example `make taps2-eco2-place THREADS=8` or `make f150-eco2-final`. The sources stage is the ECO levels' own.
 RELAYOUT_LEVELS := taps2_eco2 f150_eco2
 
-taps2_eco2_STAGE_VARS = $(TAPS2_VARS)
+# The derivative's die, core and channels A and B are release 1.2's, so that its SRAMs and pins land where release
+# 1.2 has them; its own synthesis would share the column's height out differently.
+taps2_eco2_STAGE_VARS = $(TAPS2_VARS) FIXED_OUTLINE="2028.68 1449.055 17.76 11.34 1992.96 1425.06" \
+	CHANNEL_A_HEIGHT=438.48 CHANNEL_B_HEIGHT=94.50
 f150_eco2_STAGE_VARS = $(F150_VARS)
 
 # SPARE CELLS

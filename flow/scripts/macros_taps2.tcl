@@ -109,6 +109,14 @@ set channel_a [expr {$need_a + ($free_height - $need) * $need_a / $need}]
 set channel_a [expr {round($channel_a / $row_height) * $row_height}]
 set channel_b [expr {$need_b + ($free_height - $need) * $need_b / $need}]
 set channel_b [expr {round($channel_b / $row_height) * $row_height}]
+
+# A level that drops into another's place takes that level's channels A and B; channel C keeps the rest.
+if {$env(CHANNEL_A_HEIGHT) ne ""} {
+    set channel_a $env(CHANNEL_A_HEIGHT)
+}
+if {$env(CHANNEL_B_HEIGHT) ne ""} {
+    set channel_b $env(CHANNEL_B_HEIGHT)
+}
 set channel_c [expr {$free_height - $channel_a - $channel_b}]
 
 puts [format "floorplan: channel A demand %.0f um2 (%d cells, %d hold pins), height %.2f um" \
