@@ -352,7 +352,7 @@ LAYOUT_HASHES := runs/layouts.sha256
 TAPS2_ECO2_FLAGS = $(if $(shell grep -s '^$(taps2_eco2_NAME):' signoff/pending),,$(SIGNOFF_FLAGS))
 
 # Each level's own checks, for the ECO level its equivalence proof, worst paths and figures, and for the levels laid
-# out again at release 1.7 their equivalence proof, worst paths and fresh global route.
+# out again at release 1.7 their equivalence proof, worst paths, fresh global route and SRAM pin reset race.
 eco2_own_checks = $(MAKE) --no-print-directory $(1)-own-checks $(1)-spare-tiles-fault THREADS=$(THREADS) || result=1; \
 	$(MAKE) --no-print-directory $(1)-equivalence THREADS=$(THREADS) || result=1; \
 	$(MAKE) --no-print-directory $(1)-worst-paths THREADS=$(THREADS) ECO2_SIGNOFF_RUN=$(2) || result=1; \
@@ -361,7 +361,7 @@ relayout_own_checks = $(MAKE) --no-print-directory $(1)-own-checks $(1)-spare-ti
 	  || result=1; \
 	$(MAKE) --no-print-directory $(1)-final-equivalence THREADS=$(THREADS) || result=1; \
 	$(MAKE) --no-print-directory $(1)-worst-paths THREADS=$(THREADS) ECO2_SIGNOFF_RUN=$(2) || result=1; \
-	$(MAKE) --no-print-directory $(1)-fresh-groute THREADS=$(THREADS) || result=1
+	$(MAKE) --no-print-directory $(1)-fresh-groute $(1)-sram-reset-race THREADS=$(THREADS) || result=1
 
 # Release 1.0, the derivative, the grade, and the grade's and the respin's fixed levels are judged under
 # SIGNOFF_FLAGS. The ECO levels on release 1.0's cells always run whole without them, and so does the derivative's

@@ -59,7 +59,7 @@ $(1)_LAYOUT_VARS = $$($(1)_STAGE_VARS) BUILD=$$($(1)_BUILD) DESIGN_JSON=$(1)/des
 $(1)_CHECK_LEVEL = ECO2_LEVEL=$(1) DESIGN_JSON=$(1)/design.json $$($(1)_VARS)
 
 .PHONY: $(2)-sources $(addprefix $(2)-,$(RELAYOUT_STAGES) $(RELAYOUT_CHECKS)) $(2)-final-equivalence \
-	$(2)-fresh-groute $(2)-picture
+	$(2)-fresh-groute $(2)-sram-reset-race $(2)-picture
 $(2)-sources:
 	$$(MAKE) --no-print-directory eco2-level-sources $$($(1)_CHECK_LEVEL)
 
@@ -71,6 +71,11 @@ $(addprefix $(2)-,$(RELAYOUT_CHECKS)): $(2)-%:
 
 $(2)-final-equivalence:
 	$$(MAKE) --no-print-directory eco2-level-equivalence $$($(1)_CHECK_LEVEL)
+
+# The SRAM pin reset against the core reset on the final layout.
+$(2)-sram-reset-race:
+	$$(MAKE) --no-print-directory check-sram-reset-race GIVEN_LAYOUT=1 BUILD=$$($(1)_BUILD) DESIGN=$$($(1)_DESIGN) \
+	  FINAL_DEF=$$($(1)_BUILD)/final/$$($(1)_DESIGN).def CHECK_DIR=$$($(1)_BUILD)/checks_own
 
 # The final layout routed globally afresh, as the respin's check routes it.
 $(2)-fresh-groute:

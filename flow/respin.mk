@@ -197,10 +197,11 @@ RESPIN_CHECK_VARS = $(RESPIN_VARS) GIVEN_LAYOUT=1 CHECK_DIR=$(RESPIN_BUILD)/chec
 	FINAL_DEF=$(RESPIN_BUILD)/final/$(DESIGN).def FINAL_SPEF=$(RESPIN_BUILD)/final/$(DESIGN).spef \
 	SIGNOFF_RUN=$(RESPIN_SIGNOFF_RUN) XPROP_FAULT_PATCH=tests/cases/taps2/xprop_skid_count_without_reset.patch
 RESPIN_OWN_CHECKS := check check-final checks clock-arrival check-xprop check-xprop-netlist check-latency \
-	check-passthrough check-loop check-scan-shift check-scan-mode check-views readback worst-paths congestion
+	check-passthrough check-loop check-scan-shift check-scan-mode check-views readback worst-paths congestion \
+	check-sram-reset-race
 RESPIN_OWN_CHECK_FAULTS := check-fails checks-fail clock-arrival-fault check-xprop-fault check-xprop-netlist-fault \
 	check-latency-fault check-passthrough-fault check-loop-fault check-scan-shift-fault check-scan-mode-fault \
-	check-snapshot-fault check-views-fault readback-fault worst-paths-fault congestion-fault
+	check-snapshot-fault check-views-fault readback-fault worst-paths-fault congestion-fault check-sram-reset-race-fault
 
 .PHONY: own-checks-respin own-check-faults-respin respin-same-pins respin-same-pins-fault respin-lef-differences \
 	respin-spare-tiles respin-spare-tiles-fault respin-utilization-fault
