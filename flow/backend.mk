@@ -38,8 +38,11 @@ $(STAMPS)/groute: FORCE
 $(STAMPS)/route: FORCE
 	$(call content_stamp,route,$(GROUTE)/$(DESIGN).odb flow/scripts/detail_route.tcl $(BACKEND_SETTINGS),"$(THREADS)")
 
+# The final stage reads the routed layout, or a level's layout after a stage of its own (a timing ECO).
+FINAL_FROM ?= $(ROUTE)
+
 $(STAMPS)/final: FORCE
-	$(call content_stamp,final,$(ROUTE)/$(DESIGN).odb flow/scripts/finish.tcl $(BACKEND_SETTINGS),"$(THREADS)")
+	$(call content_stamp,final,$(FINAL_FROM)/$(DESIGN).odb flow/scripts/finish.tcl $(BACKEND_SETTINGS),"$(THREADS)")
 
 # CLOCK TREES
 # Trees for both clocks, SRAM clock branches, then setup and hold repair at both corners.
@@ -68,9 +71,9 @@ $(ROUTE)/$(DESIGN).odb: $(GROUTE)/$(DESIGN).odb $(STAMPS)/route
 
 # FINAL LAYOUT
 # Fill, supplies, DEF for sign-off and the netlist, then the GDS from the kit's drawn cells and macros.
-$(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v &: $(ROUTE)/$(DESIGN).odb $(STAMPS)/final
+$(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v &: $(FINAL_FROM)/$(DESIGN).odb $(STAMPS)/final
 	@mkdir -p $(FINAL)
-	DB=$(ROUTE)/$(DESIGN).odb OUT=$(FINAL) \
+	DB=$(FINAL_FROM)/$(DESIGN).odb OUT=$(FINAL) \
 	  $(call layout,flow/scripts/finish.tcl,$(FINAL)/final.log) > /dev/null || { tail -30 $(FINAL)/final.log; exit 1; }
 	@grep -h "^final:" $(FINAL)/final.log
 

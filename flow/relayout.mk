@@ -8,7 +8,7 @@ RELAYOUT_LEVELS := taps2_eco2 f150_eco2
 # The derivative's die, core and channels A and B are release 1.2's, so that its SRAMs and pins land where release
 # 1.2 has them; its own synthesis would share the column's height out differently.
 taps2_eco2_STAGE_VARS = $(TAPS2_VARS) FIXED_OUTLINE="2028.68 1449.055 17.76 11.34 1992.96 1425.06" \
-	CHANNEL_A_HEIGHT=438.48 CHANNEL_B_HEIGHT=94.50
+	CHANNEL_A_HEIGHT=438.48 CHANNEL_B_HEIGHT=94.50 FINAL_FROM=$(taps2_eco2_BUILD)/timing_eco
 f150_eco2_STAGE_VARS = $(F150_VARS)
 
 # SPARE CELLS
@@ -41,13 +41,29 @@ $(BUILD)/spares/$(DESIGN).odb: $(PLACE)/$(DESIGN).odb $(STAMPS)/spares
 	  $(call layout,flow/scripts/spares.tcl,$(BUILD)/spares/spares.log) > /dev/null \
 	  || { tail -30 $(BUILD)/spares/spares.log; exit 1; }
 	@grep -h "^spares:" $(BUILD)/spares/spares.log
+
+# TIMING ECO
+# The routed layout repaired to a setup margin that covers what sign-off adds to the layout tool's timing, and the
+# touched nets routed again. A level whose final stage reads it names it in its settings.
+TIMING_ECO_SETUP_MARGIN := 0.5
+$(STAMPS)/timing_eco: FORCE
+	$(call content_stamp,timing_eco,$(ROUTE)/$(DESIGN).odb flow/scripts/timing_eco.tcl flow/scripts/eco_layers.tcl \
+	  $(BACKEND_SETTINGS),"$(THREADS) $(TIMING_ECO_SETUP_MARGIN)")
+
+timing-eco: $(BUILD)/timing_eco/$(DESIGN).odb
+$(BUILD)/timing_eco/$(DESIGN).odb: $(ROUTE)/$(DESIGN).odb $(STAMPS)/timing_eco
+	@mkdir -p $(BUILD)/timing_eco
+	DB=$(ROUTE)/$(DESIGN).odb OUT=$(BUILD)/timing_eco TIMING_ECO_SETUP_MARGIN=$(TIMING_ECO_SETUP_MARGIN) \
+	  $(call layout,flow/scripts/timing_eco.tcl,$(BUILD)/timing_eco/timing_eco.log) > /dev/null \
+	  || { tail -30 $(BUILD)/timing_eco/timing_eco.log; exit 1; }
+	@grep -h "^timing_eco:" $(BUILD)/timing_eco/timing_eco.log
 endif
 
 # STAGES AND CHECKS
 # Layout stages run in a make of the starting level's settings with the level's folder, design file and
 # configuration. The checks of a finished layout are the ECO levels' own, which read the same folders: the own
 # checks, the spare count, the final netlist's proof against the patched RTL, the scan shift and the worst paths.
-RELAYOUT_STAGES := synth floorplan place spares cts groute route final views check check-fails flow-gates \
+RELAYOUT_STAGES := synth floorplan place spares cts groute route timing-eco final views check check-fails flow-gates \
 	equivalence early congestion congestion-picture
 RELAYOUT_CHECKS := own-checks same-pins spare-tiles spare-tiles-fault scan worst-paths
 
