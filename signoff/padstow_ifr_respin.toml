@@ -44,9 +44,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_core_reset_sync.hold1", "u_core_reset_sync.hold2"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_core_reset_sync.hold1"]
 modes = ["func"]
-reason = "the core reset pin asserts asynchronously and is released through the core's reset synchronizer; its second chain gives the reset of the SRAM pin registers, which asserts at the first clock edge after the fall, since its last stage has no clear, and is released with the core reset"
+reason = "the core reset pin asserts asynchronously and is released through the core's reset synchronizer; its second chain (hold1, then hold2 without a clear) gives the reset of the SRAM pin registers, which asserts at the first clock edge after the fall and is released with the core reset"
 
 [[crossing]]
 scheme = "reset"
