@@ -184,7 +184,8 @@ ci-eco: eco-synth
 # lane of its own beside the others, the longest first. Each step's log and status are in build/ci. A step took
 # 2.3 GiB at most alone at five threads (run ci-isolation); CI_STEP_GIB bounds the steps at once by memory.
 CI_STEP_GIB ?= 4
-CI_LANES := ci-taps2 ci-taps2-eco2 ci-respin ci-f150 ci-f150-eco2 ci-eco ci-eco2 ci-signoff \
+CI_LANES := ci-taps2 ci-taps2-eco2+taps2-eco2-bench-faults-1.7 ci-respin+respin-bench-faults-1.7 ci-f150 \
+	ci-f150-eco2+f150-eco2-bench-faults-1.7 ci-eco ci-eco2 ci-signoff \
 	flow-gates+flow-gates-fault+check+check-fails+equivalence+early release-state-fault
 ci:
 	THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) CI_STEP_GIB=$(CI_STEP_GIB) $(if $(CI_SLOTS),CI_SLOTS=$(CI_SLOTS)) \
@@ -404,6 +405,7 @@ signoff: final eco-views taps2-final f150-final eco2-views f150-eco2-views taps2
 	wait $$f150_checks || status=1; \
 	( result=0; \
 	  $(call relayout_own_checks,f150-eco2,$(F150_ECO2_SIGNOFF_OUT)); \
+	  $(MAKE) --no-print-directory f150-eco2-bench-faults-1.7 THREADS=$(THREADS) || result=1; \
 	  exit $$result ) > $(f150_eco2_BUILD)/own_checks.log 2>&1 & f150_eco2_checks=$$!; \
 	signoff run signoff/$(taps2_eco2_NAME).toml -j $(THREADS) $(TAPS2_ECO2_FLAGS) --out $(TAPS2_ECO2_SIGNOFF_OUT); \
 	python3 flow/scripts/release_state.py $(TAPS2_ECO2_SIGNOFF_OUT)/report.json --name $(taps2_eco2_NAME) || status=1; \
@@ -411,13 +413,14 @@ signoff: final eco-views taps2-final f150-final eco2-views f150-eco2-views taps2
 	wait $$f150_eco2_checks || status=1; \
 	( result=0; \
 	  $(call relayout_own_checks,taps2-eco2,$(TAPS2_ECO2_SIGNOFF_OUT)); \
-	  $(MAKE) --no-print-directory taps2-eco2-bench-faults THREADS=$(THREADS) || result=1; \
+	  $(MAKE) --no-print-directory taps2-eco2-bench-faults taps2-eco2-bench-faults-1.7 THREADS=$(THREADS) || result=1; \
 	  exit $$result ) > $(taps2_eco2_BUILD)/own_checks.log 2>&1 & taps2_eco2_checks=$$!; \
 	signoff run signoff/$(RESPIN_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(RESPIN_SIGNOFF_OUT) || status=1; \
 	wait $$taps2_eco2_checks || status=1; \
 	( result=0; \
 	  $(MAKE) --no-print-directory own-checks-respin THREADS=$(THREADS) RESPIN_SIGNOFF_RUN=$(RESPIN_SIGNOFF_OUT) \
 	    || result=1; \
+	  $(MAKE) --no-print-directory respin-bench-faults-1.7 THREADS=$(THREADS) || result=1; \
 	  exit $$result ) > $(RESPIN_BUILD)/own_checks.log 2>&1 || status=1; \
 	for log in $(BUILD)/own_checks.log $(ECO_BUILD)/own_checks.log $(TAPS2_BUILD)/own_checks.log \
 	  $(F150_BUILD)/own_checks.log $(eco2_BUILD)/own_checks.log $(f150_eco2_BUILD)/own_checks.log \
