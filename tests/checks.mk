@@ -227,9 +227,11 @@ check-held-access-fault:
 	grep -m1 "held segment .* after edge" $(CHECK_DIR)/held_access_fault/sim.log
 
 # SRAM PIN RESET AGAINST THE CORE RESET
-# At the levels with the SRAM pin reset, a fall of rst_n that its second stage misses at an edge must not yet have
-# reached the data pins of the registers on that reset at that edge, at either corner with the views' parasitics.
-# Release 1.0's layout, which has no such reset, and a margin of 5 ns must each fail.
+# At the levels with the SRAM pin reset, on the final layout at either corner with the views' parasitics: a fall of
+# rst_n that its second stage misses at an edge must not yet have reached the data pins of the registers on that
+# reset at that edge, and the paths from that reset through the clears of those registers to the SRAM inputs must
+# meet setup and hold under the hand-off constraints. Release 1.0's layout, which has no such reset, and a margin of
+# 5 ns must each fail.
 RACE_MARGIN ?= 0
 .PHONY: check-sram-reset-race check-sram-reset-race-fault
 check-sram-reset-race:
@@ -237,12 +239,16 @@ check-sram-reset-race:
 	mkdir -p $(CHECK_DIR)/sram_reset_race
 	@status=0; \
 	for corner in slow fast; do \
-	  log=$(CHECK_DIR)/sram_reset_race/$$corner.log; \
-	  SLOW_LIB="$(SLOW_LIB)" FAST_LIB="$(FAST_LIB)" MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" \
-	    MACRO_FAST_LIBS="$(MACRO_FAST_LIBS)" TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" MACRO_LEFS="$(MACRO_LEFS)" \
-	    DEF=$(FINAL_DEF) SPEF=$(BUILD)/views/$(DESIGN)_$$corner.spef CORNER=$$corner RACE_MARGIN=$(RACE_MARGIN) \
-	    timeout $(CHECK_TIMEOUT) $(CHECK_STA) tests/resets/sram_reset_race.tcl > $$log 2>&1 || status=1; \
-	  grep -h "^sram_reset_race:" $$log || { echo "check-sram-reset-race: $$corner left no result, see $$log"; status=1; }; \
+	  for part in race clear; do \
+	    log=$(CHECK_DIR)/sram_reset_race/$$part.$$corner.log; \
+	    SLOW_LIB="$(SLOW_LIB)" FAST_LIB="$(FAST_LIB)" MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" \
+	      MACRO_FAST_LIBS="$(MACRO_FAST_LIBS)" TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" MACRO_LEFS="$(MACRO_LEFS)" \
+	      DEF=$(FINAL_DEF) SPEF=$(BUILD)/views/$(DESIGN)_$$corner.spef \
+	      HANDOFF_SDC=$(BUILD)/views/$(DESIGN)_func_$$corner.sdc CORNER=$$corner RACE_MARGIN=$(RACE_MARGIN) \
+	      timeout $(CHECK_TIMEOUT) $(CHECK_STA) tests/resets/sram_reset_$$part.tcl > $$log 2>&1 || status=1; \
+	    grep -h "^sram_reset_$$part:" $$log || { echo "check-sram-reset-race: $$part $$corner left no result, see $$log"; \
+	      status=1; }; \
+	  done; \
 	done; \
 	exit $$status
 
@@ -251,7 +257,7 @@ check-sram-reset-race-fault:
 	! $(MAKE) --no-print-directory check-sram-reset-race BUILD=build/padstow_ifr DESIGN=padstow_ifr \
 	  FINAL_DEF=build/padstow_ifr/final/padstow_ifr.def CHECK_DIR=$(CHECK_DIR)/sram_reset_race_fault/release_1_0 \
 	  > $(CHECK_DIR)/sram_reset_race_fault/release_1_0.log 2>&1
-	grep -m1 "has no SRAM pin reset" $(CHECK_DIR)/sram_reset_race_fault/release_1_0.log
+	test $$(grep -c "has no SRAM pin reset" $(CHECK_DIR)/sram_reset_race_fault/release_1_0.log) -eq 4
 	! $(MAKE) --no-print-directory check-sram-reset-race RACE_MARGIN=5 \
 	  CHECK_DIR=$(CHECK_DIR)/sram_reset_race_fault/margin > $(CHECK_DIR)/sram_reset_race_fault/margin.log 2>&1
 	grep -m1 "is below 5 ns" $(CHECK_DIR)/sram_reset_race_fault/margin.log

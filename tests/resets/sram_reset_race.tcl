@@ -19,7 +19,7 @@ read_spef $env(SPEF)
 # The fall of rst_n is timed as an input at the clock edge, so that its arrivals through the clear arcs of the
 # reset synchronizers and of the core's registers can be compared with one another.
 set sta_preset_clear_arcs_enabled 1
-create_clock -name clk -period 10 [get_ports clk]
+create_clock -name clk -period 10.0 [get_ports clk]
 set_propagated_clock [all_clocks]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_case_analysis 0 [get_ports scan_mode]
@@ -67,8 +67,11 @@ if {[llength $data_pins] == 0} {
 
 # THE RACE
 # A fall that hold2 misses at an edge must not yet have changed the data pin of a register on that reset at the
-# same edge: the latest fall at hold2 plus its setup, and the hold of the registers, must come before the earliest
-# change that the fall makes there through the core reset and the logic behind it.
+# same edge. With the fall as an input at an edge of a clock of period T, hold2's setup slack is T plus its clock
+# arrival, less its setup and the latest fall at its data pin, and a register's hold slack is the earliest change
+# at its data pin less its clock arrival and hold. Their sum less T is the margin between the two, clock skew
+# included.
+set period 10.0
 proc ns {seconds} {
     return [expr {abs($seconds) < 1e-3 ? $seconds * 1e9 : $seconds}]
 }
@@ -81,19 +84,18 @@ if {$latest eq ""} {
     exit 1
 }
 set late [ns [$latest data_arrival_time]]
-set setup [ns [$latest margin]]
+set setup_slack [ns [$latest slack]]
 set earliest [lindex [find_timing_paths -path_delay min -fall_from [get_ports rst_n] -to $data_pins] 0]
 if {$earliest eq ""} {
     puts "sram_reset_race: FAIL no path from the fall of rst_n to the registers on the SRAM pin reset"
     exit 1
 }
 set early [ns [$earliest data_arrival_time]]
-set hold [ns [$earliest margin]]
+set hold_slack [ns [$earliest slack]]
 set register [get_full_name [get_cells -of_objects [$earliest pin]]]
-set margin [expr {$early - $hold - $late - $setup}]
-puts [format "sram_reset_race: %s %d registers on the SRAM pin reset; fall at hold2 %.3f ns, setup %.3f ns;\
- earliest change %.3f ns at %s, hold %.3f ns; margin %.3f ns" \
-    $corner [llength $data_pins] $late $setup $early $register $hold $margin]
+set margin [expr {$setup_slack + $hold_slack - $period}]
+puts [format "sram_reset_race: %s %d registers on the SRAM pin reset; fall at hold2 %.3f ns, earliest change %.3f ns\
+ at %s; margin %.3f ns with setup, hold and clock skew" $corner [llength $data_pins] $late $early $register $margin]
 if {$margin < $env(RACE_MARGIN)} {
     puts [format "sram_reset_race: FAIL %s margin %.3f ns is below %s ns" $corner $margin $env(RACE_MARGIN)]
     exit 1
