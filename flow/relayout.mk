@@ -9,7 +9,7 @@ RELAYOUT_LEVELS := taps2_eco2 f150_eco2
 # 1.2 has them; its own synthesis would share the column's height out differently.
 taps2_eco2_STAGE_VARS = $(TAPS2_VARS) FIXED_OUTLINE="2028.68 1449.055 17.76 11.34 1992.96 1425.06" \
 	CHANNEL_A_HEIGHT=438.48 CHANNEL_B_HEIGHT=94.50 FINAL_FROM=$(taps2_eco2_BUILD)/timing_eco
-f150_eco2_STAGE_VARS = $(F150_VARS)
+f150_eco2_STAGE_VARS = $(F150_VARS) FINAL_FROM=$(f150_eco2_BUILD)/timing_eco
 
 # SPARE CELLS
 # The release 1.4 clusters on their 140 um grid, placed with every standing cell locked and moved aside for them,

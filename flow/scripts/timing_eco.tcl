@@ -3,11 +3,14 @@ source flow/scripts/open_layout.tcl
 source flow/scripts/free_scan_enable.tcl
 
 # SIGN-OFF'S MARGIN
-# Sign-off times the slow corner with 5% on-chip variation and its wires 12% above the nominal extraction, which
-# the layout tool's timer leaves out. On the derivative's first layout that put the LMS update's path into a table
-# pin register 0.46 ns lower in sign-off than here (+0.333 against -0.129 ns), so setup is repaired to the level's
-# margin on the extracted routes.
+# Sign-off times the slow corner with its wires 12% above the nominal extraction that the layout tool's timer uses.
+# On the derivative's first layout that put the LMS update's path into a table pin register 0.46 ns lower in
+# sign-off than here (+0.333 against -0.129 ns), so setup is repaired to the level's margin on the extracted routes.
 extract_parasitics -ext_model_file [file dirname $env(LAYER_RC)]/rcx_patterns.rules -for_timing
+
+# The paths from the SRAM pin reset through the clears of the registers at the SRAM pins must settle before the
+# SRAMs' next edge, which the timer sees only with its clear arcs on (the own check check-sram-reset-race).
+set sta_preset_clear_arcs_enabled 1
 puts [format "timing_eco: before, worst setup slack %.3f ns (slow), worst hold slack %.3f ns (fast)" \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
