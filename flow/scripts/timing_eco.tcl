@@ -9,8 +9,50 @@ source flow/scripts/free_scan_enable.tcl
 extract_parasitics -ext_model_file [file dirname $env(LAYER_RC)]/rcx_patterns.rules -for_timing
 
 # The paths from the SRAM pin reset through the clears of the registers at the SRAM pins must settle before the
-# SRAMs' next edge, which the timer sees only with its clear arcs on (the own check check-sram-reset-race).
+# SRAMs' next edge, which the timer sees only with its clear arcs on (the own check check-sram-reset-race). Only
+# those registers' clear arcs are turned on: through the core reset's clears every register would be a path from
+# the reset pin, which asserts at any time.
+set pin_registers [dict create]
+set hold2 [get_cells -quiet u_core_reset_sync.hold2*]
+if {[llength $hold2] == 1} {
+    set queue [get_nets -of_objects [get_pins [get_full_name $hold2]/Q]]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {$net eq "" || [dict exists $seen [get_full_name $net]]} continue
+        dict set seen [get_full_name $net] 1
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $pin lib_pin_name] in {RESET_B SET_B}} {
+                dict set pin_registers [get_full_name $cell] 1
+            } elseif {[regexp {^sg13g2_(buf|inv|mux2|dlygate)} [get_property $cell ref_name]]} {
+                foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+                    foreach next [get_nets -quiet -of_objects $out] {
+                        lappend queue $next
+                    }
+                }
+            }
+        }
+    }
+}
+foreach cell [get_cells -filter "is_sequential == true"] {
+    if {[dict exists $pin_registers [get_full_name $cell]]} continue
+    foreach name {RESET_B SET_B} {
+        if {[llength [get_pins -quiet [get_full_name $cell]/$name]] == 1} {
+            set_disable_timing -from $name -to Q $cell
+        }
+    }
+}
 set sta_preset_clear_arcs_enabled 1
+
+# Those clears act only while the core is in reset, when the core reset holds every other register, so their
+# paths count only into the SRAMs: paths from hold2 to a register's data, scan or enable pin are false here.
+set register_inputs [get_pins -of_objects [get_cells -filter "is_sequential == true"] \
+    -filter "lib_pin_name == D || lib_pin_name == SCD || lib_pin_name == SCE"]
+if {[llength $hold2] == 1} {
+    set_false_path -from [get_pins [get_full_name $hold2]/CLK] -to $register_inputs
+}
+puts "timing_eco: clear arcs on at [dict size $pin_registers] registers on the SRAM pin reset"
 puts [format "timing_eco: before, worst setup slack %.3f ns (slow), worst hold slack %.3f ns (fast)" \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
