@@ -13,12 +13,13 @@ f150_eco2_STAGE_VARS = $(F150_VARS) FINAL_FROM=$(f150_eco2_BUILD)/timing_eco
 
 # SPARE CELLS
 # The release 1.4 clusters on their 140 um grid, placed with every standing cell locked and moved aside for them,
-# and fixed. The derivative keeps the zones of its release 1.5 level; the grade's are drawn from its layout.
+# and fixed. The derivative keeps the zones of its release 1.5 level; the grade's are drawn from its layout. Both
+# let a cluster take the free corner of a window that touches a zone, as the respin does.
 RELAYOUT_SPARE_PITCH := 140
 RELAYOUT_SPARE_MIN_CELLS := 100
 RELAYOUT_SPARE_KEEPOUT_MARGIN := 150
 taps2_eco2_RELAYOUT_CLIP := 1
-f150_eco2_RELAYOUT_CLIP := 0
+f150_eco2_RELAYOUT_CLIP := 1
 
 RELAYOUT_BUILDS := $(foreach level,$(RELAYOUT_LEVELS),$($(level)_BUILD))
 ifneq ($(filter $(BUILD),$(RELAYOUT_BUILDS)),)
