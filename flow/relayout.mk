@@ -62,11 +62,13 @@ endif
 
 # STAGES AND CHECKS
 # Layout stages run in a make of the starting level's settings with the level's folder, design file and
-# configuration. The checks of a finished layout are the ECO levels' own, which read the same folders: the own
-# checks, the spare count, the final netlist's proof against the patched RTL, the scan shift and the worst paths.
+# configuration. The checks of a finished layout are the ECO levels' own that have no layout stage behind them,
+# which read the same folders: the own checks, the spare count and the worst paths. The final netlist's proof
+# against the patched RTL is the release's own proof on the level's final netlist, since the ECO levels' proof
+# would rebuild that netlist by their ECO stages in the same folder.
 RELAYOUT_STAGES := synth floorplan place spares cts groute route timing-eco final views check check-fails flow-gates \
 	equivalence early congestion congestion-picture
-RELAYOUT_CHECKS := own-checks same-pins spare-tiles spare-tiles-fault scan worst-paths
+RELAYOUT_CHECKS := own-checks same-pins spare-tiles spare-tiles-fault worst-paths
 
 define relayout_level
 $(1)_LAYOUT_VARS = $$($(1)_STAGE_VARS) BUILD=$$($(1)_BUILD) DESIGN_JSON=$(1)/design.json \
@@ -87,7 +89,10 @@ $(addprefix $(2)-,$(RELAYOUT_CHECKS)): $(2)-%:
 	$$(MAKE) --no-print-directory eco2-level-$$* $$($(1)_CHECK_LEVEL)
 
 $(2)-final-equivalence:
-	$$(MAKE) --no-print-directory eco2-level-equivalence $$($(1)_CHECK_LEVEL)
+	@test -f $$($(1)_BUILD)/final/$$($(1)_DESIGN).v || { echo "$$@: the final netlist is missing"; exit 1; }
+	$$(MAKE) --no-print-directory equivalence $$($(1)_STAGE_VARS) BUILD=$$($(1)_BUILD) DESIGN_JSON=$(1)/design.json \
+	  GIVEN_LAYOUT=1 EQUIV_NETLIST=$$($(1)_BUILD)/final/$$($(1)_DESIGN).v EQUIV_NEEDS= \
+	  EQUIV_DIR=$$(realpath $$($(1)_BUILD))/equiv_final
 
 # The SRAM pin reset against the core reset on the final layout.
 $(2)-sram-reset-race:
