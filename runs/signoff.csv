@@ -88,19 +88,19 @@ padstow_ifr_respin,bench_cycles,63320
 padstow_ifr_respin,bench_samples_per_kilocycle,1000
 padstow_ifr_respin,bench_segment_swaps,1
 padstow_ifr_respin,bench_table_swaps,6
-padstow_ifr_respin,cell_area_um2,871023
+padstow_ifr_respin,cell_area_um2,867592
 padstow_ifr_respin,core_area_um2,2.19929e+06
 padstow_ifr_respin,die_area_um2,2.29002e+06
-padstow_ifr_respin,excepted_endpoints,5548
+padstow_ifr_respin,excepted_endpoints,5554
 padstow_ifr_respin,exceptions,10
-padstow_ifr_respin,hold_slack_ns,0.073512
+padstow_ifr_respin,hold_slack_ns,0.055346
 padstow_ifr_respin,max_delays_ns,72.27
 padstow_ifr_respin,period_ns,7.27
-padstow_ifr_respin,power_mw,42.8465
-padstow_ifr_respin,setup_slack_ns,0.530317
-padstow_ifr_respin,synth_cells,50881
-padstow_ifr_respin,timed_endpoints,29328
-padstow_ifr_respin,wire_length_um,2.71467e+06
+padstow_ifr_respin,power_mw,42.5181
+padstow_ifr_respin,setup_slack_ns,0.604806
+padstow_ifr_respin,synth_cells,51014
+padstow_ifr_respin,timed_endpoints,29337
+padstow_ifr_respin,wire_length_um,2.65623e+06
 padstow_ifr_taps2,bench_cycles,96120
 padstow_ifr_taps2,bench_samples_per_kilocycle,1000
 padstow_ifr_taps2,bench_segment_swaps,1
