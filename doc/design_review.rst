@@ -799,3 +799,72 @@ edge, the corridor and the spares' share, and found them sound.
      - The ``frozen`` item's outline against release 1.0's final DEF, the
        layout check's fixed outline at the floorplan (``make respin-check``),
        and the included goal on ``die_area_um2``.
+
+Release 1.7 review
+------------------
+
+The change of release 1.7, a copy of the core reset for the registers at the
+SRAM pins and the ``SWAP`` edge, was reviewed after its first layouts, by a
+reader who had no part in it, against the requirements, the specification,
+the integration notes, the change's RTL and record, and timing of the
+respin's final layout. The review worked a core reset during every kind of
+SRAM access, the cycles between the fall and the first edge and at the
+release, a reset shorter than a period, memory test around a reset, scan
+shift and capture, four-state starts, the ``SWAP`` write at E and E + 1 and
+refused, and both resets together, and found the RTL sound in each. Rows I1
+to I5 give its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - rst_n falls just before an edge and ``hold2`` takes it. The pin
+       registers load a half-cleared access at that edge, and only the path
+       from ``hold2`` through their clears keeps it from the SRAM at the
+       next edge. Sign-off's timer leaves clear arcs out, so nothing timed
+       that path; on the respin it met setup by 0.963 ns at the slow corner.
+     - medium
+     - The own check times those paths under the hand-off constraints on
+       every release 1.7 layout, and the timing ECO of the grade's and the
+       derivative's levels repairs them. The grade's first layout missed by
+       0.147 ns at the playout SRAM's write enable and now meets by
+       0.439 ns.
+     - ``make check-sram-reset-race`` and ``LEVEL-sram-reset-race`` in
+       ``make signoff``; its fault case fails on release 1.0's layout and on
+       a 5 ns margin (runs/release-1.7-fixes.rst).
+   * - I2
+     - The record gave ``hold2`` about 4 ns to resolve a metastable state;
+       at the slow corner its paths to the SRAMs leave about 1 ns.
+     - low
+     - The record gives the slow corner's figure. No MTBF was estimated.
+     - runs/release-1.7-fixes.rst.
+   * - I3
+     - The record said that no check covers the fall's race and that zero
+       delay simulation does not show the fault, while the own check and
+       the new bench do; the race check left out the clock arrivals.
+     - low
+     - The record corrected; the race margin now counts the clock arrivals
+       at ``hold2`` and at the register.
+     - ``make check-sram-reset-race``.
+   * - I4
+     - The integration notes told the respin from ``padstow_ifr_eco2`` by
+       chain 0's 810 flops, which the respin of release 1.6 also has, so a
+       tester could take a part with both errata for a fixed one.
+     - low
+     - The notes give chain 3: 810 flops at release 1.7, 809 at release
+       1.6's respin and 818 at ``padstow_ifr_eco2``.
+     - The place logs of each level.
+   * - I5
+     - The scan and port tables under the release 1.7 headings were still
+       release 1.6's, with one core bypass mux and 23 loads of
+       ``scan_mode``.
+     - low
+     - The tables of the three levels regenerated from the release 1.7
+       sign-off runs and own checks.
+     - ``make doc-tables-LEVEL`` on the named runs.

@@ -256,13 +256,13 @@ Release 1.6 respin
 settings (``flow/config_respin.mk``), so the floorplan stage puts the four
 SRAMs, their keep-outs, the channels, the corridor, the pass-through regions
 and all 478 pins where release 1.0 has them, and builds release 1.0's grid.
-The starting utilization is 53.37% (52.99% at release 1.0), and 53.87% with
-the spares.
+At release 1.7 the starting utilization is 53.44% (52.99% at release 1.0),
+and 53.93% with the spares.
 
 A spare stage runs between placement and the clock trees: 69 clusters of
 nine cells and their tie cells on the 140 um tile grid, each fixed on the
 rows' sites of a window near its tile's logic while the standing cells move
-aside (at most 16.7 um), and kept out of the zones of the level's settings.
+aside (at most 13.8 um at release 1.7), and kept out of the zones of the level's settings.
 The clock trees, repair and routing are then built round them.
 
 The clock trees follow release 1.0's scheme. The SRAM clock lead is 0.50 ns,

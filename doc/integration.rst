@@ -71,7 +71,12 @@ Level                       Release  Cell in the views      Die (um)            
   with spare cells placed from the start. Its views carry the cell name
   ``padstow_ifr`` and its abstract has release 1.0's pins, so it drops into
   the place of releases 1.0, 1.1 and 1.4 at the one-tap level. ``ID`` reads
-  0x1F5A0003, as at ``padstow_ifr_eco2`` (see Release 1.6 respin).
+  0x1F5A0003, as at ``padstow_ifr_eco2`` (see Release 1.7 respin).
+* Release 1.7 mends a core reset at the SRAM pins and the edge of a ``SWAP``
+  write (see the errata) in the respin, the derivative's fixed level and the
+  grade's, and lays all three out again from synthesis with spare cells, on
+  the floorplans, pins and pin order of releases 1.0, 1.2 and 1.3. Their
+  views keep their cell names and ``ID`` is unchanged.
 
 Tables that say they are generated come from ``make doc-tables``, which
 builds each level's tables with ``make doc-tables-LEVEL`` into
@@ -187,17 +192,17 @@ Release 1.4 on release 1.1
 
 .. include:: integration/padstow_ifr_eco2/ports.rst
 
-Release 1.4 on the grade
+Release 1.7 on the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: integration/padstow_ifr_f150_eco2/ports.rst
 
-Release 1.5 on the derivative
+Release 1.7 on the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: integration/padstow_ifr_taps2_eco2/ports.rst
 
-Release 1.6 respin
+Release 1.7 respin
 ~~~~~~~~~~~~~~~~~~
 
 .. include:: integration/padstow_ifr_respin/ports.rst
@@ -269,21 +274,21 @@ Release 1.4 on release 1.1
 
 .. include:: integration/padstow_ifr_eco2/clocks.rst
 
-Release 1.4 on the grade
+Release 1.7 on the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: integration/padstow_ifr_f150_eco2/clocks.rst
 
-Release 1.5 on the derivative
+Release 1.7 on the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: integration/padstow_ifr_taps2_eco2/clocks.rst
 
-Release 1.6 respin
+Release 1.7 respin
 ~~~~~~~~~~~~~~~~~~
 
 The SRAM clock pins lead the mean ``clk`` register arrival by 0.50 ns at this
-level, against 0.45 ns at the others (see Release 1.6 respin).
+level, against 0.45 ns at the others (see Release 1.7 respin).
 
 .. include:: integration/padstow_ifr_respin/clocks.rst
 
@@ -297,8 +302,13 @@ Reset           Domain        Minimum low  Release
 ``ring_rst_n``  ``ring_clk``  300 ns       two-stage synchronizer on ``ring_clk``
 ==============  ============  ===========  ======================================
 
-Both resets are active low and assert asynchronously, at every level. The
-minimum lengths are the specification's (Padstow-IFR specification, section
+Both resets are active low and assert asynchronously, at every level. At the
+three levels of release 1.7 the registers that drive SRAM pins, directly or
+through logic, take a copy of the core reset from a second chain of the core
+reset synchronizer instead. It asserts at the first ``clk`` edge after
+``rst_n`` falls and is released at the same edge as the core reset, so a core
+reset moves no SRAM pin between ``clk`` edges, and a write in flight completes
+or is cancelled whole. The minimum lengths are the specification's (Padstow-IFR specification, section
 Register ring and clock domains), which also states what the other domain
 sees when one reset comes alone. Either may be asserted at any time.
 
@@ -367,21 +377,21 @@ Release 1.4 on release 1.1
 
 .. include:: integration/padstow_ifr_eco2/power.rst
 
-Release 1.4 on the grade
+Release 1.7 on the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: integration/padstow_ifr_f150_eco2/supply.rst
 
 .. include:: integration/padstow_ifr_f150_eco2/power.rst
 
-Release 1.5 on the derivative
+Release 1.7 on the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: integration/padstow_ifr_taps2_eco2/supply.rst
 
 .. include:: integration/padstow_ifr_taps2_eco2/power.rst
 
-Release 1.6 respin
+Release 1.7 respin
 ~~~~~~~~~~~~~~~~~~
 
 .. include:: integration/padstow_ifr_respin/supply.rst
@@ -499,22 +509,22 @@ Release 1.4 on release 1.1
 
 .. include:: integration/padstow_ifr_eco2/scan.rst
 
-Release 1.4 on the grade
+Release 1.7 on the grade
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 .. include:: integration/padstow_ifr_f150_eco2/scan.rst
 
-Release 1.5 on the derivative
+Release 1.7 on the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 .. include:: integration/padstow_ifr_taps2_eco2/scan.rst
 
-Release 1.6 respin
+Release 1.7 respin
 ^^^^^^^^^^^^^^^^^^
 
 .. include:: integration/padstow_ifr_respin/scan.rst
 
-The spare flops of releases 1.4 to 1.6 are plain reset flops on no chain.
+The spare flops of releases 1.4 to 1.7 are plain reset flops on no chain.
 
 In the shift mode ``scan_mode`` and ``scan_en`` are high and both clocks run
 at 25 MHz. ``scan_mode`` holds every clock gate open and takes the reset
@@ -566,7 +576,9 @@ Clock-gate test enable          ``SCE`` of ``sg13g2_slgcp_1``    The latch holds
 Core reset synchronizer bypass  ``S`` of a ``sg13g2_mux2`` cell  The mux passes ``rst_n``, which is held high, so
 (``u_core_reset_sync``)                                          the core reset is constant and no path starts or
                                                                  ends on it. The path from the synchronizer's second
-                                                                 stage is deselected.
+                                                                 stage is deselected. The levels of release 1.7
+                                                                 have a second such mux for the SRAM pin reset, with
+                                                                 ``hold2`` in place of the second stage.
 Ring reset synchronizer bypass  ``S`` of a ``sg13g2_mux2`` cell  The same with ``ring_rst_n`` for the ring node's
 (``u_ring_reset_sync``)                                          reset.
 Antenna diode                   ``A`` of ``sg13g2_antennanp``    No logic. The diodes add capacitance to the port
@@ -591,13 +603,14 @@ Level                       Buffers,   Clock  Core    Ring    Diodes  Loads  Cor
 ``padstow_ifr_taps2``       1, 6       19     1       1       2       23     2850        77          0
 ``padstow_ifr_f150``        1, 5       19     1       1       2       23     2490        77          7
 ``padstow_ifr_eco2``        3, 3       19     1       1       2       23     2506        77          7
-``padstow_ifr_f150_eco2``   1, 5       19     1       1       2       23     2490        77          7
-``padstow_ifr_taps2_eco2``  1, 6       19     1       1       2       23     2850        77          7
-``padstow_ifr_respin``      1, 7       19     1       1       2       23     2506        77          7
+``padstow_ifr_f150_eco2``   2, 8       19     2       1       2       24     2249 + 241  77          7
+``padstow_ifr_taps2_eco2``  1, 8       19     2       1       2       24     2523 + 327  77          7
+``padstow_ifr_respin``      0, 6       19     2       1       2       24     2265 + 241  77          7
 ==========================  =========  =====  ======  ======  ======  =====  ==========  ==========  =============
 
 Every load sees ``scan_mode`` true. The counts come from ``make
-check-scan-mode`` on each level's final netlist. No ATPG patterns were made
+check-scan-mode`` on each level's final netlist; at release 1.7 the core
+reset pins are those of the core reset plus those of the SRAM pin reset. No ATPG patterns were made
 and no capture was simulated or timed as a mode, so the rules above are the
 only guard against a capture that the functional mode does not cover.
 
@@ -644,11 +657,11 @@ timed again at both corners with the tree's new load. A spare flop is on no
 scan chain, so a register made of one is not scanned unless the fix also
 stitches it into a chain in metal.
 
-Release 1.6 respin
+Release 1.7 respin
 ------------------
 
-``padstow_ifr_respin`` is ``padstow_ifr_eco2``'s RTL laid out again from
-synthesis, on release 1.0's floorplan. For the chip:
+``padstow_ifr_respin`` is ``padstow_ifr_eco2``'s RTL with the release 1.7
+fixes, laid out from synthesis on release 1.0's floorplan. For the chip:
 
 * It takes the place of release 1.0, 1.1 or 1.4 at the one-tap level. Every
   pin of its abstract has release 1.0's name, direction, use, layer and
@@ -658,13 +671,15 @@ synthesis, on release 1.0's floorplan. For the chip:
   antenna figures of 470 of its 478 pins; its header and obstructions are
   the same (``make respin-lef-differences``). A chip that checks antennas
   at the block's pins must read the new abstract.
-* ``ID`` reads 0x1F5A0003, as at ``padstow_ifr_eco2``, and the two have the
-  same registers, latency, port budgets and errata, so the host cannot tell
-  them apart and has no need to. The chip tells them apart by the views it
-  took (their hashes are recorded for each release), and on a part by the
-  scan chains, which were stitched anew: chain 0 holds 810 flops in the
-  respin and 804 in ``padstow_ifr_eco2``, so a tester that shifts a marker
-  through chain 0 counts the difference.
+* ``ID`` reads 0x1F5A0003, as at ``padstow_ifr_eco2`` and at the respin of
+  release 1.6, and the three have the same registers, latency and port
+  budgets, so the host cannot tell them apart by ``ID``. Only release 1.7
+  mends the two faults of the errata below. The chip tells the parts apart
+  by the views it took (their hashes are recorded for each release), and on
+  a part by the scan chains: chains 0 to 6 hold 810 flops each in the respin
+  of release 1.7, where the respin of release 1.6 has 809 in chains 3 and 6
+  and ``padstow_ifr_eco2`` 804 in chain 0, so a tester that shifts a marker
+  through chain 3 tells all three apart.
 * The SRAM clock pins lead the mean ``clk`` register arrival by 0.50 ns,
   derived again from the kit's SRAM Liberty by ``make respin-sram-lead``:
   the largest input hold at the fast corner, 0.417 ns at the clock pins'
@@ -673,8 +688,35 @@ synthesis, on release 1.0's floorplan. For the chip:
   2.259 ns to the capturing register, and the inputs' setup of up to
   0.916 ns leaves 5.654 ns from the launching register. Releases 1.0 to 1.5
   keep 0.45 ns. The lead is intended skew, as at the other levels.
-* The starting utilization is 53.37% of the core without the spares and
-  53.87% with them, against 52.99% at release 1.0.
+* At release 1.7 the starting utilization is 53.44% of the core without the
+  spares and 53.93% with them, against 52.99% at release 1.0.
+
+Errata of a core reset at the SRAMs and of the SWAP edge
+--------------------------------------------------------
+
+Releases 1.0 to 1.6 have two faults at every level. Release 1.7 mends both at
+``padstow_ifr_respin``, ``padstow_ifr_taps2_eco2`` and
+``padstow_ifr_f150_eco2``, which it lays out again from synthesis.
+``padstow_ifr``, ``padstow_ifr_eco1``, ``padstow_ifr_taps2``,
+``padstow_ifr_f150`` and ``padstow_ifr_eco2`` are not laid out again and keep
+both, as do the layouts of those three levels up to tag ``v1.6``.
+
+* A core reset clears the registers at the SRAM pins asynchronously, at its
+  fall and not at a ``clk`` edge. During a write (a ring write of a table,
+  segment or ``PLAYOUT`` word, an LMS update or the post-swap copy) the SRAM
+  can then sample pins that move inside its setup window, and write a
+  part-cleared word into an entry that no write addressed. A host on those
+  levels asserts ``rst_n`` only with no ring access in flight, ``LMS_ENABLE``
+  clear, no reference waiting and ``STATUS.SWAP_PENDING`` and
+  ``STATUS.COPY`` clear, or loads the tables and segments again after every
+  core reset.
+* A ``SWAP`` write takes effect one edge after its edge E. A reference due at
+  E + 1 pairs and updates its shadow entry, which the swap then makes
+  active, where the specification drops and counts it, and a slot that
+  reaches E20 at E + 1 is captured and then dropped and counted. A host on
+  those levels writes ``SWAP`` only after clearing ``LMS_ENABLE`` and waiting
+  until no reference waits (``LOOP_DELAY`` + 5 cycles after the last
+  capture).
 
 Errata of the time-base load and the table swap
 -----------------------------------------------
@@ -684,8 +726,8 @@ A ``TIMEBASE_HI`` load during a run cuts the running block short
 ``k`` counts the slots that the cut-short block keeps, from its boundary to
 the slot that gets ``V``. Releases 1.0 to 1.3 have two defects there, which
 release 1.4 fixes at ``padstow_ifr_eco2`` and ``padstow_ifr_f150_eco2`` and
-release 1.5 at ``padstow_ifr_taps2_eco2``. Release 1.6 carries release 1.4's
-RTL. The figures come from the errata probe, which ran release 1.4's
+release 1.5 at ``padstow_ifr_taps2_eco2``. Releases 1.6 and 1.7 carry release
+1.4's RTL. The figures come from the errata probe, which ran release 1.4's
 directed runs, and at two taps a copy that reads both taps' tables, against
 each released RTL (runs/errata-probe.rst). Loads at ``k`` from -4 to 0 and
 from 17 to 25 met the specification in every release.
@@ -706,6 +748,7 @@ Release                           Load after a boundary,          A swap armed a
 1.4 both levels                   none                            none
 1.5 ``padstow_ifr_taps2_eco2``    none                            none
 1.6 ``padstow_ifr_respin``        none                            none
+1.7 all three levels              none                            none
 ================================  ==============================  ======================================================
 
 With the LMS updater on, the first defect also reaches the tables, because

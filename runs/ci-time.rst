@@ -455,3 +455,36 @@ spread over 15 cores. The lanes of ``ci20`` add up to 2,016 s, which on three
 slots can't end before 672 s; the run took 700 s. More lanes at once would
 need fewer threads a step, and the placed DEFs and early figures would then
 come from another thread count.
+
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 lays the grade's and the derivative's levels out from synthesis,
+so their CI steps now run the flow through placement with the gates, the
+layout check, the placed netlist's equivalence and early sign-off, as the
+respin's does, and each level of the release adds its bench fault step.
+Run ``ci23``, ``.ci/run`` on a fresh clone of commit ``2f6b8b6`` with an
+empty ``HOME``, passed all 18 steps in 2,906 s. It ran beside a whole
+sign-off at ten jobs and two layout runs at four threads each, so the time
+is an upper figure:
+
+=====================================  ==========
+Step                                   Time (s)
+=====================================  ==========
+ci-taps2                               1,214
+ci-taps2-eco2                          1,326
+taps2-eco2-bench-faults-1.7            157
+ci-respin                              1,079
+respin-bench-faults-1.7                111
+ci-f150                                977
+ci-f150-eco2                           1,144
+f150-eco2-bench-faults-1.7             148
+ci-eco                                 800
+ci-eco2                                711
+ci-signoff                             593
+release 1.0's flow lane (six steps)    400
+release-state-fault                    3
+=====================================  ==========
+
+A run alone was not made at this release, so the 20-minute aim is not shown
+for it.

@@ -122,16 +122,16 @@ padstow_ifr_taps2_eco2,bench_cycles,96120
 padstow_ifr_taps2_eco2,bench_samples_per_kilocycle,1000
 padstow_ifr_taps2_eco2,bench_segment_swaps,1
 padstow_ifr_taps2_eco2,bench_table_swaps,6
-padstow_ifr_taps2_eco2,cell_area_um2,1.02729e+06
+padstow_ifr_taps2_eco2,cell_area_um2,1.03737e+06
 padstow_ifr_taps2_eco2,core_area_um2,2.84009e+06
 padstow_ifr_taps2_eco2,die_area_um2,2.93967e+06
-padstow_ifr_taps2_eco2,excepted_endpoints,6236
+padstow_ifr_taps2_eco2,excepted_endpoints,6242
 padstow_ifr_taps2_eco2,exceptions,10
-padstow_ifr_taps2_eco2,hold_slack_ns,0.05657
+padstow_ifr_taps2_eco2,hold_slack_ns,0.113621
 padstow_ifr_taps2_eco2,max_delays_ns,72.27
 padstow_ifr_taps2_eco2,period_ns,7.27
-padstow_ifr_taps2_eco2,power_mw,44.8472
-padstow_ifr_taps2_eco2,setup_slack_ns,0.436041
-padstow_ifr_taps2_eco2,synth_cells,59317
-padstow_ifr_taps2_eco2,timed_endpoints,34912
-padstow_ifr_taps2_eco2,wire_length_um,3.37431e+06
+padstow_ifr_taps2_eco2,power_mw,45.8734
+padstow_ifr_taps2_eco2,setup_slack_ns,0.37695
+padstow_ifr_taps2_eco2,synth_cells,59455
+padstow_ifr_taps2_eco2,timed_endpoints,34921
+padstow_ifr_taps2_eco2,wire_length_um,3.3628e+06
