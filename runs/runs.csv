@@ -61,3 +61,11 @@ ci21,".ci/run with CI_SLOTS=1 on a fresh clone of bd4e050 with an empty HOME bes
 ci22,".ci/run with CI_SLOTS=2 on a scratch clone of bd4e050 with one line of taps2_eco2/rtl.patch broken: ci-taps2-eco2 FAILED in bench, coverage and mutants, 13 passed, exit 2 (975 s)",,,,,,
 signoff17,"make signoff on a fresh clone of bd4e050 (layouts of v1.6) with an empty HOME, 263 minutes, exit 0: 1.0 PASS; ECOs on release 1.0's cells OPEN on their tool: rows; derivative, grade, grade's ECO, derivative's ECO and respin PASS; extra DRC rules at every level; 16 hashes OK; figures of the respin",0.530,0.00,0.074,0,0,
 flow-gate-one,"release 1.0 placed layout timed with dac_valid left without its output delay: one unconstrained endpoint, which the old gate passed and the new gate fails (make flow-gates-fault)",,,,,,
+release-1.7-first,"padstow_ifr_respin, padstow_ifr_taps2_eco2 and padstow_ifr_f150_eco2 with the release 1.7 RTL from synthesis to GDS (flow figures; the derivative on its own outline, which moved 66 pins)",0.632,0.00,0.058,0,,
+respin_dev1,"whole sign-off of the release 1.7 respin before the crossing entry was corrected: 29 items passed, crossings failed on hold2, record differed",0.605,0.00,0.055,,0,867592
+taps2_eco2_dev3,"sign-off --only layout checks of the derivative on release 1.2's outline after its timing ECO (slack passes; before the ECO seven endpoints missed by up to 0.129 ns)",,,,45,,
+rebuild-1.7,"release 1.0, 1.1, 1.2, 1.3 and 1.4's ECO rebuilt with release 1.7's flow in the working build folder: all ten DEF and GDS hashes as recorded",,,,,,
+ci23,".ci/run on a fresh clone of 2f6b8b6 with an empty HOME beside a whole sign-off and two layout runs: 18 of 18 steps passed in 2906 s",,,,,,
+record-1.7-respin,"whole sign-off of padstow_ifr_respin at release 1.7 with --record (SIGNOFF PASS, 30 items); the record renewed by a run of the checks that give its figures",0.605,0.00,0.055,0,0,867592
+record-1.7-taps2,"whole sign-off of padstow_ifr_taps2_eco2 at release 1.7 with --record (SIGNOFF PASS, 30 items)",0.377,0.00,0.114,45,0,1037367
+record-1.7-f150,"whole sign-off of padstow_ifr_f150_eco2 at release 1.7 with --record (SIGNOFF PASS, 30 items), repeated after the first run read a layout rebuilt by the ECO stages",0.446,0.00,0.087,1,0,894320

@@ -71,19 +71,19 @@ padstow_ifr_f150_eco2,bench_cycles,63342
 padstow_ifr_f150_eco2,bench_samples_per_kilocycle,1000
 padstow_ifr_f150_eco2,bench_segment_swaps,1
 padstow_ifr_f150_eco2,bench_table_swaps,6
-padstow_ifr_f150_eco2,cell_area_um2,891616
+padstow_ifr_f150_eco2,cell_area_um2,894320
 padstow_ifr_f150_eco2,core_area_um2,2.19929e+06
 padstow_ifr_f150_eco2,die_area_um2,2.29002e+06
-padstow_ifr_f150_eco2,excepted_endpoints,5516
+padstow_ifr_f150_eco2,excepted_endpoints,5522
 padstow_ifr_f150_eco2,exceptions,10
-padstow_ifr_f150_eco2,hold_slack_ns,0.071644
+padstow_ifr_f150_eco2,hold_slack_ns,0.087007
 padstow_ifr_f150_eco2,max_delays_ns,71.66
 padstow_ifr_f150_eco2,period_ns,6.66
-padstow_ifr_f150_eco2,power_mw,47.4815
-padstow_ifr_f150_eco2,setup_slack_ns,0.186608
-padstow_ifr_f150_eco2,synth_cells,52051
-padstow_ifr_f150_eco2,timed_endpoints,30088
-padstow_ifr_f150_eco2,wire_length_um,2.77191e+06
+padstow_ifr_f150_eco2,power_mw,47.1349
+padstow_ifr_f150_eco2,setup_slack_ns,0.446057
+padstow_ifr_f150_eco2,synth_cells,51971
+padstow_ifr_f150_eco2,timed_endpoints,30097
+padstow_ifr_f150_eco2,wire_length_um,2.74098e+06
 padstow_ifr_respin,bench_cycles,63320
 padstow_ifr_respin,bench_samples_per_kilocycle,1000
 padstow_ifr_respin,bench_segment_swaps,1
