@@ -16,13 +16,18 @@ Level                       Release  What it is                                 
                                      outline and release 1.1's pins
 ``padstow_ifr_eco2``        1.4      release 1.1 with the time-base load and table-swap   ``v1.4`` (7f44b1a)
                                      fixes, a functional ECO on release 1.1's layout
-``padstow_ifr_f150_eco2``   1.4      the grade with the same fixes, a functional ECO on   ``v1.4`` (7f44b1a)
-                                     the grade's layout
-``padstow_ifr_taps2_eco2``  1.5      the derivative with the same fixes, a functional     ``v1.5`` (b1f0e36)
-                                     ECO on release 1.2's layout
-``padstow_ifr_respin``      1.6      release 1.4's one-tap RTL laid out again from        ``v1.6`` (62993c0)
-                                     synthesis on release 1.0's outline and pins, with
-                                     spare cells
+``padstow_ifr_f150_eco2``   1.7      the grade with the same fixes and the SRAM pin       ``v1.7``
+                                     reset and SWAP edge fixes, laid out again from
+                                     synthesis on the grade's floorplan, with spare
+                                     cells; up to release 1.6 a functional ECO on the
+                                     grade's layout
+``padstow_ifr_taps2_eco2``  1.7      the derivative with the same fixes, laid out again   ``v1.7``
+                                     from synthesis on release 1.2's floorplan, with
+                                     spare cells; up to release 1.6 a functional ECO on
+                                     release 1.2's layout
+``padstow_ifr_respin``      1.7      release 1.4's one-tap RTL with the same two fixes,   ``v1.7``
+                                     laid out from synthesis on release 1.0's outline
+                                     and pins, with spare cells
 ==========================  =======  ===================================================  ====================
 
 Sources
@@ -34,9 +39,11 @@ make applies to a copy under ``build/``: ``eco/*.patch`` for release 1.1,
 then ``taps2/*.patch`` for the derivative, or ``f150/*.patch`` for the
 150 MHz grade. Release 1.4 adds ``eco2/*.patch`` after release 1.1's and
 ``f150_eco2/*.patch`` after the grade's, and release 1.5 adds
-``taps2_eco2/*.patch`` after the derivative's. Release 1.6 applies release
-1.1's and release 1.4's patches and has none of its own; ``respin/`` holds
-only its design file. Every patch applies with
+``taps2_eco2/*.patch`` after the derivative's. The respin applies release
+1.1's and release 1.4's patches. Release 1.7 adds ``rtl-1.7.patch`` and
+``tb-1.7.patch`` after the last patches of ``padstow_ifr_f150_eco2``,
+``padstow_ifr_taps2_eco2`` and ``padstow_ifr_respin``, in the folder of each
+level. Every patch applies with
 ``--fuzz=0``, so a hunk that no longer fits stops the build. The derivative's
 RTL freeze is commit ``5afe404``, the grade's ``730922a``, release 1.4's
 ``e93f8aa`` and release 1.5's ``8b0db67``.
@@ -290,6 +297,52 @@ Accumulator loop slack                +1.561 ns        +1.582 ns        +2.012 n
 
 Every figure of releases 1.0 to 1.5 equals that of run ``release-1.5``.
 
+Release 1.7: SRAM pins at a core reset, and the SWAP edge
+---------------------------------------------------------
+
+Two faults lay in the RTL of the respin and of the grade's and the
+derivative's fixed levels. A core reset cleared the registers at the SRAM
+pins at the fall of ``rst_n``, between ``clk`` edges, so a reset during a
+write could put a part-cleared word into another entry of that SRAM. A
+``SWAP`` write took effect one edge after its edge E, so a reference due at
+E + 1 still paired and updated the entry that the swap then made active.
+Release 1.7 mends both in one patch per level (``rtl-1.7.patch``) and tests
+both in the level's bench (``tb-1.7.patch``): rules in the SRAM wrappers that
+no macro pin moves except at a rising ``clk`` edge, a sweep of ``rst_n`` over
+each kind of SRAM write with every word read back, and a sweep of the
+``SWAP`` write's edge around a reference's feedback edge. Without the RTL
+patch the bench fails at every level (``make LEVEL-bench-faults-1.7``).
+
+The registers that drive SRAM pins take a copy of the core reset that
+asserts at the first ``clk`` edge after the fall and is released with the
+core reset, from a second chain in the core reset synchronizer. The edge
+relation that this rests on is measured on each layout
+(``make check-sram-reset-race``). The three levels are laid out again from
+synthesis on their floorplans, pins and pin order, with spare cells; the
+grade's and the derivative's levels run a timing ECO on their routed layouts
+before the final stage (runs/release-1.7-fixes.rst). Their ECO stages of
+releases 1.4 and 1.5 are no longer built; they ran last at commit
+``88cc6a2``. Whole sign-off runs with ``--record`` on the layouts of commit
+``823cca8`` (runs ``record-1.7-respin``, ``record-1.7-taps2`` and
+``record-1.7-f150``) give SIGNOFF PASS at all three levels:
+
+====================================  ============  ===============  ==============
+Figure                                ``_respin``   ``_taps2_eco2``  ``_f150_eco2``
+====================================  ============  ===============  ==============
+Core period                           7.27 ns       7.27 ns          6.66 ns
+Verdict                               PASS          PASS             PASS
+Setup slack, func, slow               +0.605 ns     +0.377 ns        +0.446 ns
+Hold slack, fast                      +0.055 ns     +0.114 ns        +0.087 ns
+Shift setup, slow                     +13.56 ns     +12.55 ns        +14.18 ns
+Cells after synthesis                 51,014        59,455           51,971
+Power, workload                       42.5 mW       45.9 mW          47.1 mW
+Static IR drop                        0.070%        0.132%           0.074%
+Port registers from the mean arrival  0.112 ns      0.199 ns         0.071 ns
+Coverage, lines and branches          99.2%, 98.5%  100.0%, 99.4%    99.8%, 99.6%
+Mutants, all and control              29/30, 18/20  29/30, 18/20     30/30, 18/20
+Accumulator loop slack                +1.871 ns     +1.871 ns        +1.670 ns
+====================================  ============  ===============  ==============
+
 Rebuild records
 ---------------
 
@@ -308,6 +361,10 @@ Run                    What it rebuilt                             Record
 ``drc_extra_1.5``      release 1.5's layout, extra DRC rules       runs/release-1.5.rst
 ``release-1.6``        all eight levels, ``make release``          runs/release-1.6.rst
 ``drc_extra_1.6``      release 1.6's layout, extra DRC rules       runs/release-1.6.rst
+``record-1.7-*``       the three release 1.7 levels, whole         runs/release-1.7-fixes.rst
+                       sign-off with ``--record``
+``rebuild-1.7``        the other five levels with release 1.7's    runs/release-1.7-fixes.rst
+                       flow, to their recorded hashes
 =====================  ==========================================  =====================================
 
 The final DEF and GDS hashes of every level are in runs/layouts.sha256, which
