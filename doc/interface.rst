@@ -65,8 +65,9 @@ Only one packet is on the ring at a time: the master sends its next packet
 only after the response to the last one. The response header leaves the node
 8 or 9 ``ring_clk`` cycles after the request's data word, one more for each
 synchronizer that resolves late. A window access adds its wait for an
-evaluation (under 120 core cycles), and an error while the core is in reset
-leaves within 4 cycles.
+evaluation (under 120 core cycles), and a ``TABLE`` access its wait for the
+LMS updates in progress (up to 16 core cycles, 30 with two taps), and an
+error while the core is in reset leaves within 4 cycles.
 
 A request gets an error response when its address is not mapped, when it
 writes a read-only register or reads a write-only one, when the core is in
@@ -129,7 +130,10 @@ Address  Name                     Type  Reset       Bits
 0x021    ``SEGMENT_SWAPS``        RC    0           counter, at the boundary slot's E0
 0x022    ``TABLE_SWAPS``          RC    0           counter, one edge after the swap's E19
 0x023    ``UNDERRUNS``            RC    0           counter, one edge after the slot's E0
-0x024    ``REF_DROPPED``          RC    0           counter, one edge after the feedback edge
+0x024    ``REF_DROPPED``          RC    0           counter, one edge after the feedback edge;
+                                                    a reference that a ``SWAP`` write drops
+                                                    counts from E + 2 of that write, one an
+                                                    edge
 0x025    ``FB_IGNORED``           RC    0           counter, one edge after the feedback edge
 0x026    ``LMS_UPDATES``          RC    0           counter, at the update's write, at most
                                                     15 edges after the pairing (29 with two

@@ -832,8 +832,10 @@ Release 1.4
 Release 1.4 corrects two rules in the parts that carry release 1.1's
 function, as functional ECOs on their released layouts: ``padstow_ifr_eco2``
 on release 1.1 (7.27 ns) and ``padstow_ifr_f150_eco2`` on the 150 MHz grade
-(6.66 ns). Each is a drop-in for the layout that it starts from, with the
-same pins, outline, SRAM placement, grid and clock tree.
+(6.66 ns). At release 1.4 each was a drop-in for the layout that it
+started from, with the same pins, outline, SRAM placement, grid and clock
+tree; ``padstow_ifr_eco2`` still is, and release 1.7 lays
+``padstow_ifr_f150_eco2`` out again (section Release 1.7).
 
 * A load during a run no longer clears the parameters of the block that it
   cuts short (Sample slots, time base and blocks). In releases 1.1 and 1.3 a
@@ -861,10 +863,11 @@ Release 1.5
 -----------
 
 Release 1.5 brings release 1.4's two corrections into the two-tap
-derivative, as ``padstow_ifr_taps2_eco2``, a functional ECO on release 1.2's
-layout. It is a drop-in for release 1.2, with the same pins, outline, SRAM
-placement, grid and clock tree, and only ``ID`` changes for the host: it
-reads ``0x1F5B0003``.
+derivative, as ``padstow_ifr_taps2_eco2``, at release 1.5 a functional ECO
+on release 1.2's layout and a drop-in for release 1.2, with the same pins,
+outline, SRAM placement, grid and clock tree, and only ``ID`` changed for
+the host: it reads ``0x1F5B0003``. Release 1.7 lays the level out again
+(section Release 1.7).
 
 * A load during a run no longer clears the parameters of the block that it
   cuts short. At the boundary slot tap 0 works on the slot's own sample and
@@ -972,10 +975,22 @@ Release 1.6
 
 Release 1.6 is release 1.4's one-tap block implemented again from synthesis
 to GDS, as ``padstow_ifr_respin``, on release 1.0's die, core, SRAM placement
-and pins, with spare cells placed from the start. Its RTL, model and bench are
-those of ``padstow_ifr_eco2`` without a change: the build applies release
-1.1's and release 1.4's patches to release 1.0's sources, and the level has no
-patch of its own. ``ID`` reads ``0x1F5A0003``, as at release 1.4, and every
-register, latency, throughput figure and port budget of release 1.4 holds.
-Only the layout tells the two parts apart (see the integration notes, section
-Release 1.6 respin).
+and pins, with spare cells placed from the start. At release 1.6 its RTL,
+model and bench were those of ``padstow_ifr_eco2`` without a change (release
+1.1's and release 1.4's patches on release 1.0's sources, no patch of its
+own), every register, latency, throughput figure and port budget of release
+1.4 held, and only the layout told the two parts apart. ``ID`` reads
+``0x1F5A0003``, as at release 1.4. Release 1.7 gives the level a patch of its
+own (section Release 1.7).
+
+Release 1.7
+-----------
+
+Release 1.7 mends the core reset at the SRAM pins and the edge of a ``SWAP``
+write at ``padstow_ifr_respin``, ``padstow_ifr_taps2_eco2`` and
+``padstow_ifr_f150_eco2``, which it lays out again from synthesis on the
+floorplans, pins and pin order of releases 1.0, 1.2 and 1.3, with ``ID``,
+registers, latency and port budgets unchanged. These are the three delivered
+levels. A core reset moves no SRAM pin between ``clk`` edges, and a ``SWAP``
+write takes effect at its own edge E (see the integration notes, sections
+Resets and Errata of a core reset at the SRAMs and of the SWAP edge).
