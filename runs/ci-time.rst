@@ -486,5 +486,30 @@ release 1.0's flow lane (six steps)    400
 release-state-fault                    3
 =====================================  ==========
 
-A run alone was not made at this release, so the 20-minute aim is not shown
-for it.
+Run ``ci25``, ``.ci/run`` on a fresh clone of commit ``a10a15c`` (release
+1.7's sources and layouts; the commit after ``732f6f6`` changes two documents
+only) under ``env -i`` with only ``PATH``, ``PDK_ROOT`` and ``FLOW_HOME`` and
+an empty ``HOME``, alone on the machine's 15 cores, passed all 18 steps in
+1,222 s at three steps at once, 22 s over the 20-minute aim:
+
+=====================================  ==========
+Step                                   Time (s)
+=====================================  ==========
+ci-taps2                               458
+ci-taps2-eco2                          547
+taps2-eco2-bench-faults-1.7            78
+ci-respin                              404
+respin-bench-faults-1.7                60
+ci-f150                                408
+ci-f150-eco2                           458
+f150-eco2-bench-faults-1.7             55
+ci-eco                                 332
+ci-eco2                                293
+ci-signoff                             265
+release 1.0's flow lane (six steps)    162
+release-state-fault                    1
+=====================================  ==========
+
+The steps add up to 3,521 s, which on three slots can't end before 1,174 s.
+The last lane, ``ci-signoff``, started when ``ci-eco`` ended, 957 s into the
+run, and ended alone. The scheduling of the lanes was not changed.

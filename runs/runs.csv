@@ -69,3 +69,4 @@ ci23,".ci/run on a fresh clone of 2f6b8b6 with an empty HOME beside a whole sign
 record-1.7-respin,"whole sign-off of padstow_ifr_respin at release 1.7 with --record (SIGNOFF PASS, 30 items); the record renewed by a run of the checks that give its figures",0.605,0.00,0.055,0,0,867592
 record-1.7-taps2,"whole sign-off of padstow_ifr_taps2_eco2 at release 1.7 with --record (SIGNOFF PASS, 30 items)",0.377,0.00,0.114,45,0,1037367
 record-1.7-f150,"whole sign-off of padstow_ifr_f150_eco2 at release 1.7 with --record (SIGNOFF PASS, 30 items), repeated after the first run read a layout rebuilt by the ECO stages",0.446,0.00,0.087,1,0,894320
+ci25,".ci/run on a fresh clone of a10a15c with an empty HOME, alone: 18 of 18 steps passed in 1222 s, three at once",,,,,,

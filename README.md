@@ -89,9 +89,14 @@ Closed in release 1.7 (RTL and layouts of commit `823cca8`):
   (runs/flow-gate-singular.rst).
 * The specification, interface and integration notes state what the RTL does
   in the fifteen places where a reader could not tell the outcome.
-* CI at release 1.7: run `ci23` on a fresh clone of commit `2f6b8b6`
-  passed 18 of 18 steps in 2,906 s, beside a whole sign-off and two layout
-  runs on the same 15 cores (runs/ci-time.rst).
+* CI at release 1.7: run `ci25` on a fresh clone of commit `a10a15c`,
+  alone on 15 cores, passed 18 of 18 steps in 1,222 s, 22 s over the
+  20-minute aim; the steps add up to 3,521 s on three slots
+  (runs/ci-time.rst).
+* The interface gives the wait of a `TABLE` access for the LMS updates in
+  progress and the edges at which `REF_DROPPED` counts the references that a
+  `SWAP` write drops, and the specification's release sections say what the
+  three release 1.7 levels are now.
 
 Closed before release 1.7: releases 1.0 to 1.6 and their runs are in
 [releases](doc/releases.rst). At release 1.6 CI ran its steps side by side
@@ -121,10 +126,10 @@ Open, or known weak:
 * The derivative's bench takes about 64 s of simulation, over the 40 s that
   the sign-off command asks of all runs together, as it did before this
   release.
-* CI was not run alone at release 1.7, so its 20-minute aim is not shown
-  for the release, whose CI adds the derivative's and the grade's flow
-  through placement and three bench-fault steps; `ci23` took 48 minutes
-  beside other runs.
+* CI at release 1.7 takes 1,222 s alone (run `ci25`), 22 s over its
+  20-minute aim: the release adds the derivative's and the grade's flow
+  through placement and three bench-fault steps, and three steps run at once
+  on 15 cores. The lanes were not rescheduled.
 * `taps2-eco2-final-equivalence` stands in signoff/pending: the project's
   own proof of the derivative's final netlist runs out of its 300 s budget
   with 408 points undecided; sign-off's `equiv` proves the same netlist.
