@@ -370,7 +370,7 @@ relayout_own_checks = $(MAKE) --no-print-directory $(1)-own-checks $(1)-spare-ti
 # own equivalence proof passing. Each level's own checks run in a subshell beside the next level's sign-off, so that
 # one sign-off runs at a time, and the recipe goes on to print every own-check log and compare the layout hashes
 # whatever their result.
-signoff: final eco-views taps2-final f150-final eco2-views f150-eco2-views taps2-eco2-views eco2-picture \
+signoff: final eco-views taps2-final f150-final eco2-views f150-eco2-final taps2-eco2-final eco2-picture \
 	  f150-eco2-picture taps2-eco2-picture respin-final respin-picture
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \

@@ -9,6 +9,11 @@ READBACK := $(VIEWS)/readback
 # count does not rebuild the layout. `make final` builds the layout before it reaches the views.
 LAYOUT := $(abspath $(FINAL))
 
+# Where the finished layout is missing, the views stop and name the target that builds it.
+$(addprefix $(LAYOUT)/$(DESIGN),.odb .def .v):
+	@echo "views: $@ is missing; the level's final target (such as make final or make f150-eco2-final) builds it"
+	@exit 1
+
 VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
