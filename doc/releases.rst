@@ -365,6 +365,8 @@ Run                    What it rebuilt                             Record
                        sign-off with ``--record``
 ``rebuild-1.7``        the other five levels with release 1.7's    runs/release-1.7-fixes.rst
                        flow, to their recorded hashes
+``so47``               all eight levels, ``make signoff`` on a     runs/signoff-1.7.rst
+                       clean checkout of ``df5ff79``
 =====================  ==========================================  =====================================
 
 The final DEF and GDS hashes of every level are in runs/layouts.sha256, which

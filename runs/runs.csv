@@ -70,3 +70,4 @@ record-1.7-respin,"whole sign-off of padstow_ifr_respin at release 1.7 with --re
 record-1.7-taps2,"whole sign-off of padstow_ifr_taps2_eco2 at release 1.7 with --record (SIGNOFF PASS, 30 items)",0.377,0.00,0.114,45,0,1037367
 record-1.7-f150,"whole sign-off of padstow_ifr_f150_eco2 at release 1.7 with --record (SIGNOFF PASS, 30 items), repeated after the first run read a layout rebuilt by the ECO stages",0.446,0.00,0.087,1,0,894320
 ci25,".ci/run on a fresh clone of a10a15c with an empty HOME, alone: 18 of 18 steps passed in 1222 s, three at once",,,,,,
+so47,"make signoff THREADS=6 on a fresh clone of df5ff79 with an empty build folder and HOME, its prerequisites first built by three makes side by side in the target's order (15 minutes), then 267 minutes, exit 1 on the five pending own checks: 1.0 PASS; ECOs on release 1.0's cells OPEN on their tool: rows; derivative, grade, grade's, derivative's and respin PASS; extra DRC rules at every level; 16 hashes OK; figures of the respin",0.605,0.00,0.055,0,0,

@@ -35,6 +35,10 @@ judged by sign-off come from those runs, and the others from the project's own
 checks on the same layouts. The other five levels are not laid out again;
 their figures stay those of run `release-1.6` (doc/releases.rst), and their
 DEF and GDS were rebuilt to the recorded hashes with this release's flow.
+Run `so47`, `make signoff` on a clean checkout of commit `df5ff79`
+(runs/signoff-1.7.rst), rebuilt all eight levels to their recorded hashes
+and repeated every figure that runs/signoff.csv records, at the file's
+precision.
 
 | Target | Specification | `padstow_ifr_respin` (7.27 ns) | `padstow_ifr_taps2_eco2` (7.27 ns) | `padstow_ifr_f150_eco2` (6.66 ns) | Judged by |
 |---|---|---|---|---|---|
@@ -97,6 +101,16 @@ Closed in release 1.7 (RTL and layouts of commit `823cca8`):
   progress and the edges at which `REF_DROPPED` counts the references that a
   `SWAP` write drops, and the specification's release sections say what the
   three release 1.7 levels are now.
+* `make signoff` runs from a clean checkout: it builds the grade's and the
+  derivative's release 1.7 levels by their final targets, which build the
+  layout and then its views. Run `so47`, on a fresh clone of commit
+  `df5ff79` with an empty build folder and an empty `HOME`, rebuilt all
+  eight levels to the sixteen hashes of runs/layouts.sha256 (the target's
+  prerequisites built first by three makes of them side by side, in the
+  target's order) and ran the sign-off command on each: SIGNOFF PASS at six levels, and SIGNOFF OPEN on
+  their `tool:` rows only at the two ECOs on release 1.0's cells. It exits 1
+  on the five own checks that stand in signoff/pending, with the figures
+  given there (runs/signoff-1.7.rst).
 
 Closed before release 1.7: releases 1.0 to 1.6 and their runs are in
 [releases](doc/releases.rst). At release 1.6 CI ran its steps side by side
@@ -112,7 +126,8 @@ Open, or known weak:
   edges over capacity in a fresh global route (release 1.2's layout: 5) and
   the grade's 1 after its timing ECO, and one tile of each of the two levels
   holds logic but no spare cluster, because no window there is free.
-  `make signoff` fails on these own checks until they are closed.
+  `make signoff` fails on these own checks until they are closed (run
+  `so47`: the same four figures).
 * The SRAM pin reset rests on two timing relations that sign-off does not
   time; the project's own check measures them on each layout, at the
   views' parasitics. The metastable window of `hold2` was not turned into an
@@ -132,7 +147,8 @@ Open, or known weak:
   on 15 cores. The lanes were not rescheduled.
 * `taps2-eco2-final-equivalence` stands in signoff/pending: the project's
   own proof of the derivative's final netlist runs out of its 300 s budget
-  with 408 points undecided; sign-off's `equiv` proves the same netlist.
+  with 408 points undecided (322 in run `so47`); sign-off's `equiv` proves
+  the same netlist.
 * `padstow_ifr_eco1:equiv:registers` and `padstow_ifr_eco2:equiv:registers`
   stay pending with their `tool:` reasons; `make eco-equivalence` and
   `make eco2-equivalence`, full proofs, stand in.
