@@ -225,7 +225,7 @@ them as related clocks. In the shift mode both run at 25 MHz.
 
 The insertion delay is the clock arrival at the register clock pins,
 measured from the clock port. The chip should use sign-off's arrivals,
-because each level was signed off with them. The clock arrival report of the
+because the sign-off command timed each level with them. The clock arrival report of the
 own checks times the final DEF in OpenROAD with the platform's extraction
 rules and the technology LEF's via resistance, and reads the ``clk`` mean
 about 0.05 ns lower at the slow corner. It is the only measurement of the

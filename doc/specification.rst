@@ -10,7 +10,7 @@ sample to the converter every core clock (137.5 Msps). The ramps come from
 time-tagged ephemeris cubics. A 128-bit monitor bus passes through the block
 in two register stages.
 
-The block is signed off flat as ``padstow_ifr`` in IHP SG13G2 at 7.27 ns.
+The block is laid out flat as ``padstow_ifr`` in IHP SG13G2 at 7.27 ns.
 Ports, ring packets and registers are in the interface document
 (Padstow-IFR interface). This document fixes the arithmetic, which the
 reference model in ``model/`` follows bit for bit, and the timing of every

@@ -6,7 +6,7 @@ shifts them with a ramped NCO, scales them with a ramped power gain and
 predistorts them with tables that an LMS updater learns from the monitor
 receiver, and sends one complex 16-bit sample to the converter every clock.
 Ephemeris cubics, written over a register ring, drive the ramps. A 128-bit
-monitor bus passes through in two register stages. The block is signed off
+monitor bus passes through in two register stages. The block is laid out
 flat in IHP SG13G2 at eight levels: release 1.0 (`padstow_ifr`, one memory
 tap, four SRAMs, 137.5 MHz), its memory-test ECO (1.1), the two-tap
 derivative with six SRAMs (1.2), the 150 MHz grade (1.3), a functional ECO
@@ -16,6 +16,9 @@ fixes that release 1.7 lays out again from synthesis with two more RTL fixes
 (a core reset at the SRAM pins and the edge of a `SWAP` write): the grade's
 (`padstow_ifr_f150_eco2`), the derivative's (`padstow_ifr_taps2_eco2`) and
 the one-tap respin on release 1.0's outline and pins (`padstow_ifr_respin`).
+It is not signed off: `make signoff` (run `so47`) gives SIGNOFF PASS at six
+levels and SIGNOFF OPEN, on `tool:` rows, at the two ECOs on release 1.0's
+cells, and five own checks in signoff/pending fail.
 [Releases](doc/releases.rst) gives every level and its figures.
 
 ![Release 1.7, the one-tap respin](doc/layout_respin.png)
@@ -28,7 +31,7 @@ grey-blue, and the four SRAMs as grey boxes.
 
 ## Targets and results
 
-The three levels of release 1.7 are signed off by whole sign-off runs with
+The three levels of release 1.7 get SIGNOFF PASS in whole sign-off runs with
 `--record` on the layouts of commit `823cca8`: runs `record-1.7-respin`,
 `record-1.7-taps2` and `record-1.7-f150` (runs/release-1.7-fixes.rst). Rows
 judged by sign-off come from those runs, and the others from the project's own
@@ -115,8 +118,9 @@ Closed in release 1.7 (RTL and layouts of commit `823cca8`):
 Closed before release 1.7: releases 1.0 to 1.6 and their runs are in
 [releases](doc/releases.rst). At release 1.6 CI ran its steps side by side
 in 701 s alone (run `ci20`, runs/ci-time.rst), and `make signoff` rebuilt
-all eight levels of release 1.6 and passed (run `signoff17`,
-runs/signoff-1.6.rst).
+all eight levels of release 1.6 and exited 0, with SIGNOFF PASS at six
+levels and SIGNOFF OPEN on `tool:` rows at the two ECOs on release 1.0's
+cells (run `signoff17`, runs/signoff-1.6.rst).
 
 Open, or known weak:
 
